@@ -1,0 +1,254 @@
+Kearsarge-RX interface
+======================
+
+This document gives what is seen at the ports and registers of Kearsarge-RX, fully enough to verify the block from.
+The datapath, its formats and its latencies are in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Clock and budget
+   * - ``lane_clk0`` to ``lane_clk3``
+     - in
+     - 1
+     - west, each centred in its lane's bus
+     - 500 MHz recovered clock
+   * - ``lane_data0`` to ``lane_data3``
+     - in
+     - 24
+     - west, lane 0 northmost
+     - 800 ps max, 100 ps min from its lane clock at the pin
+   * - ``lane_rst_n0`` to ``lane_rst_n3``
+     - in
+     - 1
+     - west
+     - asynchronous, active low
+   * - ``hclk``
+     - in
+     - 1
+     - south, below the AHB logic
+     - 250 MHz
+   * - ``hresetn``
+     - in
+     - 1
+     - north
+     - 2.0 ns on hclk, active low
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``, ``hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - north
+     - 2.0 ns on hclk
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - out
+     - 32, 1, 1
+     - north
+     - 2.0 ns on hclk, 10 fF
+   * - ``core_clk``
+     - in
+     - 1
+     - south, middle
+     - 1.0625 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - south
+     - asynchronous, active low
+   * - ``dec_data``, ``dec_valid``
+     - out
+     - 8, 1
+     - east, middle
+     - 425 ps on core_clk
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1, 1
+     - south
+     - 40% of 10 ns in shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 13, 13
+     - south
+     - 40% of 10 ns in shift
+
+``dec_data[2k+1:2k]`` is lane k's decision, the level index 0 to 3 (level 2j - 3). ``dec_valid`` is high for one
+core cycle per bonded group. ``dec_data`` holds its last value while ``dec_valid`` is low, and both are zero after a
+core reset.
+
+A lane word is sampled on every rising edge of its lane clock unless the lane's write side is in reset. The elastic
+buffer never drops a word silently: a lane that runs ahead of the core is reported as a loss of lock (see the
+specification, section Deskew and lock).
+
+AHB-Lite transfers
+------------------
+
+The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY get a
+zero-wait OKAY. Every register and the SRAM window take only word transfers: a transfer with ``hsize`` other than 2,
+or with ``haddr[1:0]`` not zero, gets ERROR and has no effect. ERROR is the usual two-cycle response (``hreadyout``
+low with ``hresp`` high, then both high). While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and no
+transfer is taken. The first transfer after ``hresetn`` rises is taken normally.
+
+Registers marked *hclk* answer with no wait state. Those marked *core* cross to core_clk through the request
+handshake: the slave holds ``hreadyout`` low until the core answers, which takes about 3 to 5 hclk cycles. Only one
+such request is in flight at a time. A core-side transfer gets ERROR, and has no effect, when the core is in reset as
+the hclk side sees it (``HSTATUS.core_in_reset``), or when the core reset arrives while the transfer waits for the
+core, in which case it may or may not have taken effect.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Side
+     - Access
+     - Reset
+     - Contents
+   * - 0x000 to 0x7FC
+     - ``WINDOW``
+     - core
+     - RW
+     - (SRAM)
+     - coefficient SRAM, one 32-bit half-row per word
+   * - 0x800
+     - ``CONFIG``
+     - hclk
+     - RW
+     - 0x0000_0400
+     - bits 3:0 ``lms_enable`` (one per lane), bits 11:8 ``mu``; other bits read 0
+   * - 0x804
+     - ``MARKER``
+     - hclk
+     - RW
+     - 0xD86C_2793
+     - 16-symbol training marker, first symbol in bits 1:0
+   * - 0x808
+     - ``HSTATUS``
+     - hclk
+     - RO / W1C
+     - see text
+     - bit 0 ``core_in_reset`` (RO), bit 1 ``core_reset_seen`` (W1C)
+   * - 0x80C
+     - ``APPLY``
+     - core
+     - WO
+     - 0
+     - any write copies ``CONFIG`` and ``MARKER`` into the core's working copy
+   * - 0x810
+     - ``LOAD``
+     - core
+     - WO
+     - 0
+     - bits 3:0 lane mask, bits 7:4 profile: starts a kernel-set copy
+   * - 0x814
+     - ``STATUS``
+     - core
+     - RO
+     - 0
+     - bit 0 ``locked``, bits 7:4 ``switch_pending`` (one per lane: copying or armed), bit 8 ``copy_busy``,
+       bit 9 ``lms_pending``
+   * - 0x818
+     - ``STICKY``
+     - core
+     - W1C
+     - 0
+     - bit 0 ``loss_of_lock``, bit 1 ``overflow``, bit 2 ``eb_full``, bit 3 ``dry``
+   * - 0x81C
+     - ``SYMBOL_COUNT``
+     - core
+     - RO
+     - 0
+     - number of symbols popped since the last lock (held while unlocked)
+   * - 0x820
+     - ``LMS_SYMBOL``
+     - core
+     - RO
+     - 0
+     - the symbol at which the LMS enable mask and step size last took effect
+   * - 0x830 to 0x83C
+     - ``SWITCH_SYMBOL0`` to ``3``
+     - core
+     - RO
+     - 0
+     - the symbol at which lane k's active set last switched
+   * - 0x900 to 0x9FC
+     - ``COEF``
+     - core
+     - RO
+     - default set
+     - lane k's active coefficient i at 0x900 + 0x40 k + 4 i, sign-extended: taps 0 to 11, then v0, v1, h0, h1
+
+Every other address gets ERROR, and so does a write to a read-only register. Reads of ``APPLY`` and ``LOAD`` return
+zero with OKAY and do not reach the core. Writes of zero bits to a W1C register leave them alone.
+
+``HSTATUS.core_in_reset`` is the core reset synchronized into hclk. ``core_reset_seen`` is set in every hclk cycle in
+which ``core_in_reset`` is high, and cleared by writing 1 when the core is out of reset. After ``hresetn`` it therefore
+reads 1 if the core was in reset at any time since, which is always the case at power-up.
+
+Coefficient SRAM
+----------------
+
+The SRAM has 256 rows of 64 bits. Row ``64 lane + 4 profile + word`` holds word 0 to 3 of lane's kernel set for
+water profile 0 to 15. Within a row, coefficient ``4 word + i`` of the set lies in bits 16i+15:16i, so row word 0 holds
+taps 0 to 3, word 1 taps 4 to 7, word 2 taps 8 to 11, and word 3 holds v0, v1, h0 and h1 in that order.
+
+Window address ``a`` maps to row ``a[10:3]``, and ``a[2]`` selects the low (0, bits 31:0) or high (1, bits 63:32) half.
+A window read returns that half. A window write is a read-modify-write of the 64-bit row, done in consecutive core
+cycles, so each half can be written alone, in any order, and the other half keeps its value. The SRAM has no reset, and
+a row reads as unknown until written.
+
+Commands
+--------
+
+A write to ``APPLY`` sends the hclk copy of ``CONFIG`` and ``MARKER`` to the core. The marker takes effect in the next
+search. ``lms_enable`` and ``mu`` take effect at the next segment boundary of the LMS (see the specification, section
+LMS), and ``STATUS.lms_pending`` is high until then.
+
+A write to ``LOAD`` starts a kernel-set copy of the given profile into each lane of the mask, in lane order. If the copy
+engine is still busy with an earlier load, the transfer waits (``hreadyout`` low) until the engine takes it. A lane's
+``switch_pending`` bit rises when its copy is taken and falls when its switch takes place. Each lane switches at the
+first symbol of the next traceback segment after its own copy completes, and ``SWITCH_SYMBOL(k)`` records that symbol.
+A load of a lane whose switch is still pending cancels that switch before it writes the lane's shadow set, and the
+lane is armed again only when all four words and the references of the new load are in place, so a mixed set is
+never switched in. A load with an empty mask does nothing.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AHB window access and the copy engine at the SRAM port
+     - The copy engine wins. The AHB transfer waits and then completes.
+   * - Window write to a row that a running copy reads
+     - Order is free per row: the copy takes the whole row as it was either before or after the write, never a mix.
+   * - Two window writes to the two halves of one row
+     - Both halves are kept, whatever their order.
+   * - A load and LMS updates of the same lane
+     - The load writes only the shadow set, so updates go on. At the switch the shadow set replaces the active one,
+       an update in that advance is dropped, and later updates from errors of the old set are dropped by the set tag.
+   * - A second load of a lane with a switch pending
+     - The pending switch is cancelled and the new set switches in whole.
+   * - Readback of a coefficient under adaptation
+     - Returns the register as it was in the core cycle that read it. Order with the updates of that advance is free.
+   * - Apply while a copy runs
+     - Independent: the copy finishes and the new settings take effect at their own boundary.
+   * - ``hresetn`` during a copy
+     - The copy finishes and the switch takes place.
+   * - ``core_rst_n`` during any core-side transfer
+     - The transfer ends with ERROR (section AHB-Lite transfers).
+
+Reset values
+------------
+
+The default kernel set has tap 1 at 0x4000 (1.0), h0 at 0x1000 and every other coefficient at zero. It is the active
+and shadow set of every lane after a core reset, so ``COEF`` reads it back until a switch.

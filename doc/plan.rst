@@ -1,0 +1,470 @@
+Kearsarge-RX specification
+==========================
+
+Kearsarge-RX is the receive equalizer and detector of the subsea laser modem. It takes four PAM4 lanes from the optical
+front end, equalizes each lane with a fractionally spaced feedforward equalizer (FFE) and two second-order Volterra
+terms, and detects the symbols with a four-state maximum-likelihood sequence estimator (MLSE). A shared decision-directed
+LMS engine adapts the equalizers. Firmware keeps kernel sets in a coefficient SRAM over AHB-Lite and copies them into the
+lanes. The four lanes leave bonded, one 2-bit symbol per lane, as an 8-bit group with a valid.
+
+This document is the specification that the RTL, the reference model (``model/kearsarge_model.py``) and the testbench
+are built from. The register map and the behaviour seen at the ports are in the interface document. Sizes and
+margins are derived in the last sections.
+
+Data flow
+---------
+
+Each lane delivers a 24-bit word on every rising edge of its own recovered clock (500 MHz). A word holds four 6-bit
+two's-complement samples at T/2, the oldest in bits 5:0. Two samples make a symbol, so a word carries two symbols and a
+lane carries 1 GBd. The core runs at 1.0625 GHz and takes one symbol per lane on every cycle in which all four lanes
+have one. That cycle is called an *advance*. In steady state 1/1.0625 = 94.1% of the core cycles are advances.
+
+.. code-block:: text
+
+   lane_data(k) -> lane_eb -> lane_deskew -> lane_ffe -> lane_mlse -> lane_traceback -> dec_out -> dec_data
+                   (lane_clk)   (core_clk)      ^    |                     ^   two 256x32 banks
+                                                |    +---- lms_engine <----+ error
+                                           coef_ctrl <--> 256x64 coefficient SRAM <--> ahb_regs <--> AHB (hclk)
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Copies
+     - Function
+   * - ``lane_eb``
+     - lane_clk(k), core_clk
+     - 4
+     - 8-word elastic buffer with 4-bit Gray pointers, written in the lane domain
+   * - ``lane_deskew``
+     - core_clk
+     - 4
+     - word to symbol split, 24-symbol deskew FIFO, marker detector
+   * - ``deskew_ctrl``
+     - core_clk
+     - 1
+     - search and lock, loss of lock, symbol count, ``advance``
+   * - ``lane_ffe``
+     - core_clk
+     - 4
+     - delay line, FFE products, adder tree, active and shadow coefficient sets
+   * - ``lane_mlse``
+     - core_clk
+     - 4
+     - references, branch metrics, add-compare-select, best state, error
+   * - ``lane_traceback``
+     - core_clk
+     - 4
+     - survivor packing, two 256x32 banks, traceback, reversal buffer
+   * - ``lms_engine``
+     - core_clk
+     - 1
+     - update terms for one lane per advance
+   * - ``coef_ctrl``
+     - core_clk
+     - 1
+     - 256x64 coefficient SRAM, kernel-set copy, SRAM arbitration, core status
+   * - ``ahb_regs``
+     - hclk, core_clk
+     - 1
+     - AHB-Lite slave, hclk registers, request handshake, core working copy of the configuration
+   * - ``dec_out``
+     - core_clk
+     - 1
+     - bonding of the four lanes, output registers
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``tb_bank``, ``coef_ram``, ``clock_gate``, ``sync_2ff``
+and ``reset_sync``.
+
+Symbols and samples
+-------------------
+
+Samples of a lane are numbered from the start of a lock. Symbol *n* is the sample pair (s[2n], s[2n+1]), with s[2n]
+the older. Symbol 0 is the first symbol after the training marker. Samples before s[0] read as zero in every
+computation of this lock.
+
+The marker detector slices the first sample of each symbol into a level, ``level = {~s[2n][5], s[2n][4]}``, which is 0
+below -16, 1 from -16 to -1, 2 from 0 to 15 and 3 from 16 up. The marker is 16 symbols long and is held in the 32-bit
+``MARKER`` field, with the level of its first symbol in bits 1:0.
+
+Deskew and lock
+---------------
+
+The elastic buffer is read whenever it holds a word and the lane's deskew FIFO has room for two symbols. The FIFO
+holds 24 symbols.
+
+In *search*, every lane pops its FIFO on every cycle that it holds a symbol and compares the levels of its last 16
+popped symbols with the marker. A lane that matches stops popping, so the symbol after the marker waits at the head of
+its FIFO. When all four lanes have matched, the block is *locked* and the next cycle can be the first advance. If a
+lane that has matched runs out of room (its elastic buffer holds a word that its FIFO can't take) before the others
+match, every lane returns to search and drops its match. Lanes whose markers arrive up to 8 symbols apart lock; 16
+symbols of skew plus the arrival of words two symbols at a time fit in 24.
+
+While locked, ``advance`` is high in a cycle exactly when all four FIFOs hold a symbol. ``advance`` is a register, so
+that it can enable the clock gates of the lane pipelines: it is computed one cycle ahead from the FIFO counts. Each
+advance pops one symbol from every lane and moves every pipeline register from the deskew output to the survivor
+write and through the LMS engine by one stage. Latencies below are therefore counted in advances.
+
+Lock is lost, and every lane returns to search, when any of these occurs while locked:
+
+.. list-table:: Loss of lock
+   :header-rows: 1
+
+   * - Event
+     - Sticky bit
+   * - a lane's elastic buffer holds a word that its FIFO has no room for
+     - ``STICKY.overflow``
+   * - a lane's elastic buffer is full as seen from the core (8 words)
+     - ``STICKY.eb_full``
+   * - a lane's FIFO stays empty for more than 16 consecutive core cycles
+     - ``STICKY.dry``
+
+Each also sets ``STICKY.loss_of_lock``. In normal traffic the latest lane's FIFO is empty for one cycle in about 17 and
+never for more than 4 cycles in a row, because its words arrive every 2.125 core cycles. A pause of all four lane clocks
+longer than about 16 ns is therefore a loss of lock, and a shorter one is absorbed. A lane reset or a core reset also
+returns every lane to search, without setting a sticky bit. On a return to search the lane pipelines and the LMS
+engine drop their contents (the valid flags clear), and ``dec_valid`` stays low until the first decision of the next
+lock.
+
+The four lane clocks are one transmit clock recovered four times, so they share one mean frequency (within 200 ppm of
+nominal) and differ only in phase and wander. Lanes at different mean frequencies overflow a FIFO and lose lock.
+
+Pipeline
+--------
+
+Symbol *n* of a lane is loaded into stage 0 by advance a(n) and into stage *s* by advance a(n)+s. A register that a
+stage reads is seen as it was before that advance. ``T`` is the parameter ``FFE_TAPS`` (6 to 12, chosen at 8 by
+default). The first symbol of a lock carries a ``first`` flag down the pipeline.
+
+.. list-table:: Lane pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Name
+     - Unit
+     - Holds for symbol n
+   * - 0
+     - SYM
+     - lane_deskew
+     - s[2n], s[2n+1], valid, first
+   * - 1
+     - LINE
+     - lane_ffe
+     - delay line x[i] = s[2n+1-i] for i = 0 to T+15; q0 = (s[2n] * s[2n]) >>> 4 and q1 = (s[2n] * s[2n-1]) >>> 4
+   * - 2
+     - PROD
+     - lane_ffe
+     - p[i] = x[i] * c[i] for i < T; pv0 = q0 * v0; pv1 = q1 * v1; set tag
+   * - 3
+     - TREE
+     - lane_ffe
+     - the T+2 products reduced to a carry-save pair
+   * - 4
+     - SUM
+     - lane_ffe
+     - y = sat10((sum + 16) >>> 5)
+   * - 5
+     - BM
+     - lane_mlse
+     - 16 branch metrics
+   * - 6
+     - DIFF
+     - lane_mlse
+     - branch metrics and their pairwise differences per next state
+   * - 7
+     - ACS
+     - lane_mlse
+     - state metrics and survivor pointers
+   * - 8
+     - BEST
+     - lane_mlse
+     - best state b, its predecessor p, y
+   * - 9
+     - ERR
+     - lane_mlse
+     - LMS error e6
+   * - 10
+     - E1
+     - lms_engine
+     - e6, x[16] to x[T+15], q0 and q1 of the served lane
+   * - 11
+     - E2
+     - lms_engine
+     - update terms
+
+Stage 12 is the coefficient write in the served lane. The survivor pointers of stage 7 go to the traceback
+(section Traceback), and the best state of stage 8 marks where each traceback job starts.
+
+When the first symbol of a lock is loaded into stage 1, the delay line positions 2 and up are cleared, so samples
+before s[0] read as zero. When it reaches stage 7, the previous state metrics are taken as zero.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right (rounding toward minus infinity), and
+``satN`` clamps to the N-bit signed range.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Definition
+   * - sample s
+     - 6
+     - integer, -32 to 31
+   * - coefficient register (tap, v0, v1, h0, h1)
+     - 16
+     - signed; a tap of 1.0 is 0x4000
+   * - multiplier coefficient c, v
+     - 10
+     - bits 15:6 of the register
+   * - Volterra operand q0, q1
+     - 8
+     - product of two samples >>> 4, -62 to 64
+   * - tap product p
+     - 16
+     - x * c
+   * - Volterra product pv
+     - 17
+     - q * v
+   * - sum
+     - 21
+     - sum of the T tap products and both Volterra products, exact
+   * - FFE output y
+     - 10
+     - sat10((sum + 16) >>> 5), in units of 1/8 sample LSB
+   * - reference r(i,j)
+     - 10
+     - sat10((h0 * A(j) + h1 * A(i) + 32) >>> 6), A(j) = 2j - 3
+   * - branch error
+     - 11
+     - y - r(i,j)
+   * - branch metric bm(i,j)
+     - 8
+     - 255 if the error is 128 or more in magnitude, else (error * error) >> 6
+   * - state metric sm
+     - 10
+     - unsigned, modulo 1024
+   * - LMS error e6
+     - 6
+     - sat6((y - r(p,b)) >>> 2)
+   * - update term
+     - 13
+     - (e6 * x) >>> mu or (e6 * q) >>> mu, mu = 0 to 15
+
+With the default set (tap 1 at 0x4000, h0 at 0x1000, all else zero), y = 8 s, and the references are -192, -64, 64
+and 192, which are the four levels of a clean PAM4 signal at samples -24, -8, 8 and 24.
+
+MLSE
+----
+
+The channel model has one symbol of memory. State *j* at symbol *n* means that symbol *n* is level *j*. The branch
+from state *i* to state *j* expects the FFE output r(i,j), using the main-cursor weight h0 and the post-cursor weight
+h1.
+
+For each next state *j*, the candidate through state *i* is c(i) = sm(i) + bm(i,j) modulo 1024. For i < k, state *i*
+beats state *k* when c(i) - c(k), as a 10-bit two's-complement number, is negative, so ties go to the higher state. The
+winner beats the other three. The new sm(j) is the winner's candidate and the survivor pointer of *j* is the winner.
+
+The comparison is valid because the metrics never spread by more than the largest branch metric. If *m* is the
+smallest state metric, every new metric lies between *m* and m + 255, so two candidates differ by at most 510, below
+the 512 at which a 10-bit difference would wrap.
+
+The recursion is one core cycle. Stage 6 registers, for each next state, the six differences bm(i,j) - bm(k,j), so
+that each pairwise compare in the loop is the sign of (sm(i) - sm(k)) + (bm(i,j) - bm(k,j)): one carry chain. The
+candidates c(i) form alongside, and a one-hot select drives an AND-OR mux into the state-metric register, which a
+clock gate on ``advance`` holds.
+
+In stage 8, the best state *b* is the one that beats the other three with the same rule, applied to the new state
+metrics, and *p* is its survivor pointer. In stage 9, e6 is taken against r(p,b).
+
+Traceback
+---------
+
+The survivor pointers of a symbol are 8 bits, state *j*'s pointer in bits 2j+1:2j. Four symbols make a 32-bit word,
+symbol 4w+t in bits 8t+7:8t of word *w*. Symbol and word numbers restart with the ``first`` flag when it reaches the
+survivor write. Segment *k* is words 16k to 16k+15 (symbols 64k to 64k+63). Segment *k* is kept in bank k mod 2 at
+address 16 * ((k >> 1) mod 16) + (w mod 16), so each bank holds 16 segments.
+
+When segment *k* has been written and the best state of symbol 64k+63 is known, job *k* starts. It follows the
+pointers backwards from that state through segment *k* (64 symbols to converge) and then through segment k-1, whose
+64 states are its decisions. Each word is read into a register and its four pointers are followed in the next cycle,
+so the SRAM's clock-to-output is never in series with the pointer chain. The decisions are written, in reverse order,
+into one half of the lane's reversal buffer. Reads of segment k-1 share a bank with the writes of segment k+1, and the
+writes win. A job takes about 45 cycles, well within the 64 advances before the next one.
+
+When job *k* starts, the half written by job k-1 starts to drain forward, one decision per advance, and job *k* writes
+the other half. So the decisions of segment k-2 leave while segment *k* is traced. A decision is the level of its
+state (0 to 3).
+
+Job 0 has no earlier segment from this lock, so its half is never drained. The first decision to leave is symbol 0,
+when job 2 starts, about 200 advances after lock. From then on one group leaves per advance while the lock holds.
+
+Kernel sets and switching
+-------------------------
+
+A lane has an active set, which the datapath uses, and a shadow set. A set is 12 taps, v0, v1, h0 and h1 (16 bits
+each) and the 16 references computed from h0 and h1. Taps at or above ``FFE_TAPS`` are not stored and read back as
+zero.
+
+A load names a profile and a lane mask. For each selected lane in turn, the copy engine first cancels that lane's
+pending switch, then reads the four rows of that lane and profile into the shadow set, computes the 16 references,
+and arms the lane's switch. The switch takes place at the advance that loads the next symbol *n* with n mod 64 = 0
+into stage 1 (the first symbol of a traceback segment). At that advance the active taps, v0, v1, h0 and h1 are replaced
+by the shadow set, the lane's set tag toggles and ``SWITCH_SYMBOL(k)`` records *n*. Symbol *n* is the first whose
+products use the new set. The references change at the advance that loads symbol *n* into stage 4, so symbol *n* is
+the first to meet them in stages 5 and 9. If lock is lost first, they change then. A copy into that lane's shadow set
+waits until they have changed.
+
+The set tag travels with each symbol from stage 2 to the coefficient write. An update term whose tag differs from the
+lane's tag is dropped, so no error taken under the old set changes the new one. An armed switch survives a loss of
+lock and takes place at symbol 0 of the next lock.
+
+After a core reset the active and shadow sets hold the default set, nothing is armed and the tags are zero.
+
+LMS
+---
+
+The engine serves lane n mod 4 with the error of symbol *n*, so each lane is updated from every fourth symbol. Its
+delay line already holds the samples of symbol *n* at positions 16 to T+15 when e6 of symbol *n* is in stage 9, so no
+copy of the window travels with the symbol. The engine forms, for i < T, d(i) = (e6 * x[i]) >>> mu, and for the
+Volterra terms (e6 * q0) >>> mu and (e6 * q1) >>> mu, with q0 and q1 recomputed from x[1] and x[2]. The lane then sets
+each coefficient register to sat16(register - d). The term from symbol *n* is written at advance a(n)+12, so it first
+changes the products of symbol n+11. h0 and h1 are not adapted.
+
+A term is written only if the symbol was valid, its lane's enable bit was set and its set tag matches. The enable mask
+and the step size ``mu`` are taken from the working configuration at segment boundaries: when a valid symbol with
+n mod 64 = 0 is loaded into stage 9 after an apply has reached the core, the engine takes the new values for that
+symbol and later ones, and ``LMS_SYMBOL`` records *n*. An apply that reaches the core while unlocked takes effect at
+symbol 0 of the next lock.
+
+Clocks and modes
+----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - Period, func
+     - Period, shift
+     - Uncertainty, setup / hold
+   * - ``lane_clk0`` to ``lane_clk3``
+     - west, centred in its lane's bus
+     - 1.9996 ns (500 MHz + 200 ppm)
+     - 10 ns
+     - 60 / 10 ps
+   * - ``core_clk``
+     - south, middle
+     - 0.94118 ns (1.0625 GHz)
+     - 10 ns
+     - 28 / 10 ps
+   * - ``hclk``
+     - south, below the AHB logic
+     - 4.0 ns
+     - 10 ns
+     - 120 / 10 ps
+
+All six clocks are asynchronous to each other in both modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In
+``shift``, both are 1 and every domain shifts its own chains at 100 MHz through its own clock pin.
+
+Crossings
+---------
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From
+     - To
+     - Scheme
+   * - lane write pointer (Gray, 4 bits)
+     - core_clk
+     - ``sync_2ff``; the buffer words are read under the synchronized pointer
+   * - lane read pointer (Gray, 4 bits)
+     - lane_clk(k)
+     - ``sync_2ff``
+   * - hclk request toggle, with held address, data and configuration
+     - core_clk
+     - ``sync_2ff`` on the toggle; the held fields are sampled when it changes
+   * - core acknowledge toggle, with held read data and error
+     - hclk
+     - ``sync_2ff`` on the toggle
+   * - ``lane_rst_n(k)``
+     - lane_clk(k), core_clk
+     - ``reset_sync``
+   * - ``core_rst_n``
+     - core_clk, every lane_clk, hclk
+     - ``reset_sync``
+   * - ``hresetn``
+     - core_clk
+     - ``reset_sync``
+
+Each Gray pointer bus has its launch flop and first synchronizer stage placed within a few microns, since the
+launch-to-synchronizer delay must stay within 500 ps and the bit-to-bit spread within 100 ps at SS and FF. The
+constraints bound every crossing with ``set_max_delay -ignore_clock_latency`` of 500 ps and ``set_false_path -hold``.
+The core keeps its own working copy of the configuration, loaded only through the handshake, so no configuration bit
+crosses as a quasi-static signal and every clock-gate enable in the core comes from a core_clk register.
+
+Resets
+------
+
+Each domain has its own active-low reset input, and every flop has a synchronous reset or none. ``lane_rst_n(k)`` and
+``core_rst_n`` are asynchronous and pass a two-flop synchronizer into each domain that they clear. ``hresetn`` follows
+AHB, which releases it just after an hclk edge, so it is timed as an hclk input and used directly in the hclk domain.
+A synchronizer there would leave the slave in reset during the first transfer after release. It is synchronized into
+core_clk only. In ``shift`` mode ``scan_mode`` holds every synchronized reset inactive.
+
+.. list-table:: What a reset of one domain does
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``lane_rst_n(k)``
+     - Flushes both sides of lane k's elastic buffer and its deskew FIFO. All lanes return to search, since the bonded
+       stream is broken. Configuration, coefficients and status are kept.
+   * - ``core_rst_n``
+     - Resets all core logic: every elastic buffer (both sides), the pipelines, the working configuration, the active
+       and shadow sets (to the default set), the copy engine and all core status. The hclk side ends a transfer that
+       is waiting for the core with ERROR, answers every core-side access with ERROR until the core is out of reset,
+       and sets ``HSTATUS.core_reset_seen``, so that firmware knows to apply the configuration and load the kernels
+       again.
+   * - ``hresetn``
+     - Returns the hclk registers (the hclk copy of the configuration) to their defaults and clears the hclk side of
+       the handshake. The core runs on with its working copy, and a copy that has started finishes. An access that was
+       in flight may or may not have taken effect.
+
+Every reset must be held low for at least 32 ns. That covers 8 hclk cycles, two cycles of every synchronizer that
+carries it, and the pipelines and handshakes that it clears. No port accepts a transfer while the logic behind it is
+in reset: lane words are not written into a buffer whose write side is in reset, and the AHB slave answers as the
+interface document states.
+
+Clock gating and scan
+---------------------
+
+Clock gates (``clock_gate``, an ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``) hold the lane pipelines on
+``advance``, and gate the deskew and reversal storage, the configuration, coefficient and reference registers, and
+the LMS engine while no lane is enabled. Scan is full. Thirteen chains never leave a domain: chains 0 to 3 in the lane
+domains, chain 4 in hclk, chains 5 to 12 in core_clk, stitched by placement and never ending on a synchronizer's first
+stage. Scan flops have no asynchronous reset, which suits the synchronous resets. The RTL declares ``scan_in`` and
+``scan_out`` (tied low) so that the RTL and the layout have the same ports.
+
+Sizing
+------
+
+The FFE tap count ``FFE_TAPS`` moves the cell count most, by about 650 cells a lane for each tap. It is set after the
+first synthesis, within 6 to 12, to come nearest the planned 52,000 cells. Throughput does not depend on it, and the
+adder tree is sized for 14 operands, so stage latencies hold over the whole range.
+
+The stage budget at SS is the 941 ps period less 28 ps of uncertainty, 24 ps of setup and 77 ps of derated scan-flop
+clock-to-output, which leaves about 774 ps after the 5% derate. Each stage is planned at 600 ps of logic or less so
+that placement and wires fit. The add-compare-select loop is about 450 to 600 ps in the one-carry-chain form, against
+640 to 860 ps for an add followed by a compare.
+
+Throughput
+----------
+
+Each lane carries 1 GBd, 2 bits a symbol, so the block decides 8 Gb/s. The core could take 1.0625 G symbols a
+second, so it idles one cycle in 17 and the lanes set the rate. The testbench's workload run measures the decided bits
+on ``dec_data`` per microsecond over its steady-state window, which must be at least 7,990 Mb/s.
