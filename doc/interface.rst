@@ -94,10 +94,11 @@ low with ``hresp`` high, then both high). While ``hresetn`` is low, ``hreadyout`
 transfer is taken. The first transfer after ``hresetn`` rises is taken normally.
 
 Registers marked *hclk* answer with no wait state. Those marked *core* cross to core_clk through the request
-handshake: the slave holds ``hreadyout`` low until the core answers, which takes about 3 to 5 hclk cycles. Only one
-such request is in flight at a time. A core-side transfer gets ERROR, and has no effect, when the core is in reset as
-the hclk side sees it (``HSTATUS.core_in_reset``), or when the core reset arrives while the transfer waits for the
-core, in which case it may or may not have taken effect.
+handshake: the slave holds ``hreadyout`` low until the core answers, which takes 3 to 6 wait states, and longer while
+the copy engine holds the SRAM or a LOAD waits for it. Only one such request is in flight at a time. A core-side
+transfer gets ERROR, and has no effect, when the core is in reset as the hclk side sees it
+(``HSTATUS.core_in_reset``). A core-side transfer that is already waiting when the core reset is seen ends with its
+wait states followed by the two-cycle ERROR, and may or may not have taken effect.
 
 Register map
 ------------
@@ -159,7 +160,7 @@ Register map
      - core
      - W1C
      - 0
-     - bit 0 ``loss_of_lock``, bit 1 ``overflow``, bit 2 ``eb_full``, bit 3 ``dry``
+     - bit 0 ``loss_of_lock``, bit 1 ``overflow``, bit 3 ``dry``; bit 2 reserved, reads 0
    * - 0x81C
      - ``SYMBOL_COUNT``
      - core
@@ -190,7 +191,8 @@ zero with OKAY and do not reach the core. Writes of zero bits to a W1C register 
 
 ``HSTATUS.core_in_reset`` is the core reset synchronized into hclk. ``core_reset_seen`` is set in every hclk cycle in
 which ``core_in_reset`` is high, and cleared by writing 1 when the core is out of reset. After ``hresetn`` it therefore
-reads 1 if the core was in reset at any time since, which is always the case at power-up.
+reads 1 if the core was in reset at any time since, which is always the case at power-up provided ``core_rst_n`` is
+released no earlier than ``hresetn``.
 
 Coefficient SRAM
 ----------------
@@ -208,7 +210,9 @@ Commands
 --------
 
 A write to ``APPLY`` sends the hclk copy of ``CONFIG`` and ``MARKER`` to the core. The marker takes effect in the next
-search. ``lms_enable`` and ``mu`` take effect at the next segment boundary of the LMS (see the specification, section
+search. The detector's history of levels reads as level 0 after a core reset, so a marker that begins with level-0
+symbols could match before 16 symbols have arrived: its first symbol should have a level other than 0, as the default
+marker has. ``lms_enable`` and ``mu`` take effect at the next segment boundary of the LMS (see the specification, section
 LMS), and ``STATUS.lms_pending`` is high until then.
 
 A write to ``LOAD`` starts a kernel-set copy of the given profile into each lane of the mask, in lane order. If the copy
@@ -217,7 +221,9 @@ engine is still busy with an earlier load, the transfer waits (``hreadyout`` low
 first symbol of the next traceback segment after its own copy completes, and ``SWITCH_SYMBOL(k)`` records that symbol.
 A load of a lane whose switch is still pending cancels that switch before it writes the lane's shadow set, and the
 lane is armed again only when all four words and the references of the new load are in place, so a mixed set is
-never switched in. A load with an empty mask does nothing.
+never switched in. The copy engine cancels a lane's switch when it reaches that lane, so an older armed switch of a
+later lane in the mask can still take place before then, and ``SWITCH_SYMBOL(k)`` records it. A copy takes about 36
+core cycles a lane. A load with an empty mask does nothing.
 
 Requests that meet
 ------------------
@@ -246,6 +252,10 @@ Requests that meet
      - The copy finishes and the switch takes place.
    * - ``core_rst_n`` during any core-side transfer
      - The transfer ends with ERROR (section AHB-Lite transfers).
+   * - An event and a write of 1 to the same ``STICKY`` bit in one cycle
+     - The bit stays set.
+   * - ``hresetn`` after a core-side transfer has completed
+     - The transfer is not repeated.
 
 Reset values
 ------------

@@ -115,12 +115,12 @@ Lock is lost, and every lane returns to search, when any of these occurs while l
      - Sticky bit
    * - a lane's elastic buffer holds a word that its FIFO has no room for
      - ``STICKY.overflow``
-   * - a lane's elastic buffer is full as seen from the core (8 words)
-     - ``STICKY.eb_full``
    * - a lane's FIFO stays empty for more than 16 consecutive core cycles
      - ``STICKY.dry``
 
-Each also sets ``STICKY.loss_of_lock``. In normal traffic the latest lane's FIFO is empty for one cycle in about 17 and
+Each also sets ``STICKY.loss_of_lock``. An elastic buffer can't fill while locked, because the core reads it whenever
+the FIFO has room, so a lane that runs ahead overflows its FIFO first and that is the event reported. With the markers
+16 symbols apart, the earliest lane's FIFO peaks at 20 to 22 of its 24 symbols while locked. In normal traffic the latest lane's FIFO is empty for one cycle in about 17 and
 never for more than 4 cycles in a row, because its words arrive every 2.125 core cycles. A pause of all four lane clocks
 longer than about 16 ns is therefore a loss of lock, and a shorter one is absorbed. A lane reset or a core reset also
 returns every lane to search, without setting a sticky bit. On a return to search the lane pipelines and the LMS
@@ -167,7 +167,7 @@ default). The first symbol of a lock carries a ``first`` flag down the pipeline.
    * - 5
      - BM
      - lane_mlse
-     - 16 branch metrics
+     - 16 branch metrics, each as a carry-save pair
    * - 6
      - DIFF
      - lane_mlse
@@ -315,7 +315,9 @@ and arms the lane's switch. The switch takes place at the advance that loads the
 into stage 1 (the first symbol of a traceback segment). At that advance the active taps, v0, v1, h0 and h1 are replaced
 by the shadow set, the lane's set tag toggles and ``SWITCH_SYMBOL(k)`` records *n*. Symbol *n* is the first whose
 products use the new set. The references change at the advance that loads symbol *n* into stage 4, so symbol *n* is
-the first to meet them in stages 5 and 9. If lock is lost first, they change then. A copy into that lane's shadow set
+the first to meet them in stage 5. The errors of the four older symbols still between stages 5 and 9 are taken against
+the new references too, but their terms carry the old set tag and are dropped. If lock is lost first, the references
+change then. A copy into that lane's shadow set
 waits until they have changed.
 
 The set tag travels with each symbol from stage 2 to the coefficient write. An update term whose tag differs from the
@@ -385,10 +387,10 @@ Crossings
    * - lane read pointer (Gray, 4 bits)
      - lane_clk(k)
      - ``sync_2ff``
-   * - hclk request toggle, with held address, data and configuration
+   * - hclk request toggle, with held address, data, configuration and a valid bit
      - core_clk
      - ``sync_2ff`` on the toggle; the held fields are sampled when it changes
-   * - core acknowledge toggle, with held read data and error
+   * - core acknowledge toggle, with held read data
      - hclk
      - ``sync_2ff`` on the toggle
    * - ``lane_rst_n(k)``
@@ -436,7 +438,9 @@ core_clk only. In ``shift`` mode ``scan_mode`` holds every synchronized reset in
        in flight may or may not have taken effect.
 
 Every reset must be held low for at least 32 ns. That covers 8 hclk cycles, two cycles of every synchronizer that
-carries it, and the pipelines and handshakes that it clears. No port accepts a transfer while the logic behind it is
+carries it, and the pipelines and handshakes that it clears. It also lets each side of the AHB handshake see the
+other side's reset, so that a dropped request still finds the core in reset and the acknowledge has cleared before
+``hresetn`` is released. No port accepts a transfer while the logic behind it is
 in reset: lane words are not written into a buffer whose write side is in reset, and the AHB slave answers as the
 interface document states.
 

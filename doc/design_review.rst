@@ -1,0 +1,118 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by readers who had no part in it. Each
+finding below came with a concrete failing case. A second reading of the plan added the cases S1 to S5. The plan and
+this specification have been changed for every finding, and each row names the test or run that covers it. A run
+named *bench* is a run of the main testbench, and *ctrl* one of the control testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The low half of a row was held until the high half was written, so a write of h0 and h1 alone committed
+       another profile's low half.
+     - serious
+     - Every window write is a read-modify-write of the 64-bit row, and only word transfers are accepted.
+     - ctrl ``registers``
+   * - O2
+     - A kernel-set copy during traffic mixed old and new taps over several symbols and had no single switch symbol.
+     - serious
+     - Shadow set, one switch symbol at a segment start, references switched with that symbol, LMS terms of the
+       old set dropped by the set tag, switch symbol latched in ``SWITCH_SYMBOL``.
+     - bench ``switch``
+   * - L1
+     - Lanes at opposite ends of 200 ppm slipped against each other and overflowed within 100 us.
+     - serious
+     - The lane clocks share one mean frequency, as the integration notes state. A full buffer, an overflow or a dry
+       FIFO while locked is a loss of lock with a sticky bit.
+     - bench ``ppm_fast``, ``ppm_slow``, ``lane_offset``
+   * - L2
+     - The first AHB transfer after ``hresetn`` met a slave still held by a synchronizer and was lost.
+     - serious
+     - ``hresetn`` is timed as an hclk input and used directly in the hclk domain.
+     - ctrl ``first_access``
+   * - L3
+     - ``hresetn`` alone changed quasi-static configuration under the running core.
+     - serious
+     - The core keeps a working copy loaded only through the handshake. Clock-gate enables come from core_clk
+       registers.
+     - bench ``hreset``
+   * - L4
+     - An AHB access in flight at ``core_rst_n`` ended OKAY with stale data.
+     - serious
+     - A waiting transfer ends with ERROR, and core-side accesses get ERROR until the core is out of reset.
+     - ctrl ``core_reset_ahb``
+   * - L5
+     - The first traceback job after reset decoded a segment that was never written.
+     - moderate
+     - Decisions leave only from jobs whose earlier segment was written in this lock.
+     - four-state simulation, bench ``workload``
+   * - L6
+     - Squared 8-bit branch metrics saturated at 16 LSB of error, making all metrics equal on noisy samples.
+     - moderate
+     - The square is scaled down by 64 (error scaled by 8), and state metrics are two bits wider.
+     - bench ``spread``
+   * - B1
+     - The die estimate left out the SRAM hold buffers and assumed cells smaller than the kit allows.
+     - serious
+     - The die follows from the first synthesis at 56% utilization.
+     - synthesis and floorplan run
+   * - B2
+     - A 10 um channel between a lane's banks could not hold its traceback logic and hold buffers.
+     - serious
+     - Reversal buffers move to the corridor, channels are about 12 um.
+     - placement density and global-route overflow
+   * - B3
+     - An add followed by a compare put two carry chains in series in the add-compare-select loop.
+     - serious
+     - Pairwise branch-metric differences are registered a stage early, so each compare is one carry chain.
+     - placed timing at SS, worst ACS path
+   * - B4
+     - SRAM clock-to-output and four pointer steps in one cycle.
+     - serious
+     - The read word is registered and its pointers are followed in the next cycle.
+     - placed timing at SS through the traceback
+   * - B5
+     - The FFE adder tree missed the cycle at 12 taps.
+     - moderate
+     - The tree ends in carry-save form, and the final add is in the rounding stage, sized for 14 operands.
+     - synthesis and placed timing at ``FFE_TAPS`` = 12
+   * - B6
+     - In the south row the SRAM read pins faced the closed end of the channel.
+     - minor
+     - South pairs stand ``R180`` then ``MX``.
+     - floorplan check, pin access at global route
+   * - S1
+     - The plan gave two rules for single-half window writes, one of which silently kept the old half.
+     - serious
+     - Only the read-modify-write rule stands. Each 32-bit word is writable alone, in any order.
+     - ctrl ``registers``
+   * - S2
+     - After a relock the pipeline still held symbols from before it, which could leave as the first valid groups.
+     - serious
+     - The pipelines drop their contents on a return to search, a ``first`` flag travels with symbol 0, and packing
+       and segment counting restart with it.
+     - bench ``lane_offset``, ``pause``
+   * - S3
+     - A second load before the switch could switch in a mixed kernel set.
+     - serious
+     - A load cancels the lane's pending switch before its first shadow write, and arms it again only when the whole
+       set and its references are in place.
+     - ctrl ``second_load``
+   * - S4
+     - The plan did not say what a core reset does to the working configuration and active coefficients.
+     - moderate
+     - Both return to defaults, and ``HSTATUS.core_reset_seen`` tells firmware to apply and load again.
+     - ctrl ``reset_core``
+   * - S5
+     - A FIFO that runs dry was called a loss of lock, although the latest lane's FIFO is empty once in 17 cycles.
+     - serious
+     - Running dry is an empty FIFO for more than 16 consecutive core cycles.
+     - bench ``pause``
