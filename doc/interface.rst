@@ -166,7 +166,7 @@ Register map
      - core
      - RO
      - 0
-     - number of symbols popped since the last lock (held while unlocked)
+     - number of advances since the last lock (held while unlocked); symbol c - 1 - s is then in stage s
    * - 0x820
      - ``LMS_SYMBOL``
      - core

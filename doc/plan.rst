@@ -98,8 +98,9 @@ In *search*, every lane pops its FIFO on every cycle that it holds a symbol and 
 popped symbols with the marker. A lane that matches stops popping, so the symbol after the marker waits at the head of
 its FIFO. When all four lanes have matched, the block is *locked* and the next cycle can be the first advance. If a
 lane that has matched runs out of room (its elastic buffer holds a word that its FIFO can't take) before the others
-match, every lane returns to search and drops its match. Lanes whose markers arrive up to 8 symbols apart lock; 16
-symbols of skew plus the arrival of words two symbols at a time fit in 24.
+match, every lane returns to search and drops its match. Lanes whose markers arrive within plus or minus 8 symbols of
+their mean lock, so two lanes may be 16 symbols apart. Those 16 symbols, plus the arrival of words two symbols at a
+time, fit in 24.
 
 While locked, ``advance`` is high in a cycle exactly when all four FIFOs hold a symbol. ``advance`` is a register, so
 that it can enable the clock gates of the lane pipelines: it is computed one cycle ahead from the FIFO counts. Each
