@@ -4,7 +4,7 @@
 import random
 import sys
 
-TAPS = 8
+TAPS = 6
 SEGMENT = 64
 LMS_DELAY = 11
 

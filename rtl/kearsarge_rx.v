@@ -4,7 +4,7 @@
 // reset synchronizers of every domain.
 
 module kearsarge_rx #(
-  parameter FFE_TAPS = 8
+  parameter FFE_TAPS = 6
 ) (
   input         lane_clk0,
   input         lane_clk1,

@@ -2,7 +2,7 @@
 
 PYTHON ?= python3
 VERILATOR ?= verilator
-FFE_TAPS ?= 8
+FFE_TAPS ?= 6
 
 BENCH_WORK = build/bench
 BENCH_TOP = kearsarge_rx_tb
