@@ -1,0 +1,59 @@
+# Kearsarge-RX sign-off: how the implementation is judged against the locked limits
+include = "signoff/kearsarge_rx.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/kearsarge_rx/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/kearsarge_rx/base/6_final.odb"
+gds = "build/flow/results/asap7/kearsarge_rx/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAMs, behind tb_bank and coef_ram
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+# Scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_eb*.write_gray*", "u_eb*.read_gray*"]
+reason = "Gray pointers of the elastic buffers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_toggle*", "u_ahb.acknowledge_toggle*"]
+reason = "request and acknowledge toggles of the AHB handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each into a two-flop synchronizer"
+
+# Control testbench: registers, AHB responses and resets
+[[extra_bench]]
+top = "kearsarge_rx_ctrl_tb"
+files = ["tb/kearsarge_rx_ctrl_tb.sv"]
+plusargs = ["+test=registers", "+test=window", "+test=first_access", "+test=lane_reset", "+test=core_reset",
+            "+test=hclk_reset", "+test=core_reset_sweep", "+test=core_reset_copy_sweep", "+test=min_resets +seed=1",
+            "+test=min_resets +seed=2", "+test=handshake_sweep", "+test=second_load"]
