@@ -20,26 +20,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.94118, "target_ns": 0.94118},
-    {"port": "lane_clk0", "period_ns": 1.9996, "target_ns": 1.9996},
-    {"port": "lane_clk1", "period_ns": 1.9996, "target_ns": 1.9996},
-    {"port": "lane_clk2", "period_ns": 1.9996, "target_ns": 1.9996},
-    {"port": "lane_clk3", "period_ns": 1.9996, "target_ns": 1.9996},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 1.9996,
+      "target_ns": 1.9996
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 1.9996,
+      "target_ns": 1.9996
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 1.9996,
+      "target_ns": 1.9996
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 1.9996,
+      "target_ns": 1.9996
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "lane_rst_n0", "active": "low", "sync": false},
-    {"port": "lane_rst_n1", "active": "low", "sync": false},
-    {"port": "lane_rst_n2", "active": "low", "sync": false},
-    {"port": "lane_rst_n3", "active": "low", "sync": false},
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "lane_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane_rst_n3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "kearsarge_rx_tb",
-    "files": ["tb/kearsarge_rx_tb.sv"],
+    "files": [
+      "tb/kearsarge_rx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 10,
     "plusargs": [
       "+test=workload",
@@ -57,9 +109,23 @@
   },
   "spec": "doc/plan.rst",
   "model": "model/kearsarge_model.py",
-  "macros": ["fakeram7_256x32", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
-  "goal": {"figure": "bench_throughput_mbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_throughput_mbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

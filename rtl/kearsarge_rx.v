@@ -156,12 +156,19 @@ module kearsarge_rx #(
     .rst         (core_rst_hclk)
   );
 
-  // hresetn is used directly in hclk and synchronized only into core_clk
+  // hresetn is used directly in hclk and synchronized only into core_clk.
+  // The synchronizer takes it from an hclk register, because the pin arrives
+  // 2 ns into the hclk cycle and the crossing is bounded at 500 ps.
+  reg  hresetn_hclk;
   wire hreset_core;
+
+  always @(posedge hclk) begin
+    hresetn_hclk <= hresetn;
+  end
 
   reset_sync u_hreset_core_sync (
     .clk         (core_clk),
-    .rst_n_async (hresetn),
+    .rst_n_async (hresetn_hclk),
     .scan_mode   (scan_mode),
     .rst         (hreset_core)
   );

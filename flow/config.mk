@@ -1,0 +1,63 @@
+# Kearsarge-RX flow settings for ORFS on asap7
+
+export DESIGN_NAME = kearsarge_rx
+export PLATFORM = asap7
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+export SDC_FILE = constraints/func.sdc
+export NUM_CORES = 8
+
+# SRAM views, read in place from the platform
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# LVT gives the flops and clock buffers, SLVT is for critical paths
+export ASAP7_USE_VT = LVT SLVT
+
+# Timing corners. The SRAMs have one typical view, used at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# The module names are kept for the floorplan. The stock full-adder map and
+# ABC's own pass inside synth give slow arithmetic at this size.
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# The outline comes from flow/floorplan.tcl, the flops become scan flops
+# before the floorplan is written.
+export PRE_FLOORPLAN_TCL = flow/floorplan.tcl
+export POST_FLOORPLAN_TCL = flow/scan.tcl
+export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = flow/pin_place.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PDN_TCL = flow/pdn.tcl
+
+# Placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = flow/scan.tcl
+
+# Clock tree and timing repair
+# The SDC is read again once the tree is built, so repair runs in the hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/cts_pre.tcl
+export POST_CTS_TCL = flow/cts.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export FLOW_SDC = constraints/func.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Final report
+# The platform gives M8 and M9 no resistance.
+export PRE_FINAL_REPORT_TCL = flow/final_pre.tcl
