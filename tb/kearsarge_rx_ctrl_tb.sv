@@ -121,7 +121,11 @@ module kearsarge_rx_ctrl_tb;
   logic [1:0] lane_symbols [4][MAX_SYMBOLS];
   logic [31:0] frame_marker [FRAMES];
   int sent_t [4];
+  int taken_t [4];
   int pause_edges [4];
+  int hold_t [4];
+  int hold_edges [4];
+  real core_stop = 0.0;
 
   // Reset pulses
   bit pulse_request [RESET_COUNT] /*verilator public_flat_rw*/ = '{default: 0};
@@ -242,7 +246,10 @@ module kearsarge_rx_ctrl_tb;
         lane_skew[lane] = random_range(0, 6);
         lane_phase[lane] = real'(random_range(0, 1990)) / 1000.0;
         sent_t[lane] = -8;
+        taken_t[lane] = -8;
         pause_edges[lane] = 0;
+        hold_t[lane] = 0;
+        hold_edges[lane] = 0;
       end
       lane_skew[first_lane] = 0;
       lane_skew[(first_lane + 1) % 4] = 6;
@@ -316,6 +323,16 @@ module kearsarge_rx_ctrl_tb;
       return t;
     endfunction
 
+    // Last symbol that every lane has clocked in
+    static function int trailing_t();
+      int t;
+      t = taken_t[0];
+      for (int lane = 1; lane < 4; lane++)
+        if (taken_t[lane] < t)
+          t = taken_t[lane];
+      return t;
+    endfunction
+
     static function int leading_frame();
       int t;
       t = leading_t();
@@ -332,6 +349,32 @@ module kearsarge_rx_ctrl_tb;
     static task pause_lanes(input int edges);
       for (int lane = 0; lane < 4; lane++)
         pause_edges[lane] = edges;
+    endtask
+
+    // The same, once each lane has clocked in symbol t
+    static task hold_lanes(input int t, input int edges);
+      for (int lane = 0; lane < 4; lane++) begin
+        hold_t[lane] = t;
+        hold_edges[lane] = edges;
+      end
+    endtask
+
+    static task wait_hold_done();
+      while (hold_edges[0] + hold_edges[1] + hold_edges[2] + hold_edges[3] > 0)
+        #1;
+    endtask
+
+    // Until every lane has clocked in symbol t
+    static task wait_taken(input int t);
+      while (trailing_t() < t)
+        #0.5;
+    endtask
+
+    // core_clk stays low for the given time, from its next rising edge, while the lanes run on
+    static task stop_core_clock(input real length);
+      core_stop = length;
+      while (core_stop > 0.0)
+        #0.5;
     endtask
 
     //----------------------------------------------------------------------------------------------------------------
@@ -823,6 +866,16 @@ module kearsarge_rx_ctrl_tb;
       return set;
     endfunction
 
+    // A near-default set with every coefficient negated. The FFE output and the references change sign together, so
+    // a clean channel still decides exactly, but taps of one set with references of the other mirror every level.
+    static function logic [255:0] inverted_set();
+      logic [255:0] set;
+      set = near_default_set();
+      for (int index = 0; index < 16; index++)
+        set[16 * index +: 16] = -set[16 * index +: 16];
+      return set;
+    endfunction
+
     // Another near-default set that differs from base in every coefficient
     static function logic [255:0] different_set(input logic [255:0] base);
       logic [255:0] set;
@@ -1013,6 +1066,7 @@ module kearsarge_rx_ctrl_tb;
       int count_after;
       real time_before;
       real since;
+      int frame;
 
       // Lanes stay in reset, so the core status keeps its reset values
       power_up(0);
@@ -1186,6 +1240,27 @@ module kearsarge_rx_ctrl_tb;
       check_reg(STICKY, value & ~32'h8, "STICKY after clearing dry");
       write_reg(STICKY, 32'hFFFF_FFFF);
       check_reg(STICKY, 0, "STICKY after writing ones");
+
+      // The lanes run dry first, so every lane searches. core_clk then stops for 14 lane words: each elastic buffer
+      // fills, keeps its eight words in order and drops the later ones. The stall ends 36 symbols ahead of the next
+      // marker. Every lane has the same backlog, so the markers still reach the deskew within the lanes' own skew
+      // and the block must lock on them. A write pointer that moved on while its buffer was full would leave that
+      // lane's backlog far from the others', and the lock would fail.
+      note("core_clk stopped while the lanes search");
+      allow_relock();
+      since = now();
+      frame = leading_frame() + 1;
+      wait_taken(frame * FRAME + 40);
+      hold_lanes(frame * FRAME + 48, 20);
+      wait_hold_done();
+      wait_taken(frame * FRAME + FRAME - 64);
+      stop_core_clock(14.0 * LANE_PERIOD);
+      wait_lock(since, 256, 6000.0, "lock after core_clk stopped");
+      if (lock_frame != frame + 1)
+        fail($sformatf("lock on frame %0d after core_clk stopped in frame %0d", lock_frame, frame));
+      expect_steady();
+      check_reg(STICKY, 32'h9, "core_clk stopped while the lanes search");
+      write_reg(STICKY, 32'hF);
       wait_groups(64, 2000.0, "end of run");
     endtask
 
@@ -1513,6 +1588,7 @@ module kearsarge_rx_ctrl_tb;
       real released;
       real since;
       int lane;
+      int frame;
       int order [4];
 
       start_traffic();
@@ -1601,6 +1677,52 @@ module kearsarge_rx_ctrl_tb;
       wait_switches(4'(1 << lane), "switch armed across a lane reset");
       check_reg(SWITCH_SYMBOL + 12'(4 * lane), 0, "switch armed across a lane reset");
       check_active_sets("switch armed across a lane reset");
+
+      // Each lane in turn: a set armed while unlocked switches in at symbol 0 of a lock that the lanes end after
+      // symbol 1, before the new set tag has reached the references. A load of another set then runs across the
+      // start of the next lock, whose lanes pause after symbol 1. It arms after symbol 1 and switches at symbol 64,
+      // so symbols 0 to 63 must meet the references of the first set. The two sets are inverses, so references
+      // taken from the wrong one mirror every decision.
+      for (lane = 0; lane < 4; lane++) begin
+        note($sformatf("lane %0d: switch just before a loss of lock, and a load across the next lock start", lane));
+        write_profile(lane, 7, inverted_set());
+        write_profile(lane, 8, near_default_set());
+        allow_relock();
+        since = now();
+        frame = leading_frame() + 1;
+        wait_taken(frame * FRAME + 40);
+        hold_lanes(frame * FRAME + 48, 20);
+        wait_hold_done();
+        load(4'(1 << lane), 7);
+        read_reg(STATUS, status);
+        if (status[0] || status[7:4] != 4'(1 << lane))
+          fail($sformatf("STATUS %08h after a loss of lock and a load of lane %0d", status, lane));
+
+        frame++;
+        hold_lanes(frame * FRAME + MARKER_SYMBOLS + 1, 40);
+        wait_taken(frame * FRAME + MARKER_SYMBOLS + 1);
+        wait_hold_done();
+        wait_switches(4'(1 << lane), "switch at symbol 0 of a short lock");
+        check_reg(SWITCH_SYMBOL + 12'(4 * lane), 0, "switch at symbol 0 of a short lock");
+
+        // The copy must already run at symbol 0 and still be writing references when the lanes pause after
+        // symbol 1. The load goes out once every lane has clocked in the symbol 30 ahead of symbol 1.
+        frame++;
+        hold_lanes(frame * FRAME + MARKER_SYMBOLS + 1, 6);
+        wait_taken(frame * FRAME + MARKER_SYMBOLS + 1 - 30);
+        load(4'(1 << lane), 8);
+        wait_lock(since, 64, 6000.0, "lock after a load across its start");
+        if (lock_frame != frame)
+          fail($sformatf("lock on frame %0d, expected %0d", lock_frame, frame));
+        expect_steady();
+        wait_switches(4'(1 << lane), "load across a lock start");
+        check_reg(SWITCH_SYMBOL + 12'(4 * lane), 64, "load across a lock start");
+        check_coef(lane, active_set[lane], "load across a lock start");
+        check_reg(STICKY, 32'h9, "two losses of lock by dry lanes");
+        write_reg(STICKY, 32'hF);
+      end
+      check_active_sets("after the loads across a lock start");
+      wait_groups(64, 2000.0, "end of run");
     endtask
 
     //----------------------------------------------------------------------------------------------------------------
@@ -2322,6 +2444,10 @@ module kearsarge_rx_ctrl_tb;
   initial begin
     #0.2;
     forever begin
+      if (core_stop > 0.0) begin
+        #(core_stop);
+        core_stop = 0.0;
+      end
       core_clk = 1;
       #(CORE_HIGH);
       core_clk = 0;
@@ -2352,8 +2478,12 @@ module kearsarge_rx_ctrl_tb;
         if (pause_edges[lane] > 0) begin
           pause_edges[lane] = pause_edges[lane] - 1;
           #(LANE_PERIOD);
+        end else if (hold_edges[lane] > 0 && taken_t[lane] >= hold_t[lane]) begin
+          hold_edges[lane] = hold_edges[lane] - 1;
+          #(LANE_PERIOD);
         end else begin
           clock = 1;
+          taken_t[lane] = sent_t[lane];
           #(LANE_DATA_DELAY);
           data = Tests::lane_word(lane, slot);
           sent_t[lane] = 2 * slot + 1 - lane_skew[lane];
