@@ -467,6 +467,48 @@ clock-to-output, which leaves about 774 ps after the 5% derate. Each stage is pl
 that placement and wires fit. The add-compare-select loop is about 450 to 600 ps in the one-carry-chain form, against
 640 to 860 ps for an add followed by a compare.
 
+Floorplan
+---------
+
+The outline is rectangular, 1.4 times as wide as it is high, and sized so that standard cells after scan replacement
+plus the nine SRAMs fill 56% of the core. The first synthesis at ``FFE_TAPS`` = 6 has 82,744 cells. As scan flops they
+cover 11,899 um2, and the SRAMs 3,511 um2, so the core is 27,517 um2 (196.7 um by 139.9 um) and the die, with its
+1.08 um margin, is 198.8 um by 142.0 um. The plan's first estimate of 170 um by 122 um assumed 52,000 cells, and the
+lane MLSE alone turned out half again as large as planned. The outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+                      north: AHB pins over the AHB bridge
+   +-------------------------------------------------------------------+
+   | EB0 DS0 |                            | AHB  | CS | T0 T0 | T1 T1 |
+   | EB1 DS1 |  FFE (lanes 0 to 3)        | copy |    |  (flush north) |
+   |  deskew |        LMS engine          |   MLSE, traceback logic,  |-> dec (east, middle)
+   | EB2 DS2 |                            |   reversal buffers, dec   |
+   | EB3 DS3 |                            |         | T2 T2 | T3 T3 |
+   +-------------------------------------------------------------------+
+      south: core_clk (middle), hclk (under the bridge), resets, scan
+
+The eight traceback banks (T) stand upright in two rows at the east, lanes 0 and 1 flush with the north edge and lanes
+2 and 3 flush with the south edge. Each lane's two banks face each other across a 12 um channel, the north pairs
+``MY`` then ``R0`` and the south pairs ``R180`` then ``MX``, so that in both rows the read pins lie at the channel's
+end on the middle corridor. The coefficient SRAM (CS) stands flush north, west of the north row, with its pins facing
+west to the bridge and copy engine. Every SRAM has a 1 um halo. The lane pins are on the west edge in lane order,
+each lane clock in the middle of its bus, so the elastic buffers and deskew FIFOs sit beside their pins. The first
+placement puts the four FFEs in the west half and the MLSEs between and around the bank rows, rather than in four
+horizontal strips, since the placer groups each lane's arithmetic by its connections.
+
+Signals route on M2 to M7. The grid has M1 and M2 rails, M5 and M6 straps that also reach the SRAMs' M4 supply pins,
+and an M8/M9 mesh whose straps are the block's supply pins.
+
+Clocking
+--------
+
+``core_clk`` enters at the middle of the south edge and is built as a buffered tree, with its wires modelled on M5.
+The SRAM clock pins are taken off before the tree is built and hung on the register tree afterwards, so that they are
+not clocked ahead of their flops. Goals are 300 ps insertion and 60 ps skew at SS, against limits of 350 and 80 ps.
+Each lane clock is a small tree in its west region, and ``hclk`` a tree to the AHB bridge. Clock gates sit at the
+roots of the lane pipelines, the storage arrays and the coefficient and reference registers.
+
 Throughput
 ----------
 
