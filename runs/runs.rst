@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow. Setup figures are at SS (0.63 V, 100 C) in ``func`` with 5% OCV and the
+uncertainties; before the clock tree they use ideal clocks and placement parasitics. Hold before the clock tree is
+not meaningful and is left out. Area is the standard-cell area the flow reports, SRAMs included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - trial, first RTL
+     - before dfebb71
+     - clock tree
+     - -1,702
+     - -2,079
+     - +14 at FF
+     - 0.195 (placement)
+     - not routed
+     - 15,805
+   * - CI trial, ``FFE_TAPS`` = 6
+     - dfebb71
+     - global placement
+     - +88.2
+     - 0
+     - n/a
+     - 0.194 (placement)
+     - not routed
+     - 15,241
+   * - B5 check, ``FFE_TAPS`` = 12
+     - dfebb71 with 12 taps
+     - global placement
+     - +19.0
+     - 0
+     - n/a
+     - 0.194 (placement)
+     - not routed
+     - 17,442
+
+Records: ``trial_placement.rst``.
