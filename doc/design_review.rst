@@ -20,7 +20,7 @@ named *bench* is a run of the main testbench, and *ctrl* one of the control test
        another profile's low half.
      - serious
      - Every window write is a read-modify-write of the 64-bit row, and only word transfers are accepted.
-     - ctrl ``registers``
+     - ctrl ``registers``, ``window``
    * - O2
      - A kernel-set copy during traffic mixed old and new taps over several symbols and had no single switch symbol.
      - serious
@@ -93,7 +93,7 @@ named *bench* is a run of the main testbench, and *ctrl* one of the control test
      - The plan gave two rules for single-half window writes, one of which silently kept the old half.
      - serious
      - Only the read-modify-write rule stands. Each 32-bit word is writable alone, in any order.
-     - ctrl ``registers``
+     - ctrl ``registers``, ``window``
    * - S2
      - After a relock the pipeline still held symbols from before it, which could leave as the first valid groups.
      - serious

@@ -1,0 +1,89 @@
+Kearsarge-RX verification
+=========================
+
+Two self-checking testbenches run on the RTL under Verilator, and sign-off runs both on the netlists too. The main
+bench checks the datapath bit for bit against the reference model. The control bench checks registers, AHB responses
+and resets on a clean channel, where the default kernel set must decide exactly the sent symbols. Both were written
+from the specification and the interface document, not from the RTL.
+
+Reference model and cases
+-------------------------
+
+``model/kearsarge_model.py`` follows the specification's formats and stage latencies: the FFE and Volterra terms, the
+MLSE with its tie rules, segment traceback, LMS with its 11-symbol update latency and set tags, and kernel-set
+switching. ``model/make_cases.py`` writes ``tests/cases/<run>/`` with the lane word streams (preamble, marker, per-lane
+skew, ISI channel and noise), the SRAM image, the expected decision groups, coefficient readback and the expected
+switch and LMS symbols. ``make model-check`` runs the model's own checks and regenerates the cases, which must equal the
+committed ones.
+
+Main bench
+----------
+
+Every valid decision group is compared in order with the model, and the first group of each lock must be symbol 0
+after its marker. The bench never searches for an alignment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``workload``
+     - sustained traffic at nominal lane clocks with LMS on, throughput over the steady-state window
+       (``FIGURE throughput_mbps``), LMS frozen at a segment boundary, 64 coefficients read back
+   * - ``ppm_fast``, ``ppm_slow``
+     - all lanes at +200 ppm or -200 ppm with their own phases and wander, skews up to 16 symbols apart
+   * - ``lane_offset``
+     - one lane 2% fast, then one 2% slow: loss of lock with ``STICKY.overflow``, relock from symbol 0
+   * - ``switch``
+     - loads timed mid-traffic, ``SWITCH_SYMBOL`` against the case, decisions across the switch
+   * - ``hreset``
+     - ``hresetn`` alone during a copy with LMS on, decisions unbroken, first access after release
+   * - ``spread``
+     - noise that drives branch metrics to saturation and the state-metric spread to its bound of 255
+   * - ``pause``
+     - all lane clocks paused 12 ns (no loss) and 48 ns (loss with ``STICKY.dry``, relock)
+   * - ``lane_reset``, ``core_reset``, ``all_reset``
+     - each reset for 32 ns in mid-traffic, and all together, with an access right after and relock
+
+Control bench
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``registers``
+     - reset values, read-write and write-one-to-clear fields, every ERROR case, single-half window writes, a stopped
+       core clock while the lanes run
+   * - ``window``
+     - 120 random single-half writes in any order, window traffic during copies
+   * - ``first_access``
+     - a NONSEQ transfer in the first cycle after ``hresetn`` rises, and after each other reset
+   * - ``lane_reset``, ``core_reset``, ``hclk_reset``
+     - each reset alone in mid-traffic, with the effects the specification gives, and the recovery after a core reset
+   * - ``core_reset_sweep``, ``core_reset_copy_sweep``
+     - ``core_rst_n`` in each hclk cycle of a waiting transfer, alone and during a copy
+   * - ``min_resets`` (two seeds)
+     - every reset at 32 ns, alone and together, from a random start state
+   * - ``handshake_sweep``
+     - resets at each core cycle of a handshake and at eight phases of a lane clock
+   * - ``second_load``
+     - a second load of a lane whose switch is pending
+
+Other checks
+------------
+
+``make fourstate`` runs the design in Icarus with four-state values and fails if ``hreadyout``, ``hresp``,
+``dec_valid``, or ``dec_data`` while valid, is ever unknown after reset. ``make fourstate-bad`` shows it failing on a
+copy whose request toggle has lost its reset. Coverage and mutants are judged by ``signoff`` over both benches.
+
+Mutants that survive
+--------------------
+
+Of the 50 drawn, four survive. One flips bit 24 of ``SWITCH_SYMBOL``, which only a switch after 2^24 symbols in one
+lock could show. Three change nothing at the ports: a stale symbol marked valid one advance early in lane 3's stage 3
+or lane 1's stage 8, whose error no LMS slot and no drained segment ever uses, and traceback bank reads outside a job,
+whose data no job uses. Runs with lane pauses after each of the first 14 symbols gave the same ``dec_data`` stream and
+AHB responses with and without each of the three. The catch of the write-pointer mutant in ``registers`` depends on the
+lanes' skews, and was seen with the default seed only.
