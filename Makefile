@@ -20,11 +20,12 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
        VERILOG_FILES='$(VERILOG_FILES)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place cts route final FORCE
+.PHONY: synth floorplan place cts grt route final FORCE
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_3_place_gp.odb
 cts: $(RESULTS)/4_cts.odb
+grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
@@ -33,7 +34,7 @@ $(STAMPS)/synth.sha256: $(VERILOG_FILES) flow/config.mk constraints/func.sdc
 $(STAMPS)/floorplan.sha256: flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/macro_place.tcl \
                             flow/pin_place.tcl flow/pdn.tcl
 $(STAMPS)/place.sha256: flow/config.mk flow/scan.tcl
-$(STAMPS)/cts.sha256: flow/config.mk flow/cts_pre.tcl flow/cts.tcl constraints/func.sdc
+$(STAMPS)/cts.sha256: flow/config.mk flow/cts_pre.tcl flow/cts.tcl flow/scan.tcl constraints/func.sdc
 $(STAMPS)/route.sha256: flow/config.mk
 $(STAMPS)/final.sha256: flow/config.mk flow/final_pre.tcl
 
@@ -56,8 +57,12 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha256
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_3_place_gp.odb $(STAMPS)/cts.sha256
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
 
-$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
-	$(ORFS) do-route
+# Global route on its own, so that its overflow and slack can be read before detailed routing
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	$(ORFS) do-finish do-gds
@@ -125,3 +130,119 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ==============================================================================
+# Own sign-off checks: Gray buses, clock trees, SLVT share and scan shift, on the routed design by default
+
+OWN_DB ?= $(RESULTS)/6_final.odb
+OWN_SPEF ?= $(RESULTS)/6_final.spef
+OWN_CHAINS ?= $(RESULTS)/scan_chains.txt
+OWN_WORK ?= build/own_checks
+OWN_OPENROAD = FLOW_HOME=$(FLOW_HOME) DB=$(OWN_DB) SPEF=$(OWN_SPEF) openroad -no_init -exit
+# Liberty and asynchronous-clock warnings kept out of the console, not the logs
+OWN_QUIET = grep -v 'STA-1212\|STA-1010\|^OpenROAD \|^Features\|^This program\|^Components'
+
+.PHONY: gray-report clock-report vt-report scan-sim own-signoff
+gray-report:
+	@mkdir -p $(OWN_WORK)
+	@status=0; for corner in SS FF; do \
+	  CORNER=$$corner SDC=constraints/func.sdc REPORT=$(OWN_WORK)/gray_bus_$$corner.txt \
+	    $(OWN_OPENROAD) scripts/gray_bus_report.tcl > $(OWN_WORK)/gray_bus_$$corner.log 2>&1 || status=1; \
+	  $(OWN_QUIET) $(OWN_WORK)/gray_bus_$$corner.log; \
+	done; exit $$status
+
+clock-report:
+	@mkdir -p $(OWN_WORK)
+	@CORNER=SS SDC=constraints/func.sdc $(OWN_OPENROAD) scripts/clock_report.tcl > $(OWN_WORK)/clock_report.log 2>&1; \
+	status=$$?; $(OWN_QUIET) $(OWN_WORK)/clock_report.log; exit $$status
+
+vt-report:
+	@mkdir -p $(OWN_WORK)
+	@FLOW_HOME=$(FLOW_HOME) DB=$(OWN_DB) openroad -no_init -exit scripts/vt_share.tcl > $(OWN_WORK)/vt_share.log 2>&1; \
+	status=$$?; $(OWN_QUIET) $(OWN_WORK)/vt_share.log; exit $$status
+
+scan-sim:
+	FLOW_HOME=$(FLOW_HOME) DB=$(OWN_DB) CHAINS=$(OWN_CHAINS) WORK=$(OWN_WORK)/scan scripts/scan_sim.sh
+
+# Every own check, and the four-state run and floorplan check, after the signoff command
+own-signoff:
+	@passed=0; failed=0; \
+	for target in gray-report clock-report vt-report scan-sim fourstate check-floorplan; do \
+	  echo "=== $$target"; \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$target FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Each own check must fail on its bad input, and on the miss that the input carries
+.PHONY: gray-report-bad clock-report-bad vt-report-bad scan-sim-bad own-checks-bad
+gray-report-bad:
+	@mkdir -p $(OWN_WORK)
+	@if CORNER=SS SDC=tests/cases/gray_slow_bit.sdc REPORT=$(OWN_WORK)/gray_bus_bad.txt \
+	    $(OWN_OPENROAD) scripts/gray_bus_report.tcl > $(OWN_WORK)/gray_bus_bad.log 2>&1; then \
+	  echo "gray_bus_report passed a bus with a slow bit"; exit 1; fi
+	@grep '^MISS' $(OWN_WORK)/gray_bus_bad.log; grep -q '^MISS: write0 spread' $(OWN_WORK)/gray_bus_bad.log \
+	  || { echo "gray_bus_report failed, but not on the slow bit"; exit 1; }
+	@echo "gray_bus_report failed on the slow bit, as it must"
+
+clock-report-bad:
+	@mkdir -p $(OWN_WORK)
+	@if CORNER=SS SDC=tests/cases/lane_clock_late.sdc $(OWN_OPENROAD) scripts/clock_report.tcl \
+	    > $(OWN_WORK)/clock_report_bad.log 2>&1; then \
+	  echo "clock_report passed a loaded lane clock leaf"; exit 1; fi
+	@grep '^MISS' $(OWN_WORK)/clock_report_bad.log; grep -q '^MISS: lane_clk0' $(OWN_WORK)/clock_report_bad.log \
+	  || { echo "clock_report failed, but not on lane_clk0"; exit 1; }
+	@echo "clock_report failed on the loaded lane clock leaf, as it must"
+
+vt-report-bad:
+	@mkdir -p $(OWN_WORK)
+	@if FLOW_HOME=$(FLOW_HOME) DB=tests/cases/slvt_heavy.def openroad -no_init -exit scripts/vt_share.tcl \
+	    > $(OWN_WORK)/vt_share_bad.log 2>&1; then \
+	  echo "vt_share passed a design of 75% SLVT cells"; exit 1; fi
+	@grep '^MISS' $(OWN_WORK)/vt_share_bad.log; grep -q '^MISS: SLVT share' $(OWN_WORK)/vt_share_bad.log \
+	  || { echo "vt_share failed, but not on the SLVT share"; exit 1; }
+	@echo "vt_share failed on the SLVT share, as it must"
+
+scan-sim-bad:
+	@if FLOW_HOME=$(FLOW_HOME) DB=$(OWN_DB) CHAINS=$(OWN_CHAINS) WORK=$(OWN_WORK)/scan_bad \
+	    SCAN_EDIT=tests/cases/scan_skip_flop.tcl scripts/scan_sim.sh > $(OWN_WORK)/scan_sim_bad.log 2>&1; then \
+	  echo "scan_sim passed a chain that skips a flop"; exit 1; fi
+	@grep 'scan_chain6_errors\|^SCAN' $(OWN_WORK)/scan_sim_bad.log; \
+	grep -q 'scan_chain6_errors [1-9]' $(OWN_WORK)/scan_sim_bad.log \
+	  || { echo "scan_sim failed, but not on chain 6"; exit 1; }
+	@echo "scan_sim failed on the broken chain, as it must"
+
+own-checks-bad:
+	@failed=0; \
+	for target in gray-report-bad clock-report-bad vt-report-bad scan-sim-bad; do \
+	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0
+
+# ==============================================================================
+# Full sign-off: every stage to GDS, the signoff command on every check, then the own checks. Both parts run, and
+# the target fails if either fails.
+
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run signoff/kearsarge_rx.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-signoff || status=1; \
+	exit $$status
+
+# Reports for the run records
+TIMING_DB ?= $(RESULTS)/3_3_place_gp.odb
+
+.PHONY: timing-report picture
+timing-report:
+	TIMING_DB=$(TIMING_DB) TIMING_SDC=constraints/func.sdc $(ORFS) run RUN_SCRIPT=scripts/timing_report.tcl \
+	  RUN_LOG_NAME_STEM=timing_report
+
+picture:
+	echo 'read_db $(TIMING_DB)' > $(FLOW_WORK)/picture.tcl
+	echo 'write_def $(FLOW_WORK)/picture.def' >> $(FLOW_WORK)/picture.tcl
+	openroad -no_init -exit $(FLOW_WORK)/picture.tcl
+	python3 scripts/layout_picture.py $(FLOW_WORK)/picture.def runs/layout.png

@@ -49,9 +49,16 @@ export POST_GLOBAL_PLACE_TCL = flow/scan.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The clock gates are the tree builder's macro sinks. Clustered like the registers, they sit two levels
+# nearer the root than in clusters of four.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+                  -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
+                  -macro_clustering_size 30 -macro_clustering_max_diameter 50
 export FLOW_SDC = constraints/func.sdc
-export HOLD_SLACK_MARGIN = 15
+# The SDC's hold uncertainty is 10 ps. A further 15 ps here took a buffer on 4,300 of the 11,400 scan shift
+# steps, which sit 5 to 15 ps clear within one leaf.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Routing

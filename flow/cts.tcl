@@ -47,6 +47,98 @@ foreach {pin root} $::sram_clocks {
     $pin connect $best
     puts "CTS: [[$pin getInst] getName] clock on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
 }
+
+# Clock branches balanced
+# The tree builder pads whole branches with delay buffers to match its estimate of each clock gate's own delay,
+# and it overshoots on the small gates. Padding buffers that drive one load are taken out. Each gate or free
+# leaf whose registers then see the clock early gets buffers ahead of it, up to the arrival at three quarters
+# of its clock's registers, which keeps the latest branches where they are.
+set padding 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {[llength [$output getITerms]] != 2} {
+        continue
+    }
+    [$output get1stSignalInput 0] connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr padding
+}
+puts "CTS: $padding padding buffers with one load removed"
+
+# The pin ahead of a register's branch: its clock gate's clock pin, or else its leaf buffer's input
+proc branch_head {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    set leaf ""
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [$inst findITerm CLK]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            break
+        }
+        if {$leaf eq ""} {
+            set leaf [$inst findITerm A]
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return $leaf
+}
+
+set branches [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]] && [set head [branch_head $inst]] ne ""} {
+        dict lappend branches $head [get_pins [$inst getName]/CLK]
+    }
+}
+
+set inserted 0
+for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals [dict create]
+    set means [dict create]
+    dict for {head pins} $branches {
+        set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+        set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+        dict lappend arrivals $clock {*}$times
+        dict set means $head [list $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    }
+    if {$pass == 0} {
+        set targets [dict map {clock times} $arrivals {
+            lindex [lsort -real $times] [expr {int(0.75 * [llength $times])}]
+        }]
+    }
+    set count 0
+    dict for {head entry} $means {
+        lassign $entry clock mean
+        set early [expr {[dict get $targets $clock] - $mean}]
+        if {$early < 12.0} {
+            continue
+        }
+        lassign [$head getAvgXY] found x y
+        set pin [get_pins "[[$head getInst] getName]/[[$head getMTerm] getName]"]
+        for {set buffer 0} {$buffer < 1 + int(($early - 12.0) / 25.0)} {incr buffer} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pin -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name clkbalance_$inserted -net_name clkbalance_net_$inserted
+            incr inserted
+            incr count
+        }
+    }
+    puts "CTS: balancing pass $pass, [dict size $means] branches, $count buffers"
+    if {$count == 0} {
+        break
+    }
+}
+puts "CTS: targets [dict map {clock time} $targets {format %.1f $time}], $inserted balancing buffers"
+
+# Scan chains stitched again, leaf by leaf
+source flow/scan.tcl
 estimate_parasitics -placement
 
 # Port delays now count from the mean clock arrival

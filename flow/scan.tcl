@@ -1,5 +1,6 @@
-# Scan insertion by odb. Sourced after the floorplan, where every flop becomes a scan flop, and after global
-# placement, where the chains are stitched by location.
+# Scan insertion by odb. Sourced after the floorplan, where every flop becomes a scan flop, after global
+# placement, where the chains are stitched by location, and after the clock tree, where they are stitched again
+# by leaf.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -24,6 +25,23 @@ proc net_source {net} {
         return [net_source [[$inst findITerm CLK] getNet]]
     }
     return [list inst $inst]
+}
+
+# The clock gate above a flop, through the buffers of the tree
+proc clock_gate_of {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            return [$inst getName]
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            break
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
 }
 
 proc is_scan_flop {inst} {
@@ -164,21 +182,27 @@ if {[dict exists $flops_of ""]} {
 }
 
 # Each chain runs north along the west half of its flops and back south along the east half, since its pins
-# are on the south edge. The flops behind one clock gate travel as a group at their centre, so that a shift
-# step seldom crosses between branches of the clock tree, where the skew would call for hold buffers.
+# are on the south edge. The flops behind one clock gate, and after the tree those on one free leaf, travel as
+# a group at their centre, so that a shift step seldom crosses between branches of the clock tree, where the
+# skew would call for hold buffers.
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# Chains from scan_in to scan_out. SDFH has only QN, so every flop inverts the shifted data."
 dict for {chain members} $chains {
     set members [lmap flop $members { if {$flop in $second_stages} continue; set flop }]
     set units {}
     set gated [dict create]
+    set leaf_y [dict create]
     foreach flop $members {
         set clock_net [[$flop findITerm CLK] getNet]
-        if {[llength [$clock_net getBTerms]]} {
+        set gate [clock_gate_of $flop]
+        if {$gate ne ""} {
+            dict lappend gated $gate $flop
+        } elseif {[llength [$clock_net getBTerms]]} {
             lappend units [list {*}[$flop getLocation] [list $flop]]
         } else {
             dict lappend gated [$clock_net getName] $flop
         }
+        dict lappend leaf_y [$clock_net getName] [lindex [$flop getLocation] 1]
     }
     dict for {name flops} $gated {
         set x 0
@@ -190,14 +214,22 @@ dict for {chain members} $chains {
         }
         lappend units [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}] $flops]
     }
+    dict for {name ys} $leaf_y {
+        dict set leaf_y $name [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
     set by_x [lsort -integer -index 0 $units]
     set half [expr {[llength $by_x] / 2}]
     set order {}
     foreach unit [concat [lsort -integer -index 1 [lrange $by_x 0 [expr {$half - 1}]]] \
                          [lsort -integer -decreasing -index 1 [lrange $by_x $half end]]] {
+        # Within a gate's group, leaf by leaf
         set direction [expr {[lindex $unit 0] < [lindex [lindex $by_x $half] 0] ? "-increasing" : "-decreasing"}]
-        foreach flop [lsort $direction -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} \
-                [lindex $unit 2]] {
+        set flops [lsort $direction -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} \
+            [lindex $unit 2]]
+        set flops [lsort $direction -command [list apply {{leaf_y a b} {
+            expr {[dict get $leaf_y [[[$a findITerm CLK] getNet] getName]] - [dict get $leaf_y [[[$b findITerm CLK] getNet] getName]]}
+        }} $leaf_y] $flops]
+        foreach flop $flops {
             lappend order $flop
             if {[dict exists $second_of $flop]} {
                 lappend order [dict get $second_of $flop]
@@ -216,8 +248,12 @@ dict for {chain members} $chains {
         }
     }
 
-    # scan_in to the first SI, each QN to the next SI
+    # scan_in, through its port buffer if it has one, to the first SI, and each QN to the next SI
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set loads [$previous getITerms]
+    if {[llength $loads] == 1 && [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set previous [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
     foreach flop $order {
         [$flop findITerm SI] connect $previous
         set output [[$flop findITerm QN] getNet]
@@ -228,22 +264,31 @@ dict for {chain members} $chains {
         set previous $output
     }
 
-    # The last QN takes over scan_out from the tie cell that held it low
-    set tie_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    while {[set driver [$tie_net getFirstOutput]] ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        set tie_net [[[$driver getInst] findITerm A] getNet]
+    # The last QN takes over scan_out from the tie cell that held it low, or from the old last flop
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set end_net [$port getNet]
+    set branch $port
+    while {[set driver [$end_net getFirstOutput]] ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        set branch [[$driver getInst] findITerm A]
+        set end_net [$branch getNet]
     }
-    set tie [[$tie_net getFirstOutput] getInst]
-    foreach load [$tie_net getITerms] {
-        if {[$load getInst] ne $tie} {
-            $load connect $previous
+    set end_driver [[$end_net getFirstOutput] getInst]
+    if {[is_scan_flop $end_driver]} {
+        if {$end_net ne $previous} {
+            $branch connect $previous
         }
+    } else {
+        foreach load [$end_net getITerms] {
+            if {[$load getInst] ne $end_driver} {
+                $load connect $previous
+            }
+        }
+        foreach port [$end_net getBTerms] {
+            $port connect $previous
+        }
+        odb::dbInst_destroy $end_driver
+        odb::dbNet_destroy $end_net
     }
-    foreach port [$tie_net getBTerms] {
-        $port connect $previous
-    }
-    odb::dbInst_destroy $tie
-    odb::dbNet_destroy $tie_net
 
     set clock [clock_of [lindex $order 0]]
     puts $report "chain $chain clock $clock length [llength $order]"
@@ -253,6 +298,32 @@ dict for {chain members} $chains {
     puts "Scan: chain $chain on $clock, [llength $order] flops"
 }
 close $report
+
+# Buffers that fed only a moved SI now drive nothing
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set input [[$inst findITerm A] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$input eq "NULL" || $output eq "NULL" || [$input getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+            set found 1
+        }
+    }
+}
+if {$removed} {
+    puts "Scan: $removed buffers left without loads removed"
+}
 
 # Buffers added by this stage's timing-driven passes onto the supplies
 global_connect
