@@ -45,4 +45,14 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - not routed
      - 17,442
 
-Records: ``trial_placement.rst``.
+   * - balanced tree
+     - 5ecf8dd
+     - global route (detailed route stopped)
+     - -14.6
+     - -17.5
+     - +5.0 at FF
+     - 0 (global route)
+     - 26,392 after the first detailed-route pass
+     - 16,063
+
+Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``.

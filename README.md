@@ -6,43 +6,56 @@ fractionally spaced FFE and two Volterra terms, and detects the symbols with a f
 A shared LMS engine adapts the equalizers, and firmware loads kernel sets over AHB-Lite. The four lanes leave as one
 8-bit bonded group per core cycle, 8 Gb/s in all. The target is ASAP7 at 1.0625 GHz with nine SRAM macros.
 
-The block is **not signed off**. The RTL, both testbenches and the flow through global placement pass in CI. Clock
-tree, routing and the full sign-off run are in progress (see Status).
+The block is **not signed off**. The RTL, both testbenches and the flow through global placement pass in CI. The
+layout has been taken through the clock tree and global route; detailed routing, GDS and the full sign-off run are
+still to come (see Status).
 
-![Placed layout](runs/trial_placement.png)
+![Layout after global route](runs/layout.png)
 
-Global placement at commit dfebb71: FFEs in light blue, MLSEs in dark blue, traceback in green, elastic buffers and
+After global route at commit 5ecf8dd: FFEs in light blue, MLSEs in dark blue, traceback in green, elastic buffers and
 deskew at the west edge, LMS engine in pink, AHB bridge and copy engine in brown, SRAMs in grey.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, workload run | >= 7,990 Mb/s | 8,000 Mb/s | signoff bench, commit 9cb7201 |
-| Setup at SS, func (placement, ideal clocks) | >= -47 ps (trial) | +88.2 ps, TNS 0 | timing report on placed database, commit dfebb71 |
-| Add-compare-select path at SS (placement) | met | +160.5 ps | same |
-| Traceback path at SS (placement) | met | +235.3 ps | same |
+| Throughput, workload run | >= 7,990 Mb/s | 8,000 Mb/s | signoff bench, commit 5ecf8dd |
+| Setup at SS, func, placement (ideal clocks) | >= -47 ps (trial) | +88.2 ps, TNS 0 | `make timing-report`, commit dfebb71 |
+| Setup at SS, func, global route | >= 0 | -14.6 ps, TNS -17.5 ps (all on the core_rst_n bound) | flow report, commit 5ecf8dd |
+| Hold at FF, global route | >= 0 | +5.0 ps | flow report, commit 5ecf8dd |
+| Add-compare-select at SS (placement) | met | +160.5 ps | `make timing-report`, commit dfebb71 |
+| Traceback at SS (placement) | met | +235.3 ps | same |
+| FFE tree at 12 taps (placement) | met | +103.3 ps | same, with `FFE_TAPS` = 12 |
 | Cells (synthesized) | <= 156,000 (1.5 x 104,000) | 82,744 | ORFS synthesis, commit dfebb71 |
-| Utilization at floorplan | 56% | 56.0% | check-floorplan, commit dfebb71 |
+| Utilization at floorplan | 56% | 56.0% | `make check-floorplan`, commit 5ecf8dd |
 | Aspect | 1.4 | 1.400 (198.8 x 142.0 um) | same |
-| Coverage, lines / branches | >= 90% / 90% | 99.7% / 97.7% | signoff coverage, CI trial at dfebb71 |
-| Mutants, all / control | >= 26 of 30 / 14 of 20 | 29 of 30 / 17 of 20 | signoff mutants, commit after dfebb71 |
-| core_clk insertion / skew at SS | <= 350 / 80 ps | 414 ps / not yet measured cleanly | first clock tree, trial run |
-| Gray buses, delay / spread | <= 500 / 100 ps | not yet measured on a routed design | |
-| SLVT share | <= 32% | 21.5% (synthesized netlist) | trial synthesis |
+| Global-route overflow | 0 | 0 | commit 5ecf8dd |
+| Detailed-route violations | 0 | 26,392 after the first pass (run stopped) | commit 5ecf8dd |
+| Coverage, lines / branches | >= 90% / 90% | 99.7% / 98.0% | signoff coverage, CI trial at 5ecf8dd |
+| Mutants, all / control | >= 85% / 70% | 96.7% / 85.0% | signoff mutants, CI trial at 5ecf8dd |
+| core_clk insertion / skew at SS | <= 350 / 80 ps | 425.4 / 131.3 ps | `make clock-report`, global-route database, 5ecf8dd |
+| Lane clocks insertion / skew at SS | <= 350 / 80 ps | 162.7 to 169.8 / 19.3 to 20.2 ps | same |
+| Gray buses, delay / spread at SS | <= 500 / 100 ps | 145.5 / 22.8 ps (seven buses; lane 0 read pointer not measured) | `make gray-report`, same database, placement wires |
+| Gray buses, delay / spread at FF | <= 500 / 100 ps | 77.7 / 12.1 ps (same seven) | same |
+| SLVT share | <= 32% | 15.7% | `make vt-report`, same database |
+| Scan shift, 13 chains | no error | no error | `make scan-sim`, first clock-tree database |
 | Static IR drop | <= 3% per rail | not yet run | |
 
-SRAM-based figures (power, IR drop) rest on typical-only SRAM views and are estimates.
+The Gray bus, clock and SLVT figures come from the global-route database with placement-estimated wires, not from a
+routed and extracted layout, so they are provisional. SRAM-based figures (power, IR drop) rest on typical-only SRAM views and are estimates.
 
 ## Status
 
-Closed: specification, interface and review table; reference model; RTL of every unit; main bench (11 runs) and
-control bench (12 runs); four-state simulation; constraints for both modes; flow through global placement with the
-floorplan, macro, pin, grid and scan scripts; CI.
+Closed: specification, interface and review table; reference model; RTL of every unit at `FFE_TAPS` = 6 (82,744
+cells, the nearest to the planned 52,000 within 6 to 12); main bench (11 runs) and control bench (12 runs) passing;
+four-state simulation; constraints for both modes; floorplan, macro, pin, grid and scan scripts; placed timing within
+the trial target; CI.
 
-Open: clock tree insertion delay (414 ps against 350 ps in the first tree), hold-buffer count, routing, GDS, the full
-`signoff run`, the Gray bus, clock, SLVT and scan-shift reports on the routed design, IR drop, and RTL freeze. Open
-items stand in `signoff/pending`.
+Open, each with its figure in `signoff/pending`: `core_clk` insertion and skew (the SRAM clock pins share two leaf
+nets), the `core_rst_n` bound into the lane and hclk synchronizers, the unbuffered `scan_en` net, the Gray bus report
+on lane 0's read pointer, detailed routing (26,392 violations after the first pass, mostly M2 and M3, with M5 to M7
+nearly empty), GDS, IR drop and the full `signoff run`. RTL freeze has not been declared. The level is flat, so its
+sign-off timing is the flat timing.
 
 ## Test command
 
@@ -50,7 +63,8 @@ items stand in `signoff/pending`.
 
 It runs `make ci`: `signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants`, the control
 bench, the four-state simulation and its failing case, the flow through global placement with its checks, and
-`signoff run --early` on the placed database. It takes about 18 minutes on 15 cores.
+`signoff run --early` on the placed database. It took 17.7 minutes on 15 cores at commit dfebb71. `make signoff` runs every stage to GDS, then every
+`signoff` check and the project's own checks (`make own-signoff`); it takes hours and runs outside CI.
 
 ## Tools
 
