@@ -63,7 +63,7 @@ sign-off timing is the flat timing.
 
 It runs `make ci`: `signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants`, the control
 bench, the four-state simulation and its failing case, the flow through global placement with its checks, and
-`signoff run --early` on the placed database. It took 17.7 minutes on 15 cores at commit dfebb71. `make signoff` runs every stage to GDS, then every
+`signoff run --early` on the placed database. It took 17.4 minutes on 15 cores on a clean clone of commit 5ecf8dd. `make signoff` runs every stage to GDS, then every
 `signoff` check and the project's own checks (`make own-signoff`); it takes hours and runs outside CI.
 
 ## Tools
