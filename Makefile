@@ -34,8 +34,8 @@ $(STAMPS)/synth.sha256: $(VERILOG_FILES) flow/config.mk constraints/func.sdc
 $(STAMPS)/floorplan.sha256: flow/config.mk flow/floorplan.tcl flow/scan.tcl flow/macro_place.tcl \
                             flow/pin_place.tcl flow/pdn.tcl
 $(STAMPS)/place.sha256: flow/config.mk flow/scan.tcl
-$(STAMPS)/cts.sha256: flow/config.mk flow/cts_pre.tcl flow/cts.tcl flow/scan.tcl constraints/func.sdc
-$(STAMPS)/route.sha256: flow/config.mk
+$(STAMPS)/cts.sha256: flow/config.mk flow/resize_pre.tcl flow/cts_pre.tcl flow/cts.tcl flow/scan.tcl constraints/func.sdc
+$(STAMPS)/route.sha256: flow/config.mk flow/grt_pre.tcl
 $(STAMPS)/final.sha256: flow/config.mk flow/final_pre.tcl
 
 $(STAMPS)/%.sha256: FORCE
@@ -232,6 +232,23 @@ signoff: final
 	signoff run signoff/kearsarge_rx.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
+
+# Hand-off views in build/views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode.
+# Each Liberty view is written in a session of its own, since with both corners loaded the fast view would take
+# the slow corner's clock-to-output.
+VIEWS = build/views
+
+.PHONY: views
+views: final
+	@mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(RESULTS)/kearsarge_rx_$$corner.lib $(VIEWS)/ || exit 1; \
+	done
+	cp $(RESULTS)/kearsarge_rx.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	cp $(RESULTS)/6_final.sdc $(VIEWS)/kearsarge_rx_func_written.sdc
+	ls -l $(VIEWS)
 
 # Reports for the run records
 TIMING_DB ?= $(RESULTS)/3_3_place_gp.odb

@@ -92,10 +92,12 @@ set_max_delay 500 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clo
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 
 # Asynchronous resets into their two-flop synchronizers. Each takes a zero delay on its own domain's clock so
-# that its paths have a start; the bound below then replaces every clock check on them.
+# that its paths have a start; the bound below then replaces every clock check on them. The delay is set on the
+# ideal clock, so the bound counts from the pin: a reset has no clock of its own, and counted from the mean
+# core_clk arrival (about 340 ps) it would leave core_rst_n 160 ps to reach the lane and hclk synchronizers.
 foreach {reset clock} {core_rst_n core_clk lane_rst_n0 lane_clk0 lane_rst_n1 lane_clk1 lane_rst_n2 lane_clk2 lane_rst_n3 lane_clk3} {
-    set_input_delay {*}[at_mean_arrival $clock] -max 0 [get_ports $reset]
-    set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports $reset]
+    set_input_delay -clock $clock -max 0 [get_ports $reset]
+    set_input_delay -clock $clock -min 0 [get_ports $reset]
     # Bounded like a crossing, so the first stage sees the edge within one cycle of any clock
     set_max_delay 500 -ignore_clock_latency -from [get_ports $reset]
     # Asynchronous input, so no hold relation

@@ -48,7 +48,7 @@ named *bench* is a run of the main testbench, and *ctrl* one of the control test
      - An AHB access in flight at ``core_rst_n`` ended OKAY with stale data.
      - serious
      - A waiting transfer ends with ERROR, and core-side accesses get ERROR until the core is out of reset.
-     - ctrl ``core_reset_ahb``
+     - ctrl ``core_reset``, ``core_reset_sweep``
    * - L5
      - The first traceback job after reset decoded a segment that was never written.
      - moderate
@@ -110,7 +110,7 @@ named *bench* is a run of the main testbench, and *ctrl* one of the control test
      - The plan did not say what a core reset does to the working configuration and active coefficients.
      - moderate
      - Both return to defaults, and ``HSTATUS.core_reset_seen`` tells firmware to apply and load again.
-     - ctrl ``reset_core``
+     - ctrl ``core_reset``
    * - S5
      - A FIFO that runs dry was called a loss of lock, although the latest lane's FIFO is empty once in 17 cycles.
      - serious

@@ -22,7 +22,9 @@ Resets
 32 ns while their clocks run, because every flop has a synchronous reset behind a two-flop synchronizer. ``hresetn``
 follows AHB: it is asserted for at least 32 ns and released just after an ``hclk`` edge, and it is timed as an hclk
 input. The order in which the resets are released is free, but at power-up ``core_rst_n`` should be released no
-earlier than ``hresetn``, so that ``HSTATUS.core_reset_seen`` tells firmware to configure the core.
+earlier than ``hresetn``, so that ``HSTATUS.core_reset_seen`` tells firmware to configure the core. Inside the
+block, each asynchronous reset reaches the first stage of every synchronizer that it feeds within 500 ps of its pin;
+the constraints take no input delay on these pins, since they have no clock of their own.
 
 Bring-up sequence
 -----------------

@@ -417,7 +417,9 @@ Each domain has its own active-low reset input, and every flop has a synchronous
 ``core_rst_n`` are asynchronous and pass a two-flop synchronizer into each domain that they clear. ``hresetn`` follows
 AHB, which releases it just after an hclk edge, so it is timed as an hclk input and used directly in the hclk domain.
 A synchronizer there would leave the slave in reset during the first transfer after release. It is synchronized into
-core_clk only. In ``shift`` mode ``scan_mode`` holds every synchronized reset inactive.
+core_clk only. In ``shift`` mode ``scan_mode`` holds every synchronized reset inactive. The constraints bound each
+asynchronous reset at 500 ps from its pin to every first stage that it feeds, like a crossing, and count the bound
+from the pin rather than from a clock's mean arrival, since the reset has no clock of its own.
 
 .. list-table:: What a reset of one domain does
    :header-rows: 1

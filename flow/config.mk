@@ -43,6 +43,8 @@ export PDN_TCL = flow/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/scan.tcl
+# The placement repair buffers scan_en and scan_mode with their case analysis lifted
+export PRE_RESIZE_TCL = flow/resize_pre.tcl
 
 # Clock tree and timing repair
 # The SDC is read again once the tree is built, so repair runs in the hook.
@@ -50,9 +52,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/cts_pre.tcl
 export POST_CTS_TCL = flow/cts.tcl
 # The clock gates are the tree builder's macro sinks. Clustered like the registers, they sit two levels
-# nearer the root than in clusters of four.
+# nearer the root than in clusters of four. The tree's buffers are SLVT: in LVT the core_clk tree reached
+# 340 ps mean insertion and 374 ps at the 98th percentile, against a limit of 350 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+                  -buf_list {BUFx16f_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL} \
                   -sink_clustering_size 40 -sink_clustering_max_diameter 60 \
                   -macro_clustering_size 30 -macro_clustering_max_diameter 50
 export FLOW_SDC = constraints/func.sdc
@@ -64,6 +67,7 @@ export SETUP_SLACK_MARGIN = 0
 # Routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = flow/grt_pre.tcl
 
 # Final report
 # The platform gives M8 and M9 no resistance.

@@ -3,7 +3,9 @@
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 
-# Each SRAM clock pin joins the leaf net of its own clock whose buffer is nearest
+# Each SRAM clock pin gets a leaf buffer of its own, beside the leaf buffer of its clock that lies nearest to it
+# and on the same parent net, so that the SRAM neither loads a register leaf nor lengthens its wire
+set sram_leaf 0
 foreach {pin root} $::sram_clocks {
     set leaves {}
     set nets [list $root]
@@ -26,9 +28,13 @@ foreach {pin root} $::sram_clocks {
                 }
             }
         }
-        if {$drives_flops && [$net getFirstOutput] ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$drives_flops && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
             lappend leaves $net
         }
+    }
+    if {[llength $leaves] == 0} {
+        error "CTS: no register leaf buffer on the clock of [[$pin getInst] getName]"
     }
     lassign [$pin getAvgXY] found x y
     set best ""
@@ -41,12 +47,25 @@ foreach {pin root} $::sram_clocks {
             set best_distance $distance
         }
     }
-    if {$best eq ""} {
-        set best $root
-    }
-    $pin connect $best
-    puts "CTS: [[$pin getInst] getName] clock on [$best getName], [expr {$best_distance / 1000.0}] um from its buffer"
+    set leaf_buffer [[$best getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set name [[$pin getInst] getName]
+    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkleaf_sram_$sram_leaf]
+    set net [odb::dbNet_create $block clkleaf_sram_net_$sram_leaf]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    # Beside the SRAM's clock pin, outside the macro; the legaliser finds it a site
+    set sram_box [[$pin getInst] getBBox]
+    set buffer_x [expr {$x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? [$sram_box xMin] - 2000 : [$sram_box xMax] + 2000}]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    incr sram_leaf
+    puts "CTS: $name clock on its own [[$leaf_buffer getMaster] getName] from [$parent getName],\
+          [expr {$best_distance / 1000.0}] um from the nearest leaf buffer"
 }
+global_connect
 
 # Clock branches balanced
 # The tree builder pads whole branches with delay buffers to match its estimate of each clock gate's own delay,

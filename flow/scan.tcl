@@ -264,30 +264,29 @@ dict for {chain members} $chains {
         set previous $output
     }
 
-    # The last QN takes over scan_out from the tie cell that held it low, or from the old last flop
+    # The last QN takes over scan_out. The port keeps the buffers that serve it alone; where it shares a net with
+    # functional loads, such as the old last flop's QN after repair, only the port moves, so that no functional
+    # load follows the chain. A tie cell that held the port low is removed once it drives nothing.
     set port [$block findBTerm "scan_out\[$chain\]"]
-    set end_net [$port getNet]
     set branch $port
-    while {[set driver [$end_net getFirstOutput]] ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set end_net [$port getNet]
+    while {[set driver [$end_net getFirstOutput]] ne "NULL"
+           && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]
+           && [llength [$end_net getITerms]] + [llength [$end_net getBTerms]] == 2} {
         set branch [[$driver getInst] findITerm A]
         set end_net [$branch getNet]
     }
-    set end_driver [[$end_net getFirstOutput] getInst]
-    if {[is_scan_flop $end_driver]} {
-        if {$end_net ne $previous} {
-            $branch connect $previous
-        }
-    } else {
-        foreach load [$end_net getITerms] {
-            if {[$load getInst] ne $end_driver} {
-                $load connect $previous
+    if {$end_net ne $previous} {
+        $branch connect $previous
+        set old_driver [$end_net getFirstOutput]
+        if {[llength [$end_net getITerms]] <= 1 && [llength [$end_net getBTerms]] == 0} {
+            if {$old_driver ne "NULL" && [regexp {^TIE} [[[$old_driver getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [$old_driver getInst]
+            }
+            if {$old_driver eq "NULL" || [regexp {^TIE} [[[$old_driver getInst] getMaster] getName]]} {
+                odb::dbNet_destroy $end_net
             }
         }
-        foreach port [$end_net getBTerms] {
-            $port connect $previous
-        }
-        odb::dbInst_destroy $end_driver
-        odb::dbNet_destroy $end_net
     }
 
     set clock [clock_of [lindex $order 0]]

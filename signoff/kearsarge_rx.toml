@@ -36,8 +36,8 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 # Crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_eb*.write_gray*", "u_eb*.read_gray*"]
-reason = "Gray pointers of the elastic buffers"
+from = ["u_eb*.write_gray*", "u_eb*.read_gray*", "u_eb*.read_binary"]
+reason = "Gray pointers of the elastic buffers; synthesis merges the top Gray bit of the read pointer with its binary bit"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -49,6 +49,29 @@ scheme = "reset"
 from = ["core_rst_n", "lane_rst_n0", "lane_rst_n1", "lane_rst_n2", "lane_rst_n3"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn_hclk"]
+modes = ["func"]
+reason = "hresetn, registered in hclk, into its two-flop synchronizer in core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_eb*.word_slot[*].data"]
+to = ["u_deskew*.word_slot[*].data"]
+reason = "elastic buffer words, written in the lane domain and read in core_clk only where the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.request_valid", "u_ahb.request_address", "u_ahb.request_write", "u_ahb.request_data", "u_ahb.request_config"]
+reason = "AHB request held in hclk, taken in core_clk when the synchronized request toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.response_data"]
+to = ["u_ahb.read_response"]
+reason = "read data held in core_clk, taken in hclk when the synchronized acknowledge toggle arrives"
 
 # Control testbench: registers, AHB responses and resets
 [[extra_bench]]

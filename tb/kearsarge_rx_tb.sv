@@ -242,10 +242,24 @@ module kearsarge_rx_tb;
     end
   endtask
 
+  // The outputs are judged only once the first core reset has acted: its two synchronizer stages and the output
+  // register take three core cycles, and the reset is held for at least eight. Before that a netlist may start
+  // from any state.
+  int reset_cycles = 0;
+  logic reset_acted = 1'b0;
+  always @(posedge core_clk) begin
+    if (!core_rst_n && reset_cycles < 8)
+      reset_cycles++;
+    if (reset_cycles >= 8)
+      reset_acted = 1'b1;
+  end
+
   // Decision checker: every valid group is compared in order with the expected groups of the current lock,
   // whose first group is symbol 0. dec_data must hold while dec_valid is low.
   always @(negedge core_clk) begin
-    if (dec_valid) begin
+    if (!reset_acted) begin
+      // Not yet judged
+    end else if (dec_valid) begin
       groups_seen++;
       if (epoch < 0) begin
         report($sformatf("decision group %02x while no lock is expected", dec_data));
