@@ -6,6 +6,7 @@ set_wire_rc -clock -layer M5
 # Each SRAM clock pin gets a leaf buffer of its own, beside the leaf buffer of its clock that lies nearest to it
 # and on the same parent net, so that the SRAM neither loads a register leaf nor lengthens its wire
 set sram_leaf 0
+set sram_branches {}
 foreach {pin root} $::sram_clocks {
     set leaves {}
     set nets [list $root]
@@ -61,6 +62,7 @@ foreach {pin root} $::sram_clocks {
     set buffer_x [expr {$x < ([$sram_box xMin] + [$sram_box xMax]) / 2 ? [$sram_box xMin] - 2000 : [$sram_box xMax] + 2000}]
     $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
+    lappend sram_branches [$buffer findITerm A] "$name/clk"
     incr sram_leaf
     puts "CTS: $name clock on its own [[$leaf_buffer getMaster] getName] from [$parent getName],\
           [expr {$best_distance / 1000.0}] um from the nearest leaf buffer"
@@ -89,6 +91,73 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: $padding padding buffers with one load removed"
 
+# Register leaves split where their clock slew is high
+# Sign-off allows 60 ps of slew at a register clock pin at the typical corner. The first tree's leaves of 40
+# registers over up to 60 um reached 70 ps at SS and 66 ps at TT, the wire's share being most of it. A leaf
+# buffer whose worst register clock pin is over 50 ps at the slow corner, with placement wires, gets a twin on the
+# same input net, and the registers on the far half of the longer side of their box move to it.
+set slew_limit 50.0
+estimate_parasitics -placement
+set leaf_nets [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL"} {
+            dict lappend leaf_nets [$net getName] $inst
+        }
+    }
+}
+set split 0
+dict for {net_name flops} $leaf_nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength $flops] < 8} {
+        continue
+    }
+    set leaf_buffer [$driver getInst]
+    set worst 0.0
+    foreach flop $flops {
+        set worst [expr {max($worst, [get_property [get_pins "[$flop getName]/CLK"] slew_max])}]
+    }
+    if {$worst <= $slew_limit} {
+        continue
+    }
+    if {![regexp {^BUF} [[$leaf_buffer getMaster] getName]]} {
+        utl::warn FLW 904 "clock net $net_name has [format %.1f $worst] ps of slew behind [$leaf_buffer getName], which is not a buffer"
+        continue
+    }
+    set xs [lmap flop $flops { lindex [$flop getLocation] 0 }]
+    set ys [lmap flop $flops { lindex [$flop getLocation] 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -command [list apply {{axis a b} {
+        expr {[lindex [$a getLocation] $axis] - [lindex [$b getLocation] $axis]}
+    }} $axis] $flops]
+    set half [expr {[llength $sorted] / 2}]
+    set twin [odb::dbInst_create $block [$leaf_buffer getMaster] clksplit_$split]
+    set twin_net [odb::dbNet_create $block clksplit_net_$split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] buffer [list $leaf_buffer $twin] {
+        set x 0
+        set y 0
+        foreach flop $group {
+            lassign [$flop getLocation] flop_x flop_y
+            incr x $flop_x
+            incr y $flop_y
+        }
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+    }
+    foreach flop [lrange $sorted $half end] {
+        [$flop findITerm CLK] connect $twin_net
+    }
+    puts "CTS: $net_name split, [format %.1f $worst] ps at its worst register, [llength $flops] registers"
+    incr split
+}
+global_connect
+puts "CTS: $split register leaves split for slew"
+
 # The pin ahead of a register's branch: its clock gate's clock pin, or else its leaf buffer's input
 proc branch_head {flop} {
     set net [[$flop findITerm CLK] getNet]
@@ -110,7 +179,12 @@ proc branch_head {flop} {
     return $leaf
 }
 
+# An SRAM's leaf buffer drives one pin, so its clock arrives about 50 ps ahead of the registers beside it. Each
+# SRAM is a branch of its own, headed by its leaf buffer, and is balanced like the registers.
 set branches [dict create]
+foreach {head pin} $sram_branches {
+    dict lappend branches $head [get_pins $pin]
+}
 foreach inst [$block getInsts] {
     if {[regexp {^SDF} [[$inst getMaster] getName]] && [set head [branch_head $inst]] ne ""} {
         dict lappend branches $head [get_pins [$inst getName]/CLK]
