@@ -1,7 +1,7 @@
 # Kearsarge-RX
 
 .PHONY: all
-all: final
+all: eco
 
 # ==============================================================================
 # Physical flow (ORFS, asap7), built in build/flow
@@ -10,6 +10,7 @@ FLOW_HOME ?= /opt/orfs/flow
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_WORK = build/flow
 RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/base
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/eco
 LOGS = $(FLOW_WORK)/logs/asap7/kearsarge_rx/base
 STAMPS = $(FLOW_WORK)/stamps
 
@@ -20,7 +21,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
        VERILOG_FILES='$(VERILOG_FILES)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place cts grt route final FORCE
+.PHONY: synth floorplan place cts grt route final eco FORCE
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_3_place_gp.odb
@@ -28,6 +29,7 @@ cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
+eco: $(ECO_RESULTS)/6_final.gds
 
 # Stage inputs. A stage runs again when their content changes, whatever their dates.
 $(STAMPS)/synth.sha256: $(VERILOG_FILES) flow/config.mk constraints/func.sdc
@@ -66,6 +68,13 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	$(ORFS) do-finish do-gds
+
+# Hold, slew and port-buffer ECO on the routed database, as the eco variant, then its final report and GDS
+$(STAMPS)/eco.sha256: flow/config.mk flow/eco_hold.tcl flow/grt_pre.tcl flow/final_pre.tcl constraints/func.sdc
+
+$(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha256
+	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
@@ -134,8 +143,8 @@ ci:
 # ==============================================================================
 # Own sign-off checks: Gray buses, clock trees, SLVT share and scan shift, on the routed design by default
 
-OWN_DB ?= $(RESULTS)/6_final.odb
-OWN_SPEF ?= $(RESULTS)/6_final.spef
+OWN_DB ?= $(ECO_RESULTS)/6_final.odb
+OWN_SPEF ?= $(ECO_RESULTS)/6_final.spef
 OWN_CHAINS ?= $(RESULTS)/scan_chains.txt
 OWN_WORK ?= build/own_checks
 OWN_OPENROAD = FLOW_HOME=$(FLOW_HOME) DB=$(OWN_DB) SPEF=$(OWN_SPEF) openroad -no_init -exit
@@ -227,7 +236,7 @@ own-checks-bad:
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
-signoff: final
+signoff: eco
 	@status=0; \
 	signoff run signoff/kearsarge_rx.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
@@ -239,15 +248,15 @@ signoff: final
 VIEWS = build/views
 
 .PHONY: views
-views: final
+views: eco
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(RESULTS)/kearsarge_rx_$$corner.lib $(VIEWS)/ || exit 1; \
+	  $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(ECO_RESULTS)/kearsarge_rx_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
-	cp $(RESULTS)/kearsarge_rx.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(ECO_RESULTS)/kearsarge_rx.lef $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/kearsarge_rx_func_written.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/kearsarge_rx_func_written.sdc
 	ls -l $(VIEWS)
 
 # Reports for the run records

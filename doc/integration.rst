@@ -3,7 +3,10 @@ Kearsarge-RX integration notes
 
 These notes are for the chip team that places Kearsarge-RX beside the optical front end, the FEC decoder and the AHB
 fabric. The block is one flat hard macro with its own power grid, delivered as GDS, LEF, Liberty, a routed netlist,
-SPEF and the SDC of both modes.
+SPEF and the SDC of both modes. ``make views`` gathers them in ``build/views``: the GDS, the abstract LEF, Liberty at
+SS and FF (each written in a session of its own), the netlist and SPEF of the final layout, the two mode SDCs and the
+SDC as the flow wrote it. The mode SDCs source the ``at_mean_arrival`` helper of the sign-off installation; the
+written SDC carries the resolved reference pins instead.
 
 Clocks
 ------

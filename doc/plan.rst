@@ -505,9 +505,14 @@ and an M8/M9 mesh whose straps are the block's supply pins.
 Clocking
 --------
 
-``core_clk`` enters at the middle of the south edge and is built as a buffered tree, with its wires modelled on M5.
-The SRAM clock pins are taken off before the tree is built and hung on the register tree afterwards, so that they are
-not clocked ahead of their flops. Goals are 300 ps insertion and 60 ps skew at SS, against limits of 350 and 80 ps.
+``core_clk`` enters at the middle of the south edge and is built as a buffered tree of SLVT buffers, with its wires
+modelled on M5 and routed on M4 to M7. Registers are clustered in leaves of up to 40 within 60 um, and clock gates in
+groups of up to 30. The SRAM clock pins are taken off before the tree is built; afterwards each SRAM gets a leaf
+buffer of its own on the parent net of the register leaf nearest to it, so that it is not clocked ahead of its flops
+and loads no register leaf. A leaf whose worst register clock pin is over 50 ps of slew at SS is split in two.
+Padding buffers that the tree builder puts on single loads are removed, and each clock-gate branch, free leaf or
+SRAM whose clock arrives early is delayed by buffers up to the 75th-percentile arrival of its clock. Goals are
+300 ps insertion and 60 ps skew at SS, against limits of 350 and 80 ps.
 Each lane clock is a small tree in its west region, and ``hclk`` a tree to the AHB bridge. Clock gates sit at the
 roots of the lane pipelines, the storage arrays and the coefficient and reference registers.
 

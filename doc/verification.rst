@@ -78,6 +78,18 @@ Other checks
 ``dec_valid``, or ``dec_data`` while valid, is ever unknown after reset. ``make fourstate-bad`` shows it failing on a
 copy whose request toggle has lost its reset. Coverage and mutants are judged by ``signoff`` over both benches.
 
+Sign-off also runs the main bench on the synthesized and the final netlist, from three random start states and from
+all ones. The bench judges its outputs only once the first core reset has acted, eight core cycles into it: before
+that a netlist may start anywhere, and the first runs from all ones failed on ``dec_valid`` high in the first
+nanosecond.
+
+``make scan-sim`` writes the layout's netlist, builds cell models from the kit's Liberty functions (the clock gate and
+SRAMs from ``tb/models``), and shifts random data through all 13 chains in Icarus with ``scan_en`` and ``scan_mode``
+at 1, checking each bit at ``scan_out`` once it has passed the whole chain. ``make scan-sim-bad`` shows it failing on
+a copy in which chain 6 skips a flop. On the global-route database of commit 98e4e37 it failed on chain 0: the net that
+``scan_out[0]`` left when the chains were stitched again kept the port's name, and the written netlist joined it to
+the port. The final stage now renames such nets (``flow/final_pre.tcl``).
+
 Mutants that survive
 --------------------
 

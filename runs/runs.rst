@@ -54,5 +54,14 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - 0 (global route)
      - 26,392 after the first detailed-route pass
      - 16,063
-
-Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``.
+   * - first full pass
+     - 98e4e37
+     - GDS, full sign-off (FAIL: ir, slack, electrical)
+     - +44.2 (sign-off)
+     - 0
+     - -7.1 at FF (sign-off), 18 endpoints
+     - 0 (global route)
+     - 0 after 7 detailed-route passes; sign-off routing and drc passed
+     - 16,146
+ECO_ROW_PLACEHOLDER
+Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``.

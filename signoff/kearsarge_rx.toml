@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/kearsarge_rx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kearsarge_rx/base/6_final.odb"
-gds = "build/flow/results/asap7/kearsarge_rx/base/6_final.gds"
+odb = "build/flow/results/asap7/kearsarge_rx/eco/6_final.odb"
+gds = "build/flow/results/asap7/kearsarge_rx/eco/6_final.gds"
 
 # Modes
 [[mode]]
@@ -32,6 +32,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chains are stitched after global placement"
+
+# The AHB slave takes a transfer on htrans[1] alone (NONSEQ or SEQ), as the interface document states
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "AHB-Lite: NONSEQ and SEQ both have htrans[1] high and are handled alike; IDLE and BUSY both take no transfer and get a zero-wait OKAY"
 
 # Crossings
 [[crossing]]
