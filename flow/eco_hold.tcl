@@ -118,14 +118,23 @@ foreach inst [$block getInsts] {
         }
     }
 }
-dict for {name net} $touched {
+puts "ECO: $added cells added or resized ([llength $resized] resized), [dict size $touched] nets touched"
+global_route -end_incremental
+
+# Every signal wire is routed again from the guides. Routing only the touched nets stopped in the router's third
+# pass with DRT-1231 (no access point) on a scan-enable pin that the ECO had not touched.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-puts "ECO: $added cells added or resized ([llength $resized] resized), [dict size $touched] nets to route again"
-global_route -end_incremental
+puts "ECO: $destroyed nets to route again from their guides"
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1]
 detailed_route {*}$route_args

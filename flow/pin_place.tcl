@@ -61,8 +61,8 @@ foreach pin {dec_valid dec_data[7] dec_data[6] dec_data[5] dec_data[4] dec_data[
 }
 
 # South edge: core_clk in the middle with the test controls, hclk under the bridge. core_rst_n also feeds the
-# lane synchronizers at the west edge within the 500 ps bound, and that bound counts from the mean core_clk
-# arrival, so the pin stands an eighth of the way in, as close to the lane 0 synchronizer as to the core's.
+# lane synchronizers at the west edge and the hclk one under the bridge, each within 500 ps of the pin, so the pin
+# stands an eighth of the way in, between the west edge and the core's synchronizer.
 place_edge_pin core_clk south [expr {$width / 2}]
 place_edge_pin core_rst_n south [expr {$width / 8}]
 place_edge_pin scan_en south [expr {$width / 2 + 1.0}]

@@ -79,6 +79,18 @@ that stock blocks break too, not judged), power (79.9 mW at SS), corners, parasi
 exceptions, goals. Not applicable: frozen, antenna (no rules in the kit), rebuilt, levels, faults, record (first
 figures written to ``runs/signoff.csv``).
 
+With the three failed checks listed in ``signoff/pending``, the same run on commit 98e4e37's layout, with the
+configuration and pending list of the commit that adds this record, ended:
+
+.. code-block:: text
+
+   OPEN  electrical   10 of 13 items passed, 641 s
+   OPEN  slack        30 of 36 items passed, 646 s
+   OPEN  ir           1 of 2 items passed, 1138 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN kearsarge_rx (not signed off): 26 passed; open: ir, slack, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults
+
 Worst paths by class
 --------------------
 
@@ -160,4 +172,28 @@ Diagnosis of the misses
 Hold ECO
 --------
 
-See the second part of this record, below, once it has run.
+``flow/eco_hold.tcl`` (``make eco``) reads the final database with the flow's extracted SPEF at both corners,
+buffers the switching ports that meet logic directly, repairs slew and then hold with only new and resized cells free
+to move, and routes again. Its first run, on this database:
+
+.. code-block:: text
+
+   worst slack min -5.52
+   worst slack max 44.24
+   ECO: 16 port buffers
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   [INFO RSZ-0046] Found 69 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 68 hold buffers.
+   ECO: 85 cells added or resized (0 resized), 168 nets to route again
+
+With only those 168 nets' wires removed, the detailed router still worked over the whole die: 1,934 violations after
+pass 0 (18 min), 1,711 after pass 1 (10 min), and in pass 2 it stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_ffe1/active_weight\[49\]$_SDFF_PP0_/SE does not have access point
+
+That pin is on the ``scan_en`` tree, which the ECO did not touch. The script now removes every signal wire after the
+incremental global route and routes the whole design again from its guides, as the first route did. That second run
+had reached its second pass (18,508 violations after pass 0) when this record was committed.

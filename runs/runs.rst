@@ -63,5 +63,16 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - 0 (global route)
      - 0 after 7 detailed-route passes; sign-off routing and drc passed
      - 16,146
-ECO_ROW_PLACEHOLDER
-Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``.
+   * - hold ECO, first run
+     - ac38d84
+     - ECO detailed route, stopped in pass 2 (DRT-1231)
+     - +44.2 before the ECO
+     - 0
+     - -5.5 at FF before the ECO (flow, extracted)
+     - n/a
+     - 1,711 after pass 1
+     - n/a
+
+Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``. ``signoff.csv`` holds the
+main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each
+later run with it.
