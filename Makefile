@@ -1,7 +1,7 @@
 # Kearsarge-RX
 
 .PHONY: all
-all: final
+all: eco
 
 # ==============================================================================
 # Physical flow (ORFS, asap7), built in build/flow
@@ -69,8 +69,8 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	$(ORFS) do-finish do-gds
 
-# Hold, slew and port-buffer ECO on the routed database, as the eco variant, then its final report and GDS. Sign-off
-# does not read it yet: its first run stopped in detailed routing (runs/first_full_pass.rst).
+# Hold, slew and port-buffer ECO on the routed database, as the eco variant, then its final report and GDS, which
+# sign-off, the own checks and the views read
 $(STAMPS)/eco.sha256: flow/config.mk flow/eco_hold.tcl flow/grt_pre.tcl flow/final_pre.tcl constraints/func.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha256
@@ -144,8 +144,8 @@ ci:
 # ==============================================================================
 # Own sign-off checks: Gray buses, clock trees, SLVT share and scan shift, on the routed design by default
 
-OWN_DB ?= $(RESULTS)/6_final.odb
-OWN_SPEF ?= $(RESULTS)/6_final.spef
+OWN_DB ?= $(ECO_RESULTS)/6_final.odb
+OWN_SPEF ?= $(ECO_RESULTS)/6_final.spef
 OWN_CHAINS ?= $(RESULTS)/scan_chains.txt
 OWN_WORK ?= build/own_checks
 OWN_OPENROAD = FLOW_HOME=$(FLOW_HOME) DB=$(OWN_DB) SPEF=$(OWN_SPEF) openroad -no_init -exit
@@ -237,7 +237,7 @@ own-checks-bad:
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
-signoff: final
+signoff: eco
 	@status=0; \
 	signoff run signoff/kearsarge_rx.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
@@ -249,15 +249,15 @@ signoff: final
 VIEWS = build/views
 
 .PHONY: views
-views: final
+views: eco
 	@mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(RESULTS)/kearsarge_rx_$$corner.lib $(VIEWS)/ || exit 1; \
+	  $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(ECO_RESULTS)/kearsarge_rx_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
-	cp $(RESULTS)/kearsarge_rx.lef $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(VIEWS)/
+	cp $(ECO_RESULTS)/kearsarge_rx.lef $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.spef $(VIEWS)/
 	cp constraints/func.sdc constraints/shift.sdc $(VIEWS)/
-	cp $(RESULTS)/6_final.sdc $(VIEWS)/kearsarge_rx_func_written.sdc
+	cp $(ECO_RESULTS)/6_final.sdc $(VIEWS)/kearsarge_rx_func_written.sdc
 	ls -l $(VIEWS)
 
 # Reports for the run records

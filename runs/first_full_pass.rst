@@ -196,4 +196,46 @@ pass 0 (18 min), 1,711 after pass 1 (10 min), and in pass 2 it stopped:
 
 That pin is on the ``scan_en`` tree, which the ECO did not touch. The script now removes every signal wire after the
 incremental global route and routes the whole design again from its guides, as the first route did. That second run
-had reached its second pass (18,508 violations after pass 0) when this record was committed.
+converged: 18,508 violations after pass 0, then 1,466, 725, 10, 1, 1 and 0 after pass 6, about 72 minutes for the
+whole ECO on 8 threads. The flow's final report on the ECO variant gave +50.2 ps of setup.
+
+Sign-off on the ECO variant
+---------------------------
+
+``signoff run signoff/kearsarge_rx.toml -j 8 --record`` on the ECO variant, with the pending list of the base run:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed, 212 s
+           fail pending/slew/*: nothing fails under the pending row kearsarge_rx:electrical:slew/*: remove the row
+           fail pending/port_buffers: nothing fails under the pending row kearsarge_rx:electrical:port_buffers: remove the row
+   OPEN  slack        35 of 36 items passed, 215 s
+           fail hold/shift/FF: -0.001483 ns (at least 0), lane_data3[0] to u_eb3/word_slot[6].data[0]$_DFF_P_/D;
+                7 of 23548 endpoints miss, by 0.003582 ns in all
+   FAIL  clocks       38 of 40 items passed, 578 s
+           fail slew/func/TT: 61.552 ps (at most 60), u_ffe1/line_q1[3]$_SDFF_PP0_/CLK; 7 of 11422 pins over
+           fail slew/shift/TT: 61.552 ps (at most 60), u_ffe1/line_q1[3]$_SDFF_PP0_/CLK; 7 of 11422 pins over
+   OPEN  ir           1 of 2 items passed, 920 s
+           fail drop/VDD: 4.9562 % (at most 3), 31.2 mV at u_tb1/u_bank1/u_ram (193.558, 120.096)
+   SIGNOFF FAIL kearsarge_rx (not signed off): 24 passed; failed: clocks, electrical; open: ir, slack
+
+The ECO cleared the slew and port-buffer items and every functional-mode hold miss; setup rose to +50.2 ps. Two misses
+remain and one is new:
+
+- Hold in shift mode at FF, -1.5 ps on 7 lane data inputs into the elastic buffers' D pins. The shift SDC gives the
+  lane inputs a minimum delay of 0 ps, the functional one 100 ps, and both the flow and the ECO repair hold in the
+  functional mode only.
+- Clock-pin slew at TT, 61.6 ps on 7 pins of one leaf in ``u_ffe1`` (limit 60 ps). The base layout passed this check;
+  routing every wire again gave that leaf a longer route. The tree splits leaves over 50 ps at SS with placement
+  wires, which leaves too little margin here.
+- IR drop as in the base run.
+
+The pending list now holds these three (``ir``, ``slack:hold/shift/FF``, ``clocks:slew/*``) and no longer the two
+electrical rows. ``signoff run --only electrical,clocks,slack`` with it gave
+``PASS electrical 13 of 13``, ``OPEN slack 35 of 36``, ``OPEN clocks 38 of 40``. With the ``ir`` row as before, a whole
+run on the ECO variant would end SIGNOFF OPEN; that whole run has not been made.
+
+``make own-signoff`` on the ECO variant with its extracted SPEF (the floorplan check run directly, since the same
+placement is its input): core_clk insertion 295.9 ps and skew 52.4 ps; lane clocks 130.2 to 136.3 ps and 6.3 to
+8.2 ps; Gray buses at most 147.8 / 26.8 ps at SS and 78.7 / 14.2 ps at FF; SLVT 17.91%; utilization 58.33%; scan
+shift and four-state passed; floorplan targets met.

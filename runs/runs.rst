@@ -72,6 +72,15 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - n/a
      - 1,711 after pass 1
      - n/a
+   * - hold ECO, every wire routed again
+     - 453d12c
+     - ECO variant, GDS, full sign-off (FAIL: clocks, electrical; open: ir, slack)
+     - +50.2 (sign-off)
+     - 0
+     - -1.5 at FF in shift mode (sign-off), 7 endpoints
+     - n/a
+     - 0 after 7 detailed-route passes; routing and drc passed
+     - 16,153
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``. ``signoff.csv`` holds the
 main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each

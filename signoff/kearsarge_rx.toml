@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/results/asap7/kearsarge_rx/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/kearsarge_rx/base/6_final.odb"
-gds = "build/flow/results/asap7/kearsarge_rx/base/6_final.gds"
+odb = "build/flow/results/asap7/kearsarge_rx/eco/6_final.odb"
+gds = "build/flow/results/asap7/kearsarge_rx/eco/6_final.gds"
 
 # Modes
 [[mode]]
