@@ -1,7 +1,7 @@
 # Kearsarge-RX
 
 .PHONY: all
-all: eco
+all: eco-vt
 
 # ==============================================================================
 # Physical flow (ORFS, asap7), built in build/flow
@@ -11,6 +11,8 @@ VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 FLOW_WORK = build/flow
 RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/base
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/eco
+# The layout that sign-off judges and the views come from
+FINAL_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/eco_vt
 LOGS = $(FLOW_WORK)/logs/asap7/kearsarge_rx/base
 STAMPS = $(FLOW_WORK)/stamps
 
@@ -21,7 +23,7 @@ DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
        VERILOG_FILES='$(VERILOG_FILES)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place cts grt route final eco FORCE
+.PHONY: synth floorplan place cts grt route final eco eco-vt FORCE
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_3_place_gp.odb
@@ -30,6 +32,7 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 eco: $(ECO_RESULTS)/6_final.gds
+eco-vt: $(FINAL_RESULTS)/6_final.gds
 
 # Stage inputs. A stage runs again when their content changes, whatever their dates.
 $(STAMPS)/synth.sha256: $(VERILOG_FILES) flow/config.mk constraints/func.sdc
@@ -79,6 +82,15 @@ $(STAMPS)/eco.sha256: flow/config.mk flow/eco_hold.tcl flow/grt_pre.tcl flow/fin
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha256
 	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+# Hold ECO by threshold-voltage swaps on clock paths, which moves no wire, as the eco_vt variant, then its final
+# report and GDS
+$(STAMPS)/eco_vt.sha256: flow/config.mk flow/eco_vt.tcl flow/shift_hold.tcl flow/final_pre.tcl constraints/func.sdc \
+                         constraints/shift.sdc
+
+$(FINAL_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.gds $(STAMPS)/eco_vt.sha256
+	$(ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt
+	$(ORFS) FLOW_VARIANT=eco_vt do-6_report do-gds
 
 # Floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = openroad -no_init -exit scripts/check_floorplan.tcl
@@ -147,8 +159,8 @@ ci:
 # ==============================================================================
 # Own sign-off checks: Gray buses, clock trees, SLVT share and scan shift, on the routed design by default
 
-OWN_DB ?= $(ECO_RESULTS)/6_final.odb
-OWN_SPEF ?= $(ECO_RESULTS)/6_final.spef
+OWN_DB ?= $(FINAL_RESULTS)/6_final.odb
+OWN_SPEF ?= $(FINAL_RESULTS)/6_final.spef
 OWN_CHAINS ?= $(RESULTS)/scan_chains.txt
 OWN_WORK ?= build/own_checks
 OWN_OPENROAD = FLOW_HOME=$(FLOW_HOME) DB=$(OWN_DB) SPEF=$(OWN_SPEF) openroad -no_init -exit
@@ -245,47 +257,50 @@ own-checks-bad:
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
-signoff: eco
+signoff: eco-vt
 	@status=0; \
 	signoff run signoff/kearsarge_rx.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 
-# Hand-off views in build/views, from the ECO variant's final database, which sign-off judges. Each Liberty view is
+# Hand-off views in build/views, from the eco_vt variant's final database, which sign-off judges. Each Liberty view is
 # written in a session of its own, since with both corners loaded the fast view would take the slow corner's
-# clock-to-output. The abstract keeps obstructions on M1 to M7 only, because the M8 and M9 straps are the supply pins.
+# clock-to-output, and from the final SDC without set_driving_cell (scripts/views_abstract.tcl). The abstract keeps
+# obstructions on M1 to M7 only, because the M8 and M9 straps are the supply pins.
 VIEWS = build/views
 VIEWS_COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
 
 .PHONY: views
 # Outputs: kearsarge_rx.gds kearsarge_rx.lef kearsarge_rx_slow.lib kearsarge_rx_fast.lib kearsarge_rx.v kearsarge_rx_physical.v
 # kearsarge_rx_slow.spef kearsarge_rx_fast.spef kearsarge_rx_func.sdc kearsarge_rx_shift.sdc kearsarge_rx_{func,shift}_resolved.sdc
-views: eco
+views: eco-vt
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/kearsarge_rx.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/kearsarge_rx.gds
+	grep -v '^set_driving_cell' $(FINAL_RESULTS)/6_1_fill.sdc > $(FINAL_RESULTS)/views_no_drive.sdc
 	for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=eco do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(ECO_RESULTS)/kearsarge_rx_$$corner.lib $(VIEWS)/ || exit 1; \
-	  python3 scripts/lib_note.py $(VIEWS)/kearsarge_rx_$$corner.lib $$corner $(ECO_RESULTS)/6_final.odb \
+	  $(ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEWS_SDC=views_no_drive.sdc || exit 1; \
+	  cp $(FINAL_RESULTS)/kearsarge_rx_$$corner.lib $(VIEWS)/ || exit 1; \
+	  python3 scripts/lib_note.py $(VIEWS)/kearsarge_rx_$$corner.lib $$corner $(FINAL_RESULTS)/6_final.odb \
 	    $(VIEWS_COMMIT) || exit 1; \
 	done
-	python3 scripts/lef_top_layers.py $(ECO_RESULTS)/kearsarge_rx.lef $(VIEWS)/kearsarge_rx.lef M8 M9
+	python3 scripts/lef_top_layers.py $(FINAL_RESULTS)/kearsarge_rx.lef $(VIEWS)/kearsarge_rx.lef M8 M9
 	FLOW_HOME=$(FLOW_HOME) LEF=$(VIEWS)/kearsarge_rx.lef openroad -no_init -exit scripts/lef_check.tcl
 # The flow writes the netlist without fill, decap and tap cells or supplies, for simulation and equivalence. The
 # physical netlist, for LVS, has them all.
 	{ echo "// Routed netlist of kearsarge_rx, written by OpenROAD write_verilog in the flow's final report from" \
-	    "$(ECO_RESULTS)/6_final.odb (commit $(VIEWS_COMMIT))"; cat $(ECO_RESULTS)/6_final.v; } > $(VIEWS)/kearsarge_rx.v
-	DB=$(ECO_RESULTS)/6_final.odb NETLIST=$(VIEWS)/kearsarge_rx_physical.v COMMIT=$(VIEWS_COMMIT) \
+	    "$(FINAL_RESULTS)/6_final.odb (commit $(VIEWS_COMMIT))"; cat $(FINAL_RESULTS)/6_final.v; } > $(VIEWS)/kearsarge_rx.v
+	DB=$(FINAL_RESULTS)/6_final.odb NETLIST=$(VIEWS)/kearsarge_rx_physical.v COMMIT=$(VIEWS_COMMIT) \
 	  openroad -no_init -exit scripts/physical_netlist.tcl
 # The platform has one set of RC rules, so the flow writes one 6_final.spef, and it serves both corners.
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/kearsarge_rx_slow.spef
-	cp $(ECO_RESULTS)/6_final.spef $(VIEWS)/kearsarge_rx_fast.spef
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/kearsarge_rx_slow.spef
+	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/kearsarge_rx_fast.spef
 	cp constraints/func.sdc $(VIEWS)/kearsarge_rx_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/kearsarge_rx_shift.sdc
 # The mode SDCs call a procedure of the sign-off installation; the resolved copies name the reference pins instead
 	for mode in func shift; do \
-	  FLOW_HOME=$(FLOW_HOME) DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
+	  FLOW_HOME=$(FLOW_HOME) DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
 	    OUT=$(VIEWS)/kearsarge_rx_$${mode}_resolved.sdc COMMIT=$(VIEWS_COMMIT) \
 	    openroad -no_init -exit scripts/resolved_sdc.tcl > $(VIEWS)/resolved_$$mode.log 2>&1 || exit 1; \
 	done

@@ -3,9 +3,10 @@ include = "signoff/kearsarge_rx.limits.toml"
 design = "design.json"
 patience = 4
 
-# The ECO variant is the layout that is signed off; -D variant=base judges the flow's own final layout
+# The eco_vt variant (the hold ECO, then threshold-voltage swaps on clock paths) is the layout that is signed off;
+# -D variant=eco judges the ECO's layout before the swaps, -D variant=base the flow's own final layout
 [vars]
-variant = "eco"
+variant = "eco_vt"
 
 [files]
 synth = "build/flow/results/asap7/kearsarge_rx/base/1_2_yosys.v"
