@@ -238,3 +238,53 @@ Hold was met in both modes at every corner (+5.4 ps), but the reroute raised the
 the Liberty limit, as in the first full pass, after the ECO's slew repair had run on the old wires. No whole sign-off
 run was made on this layout. What would close both is an ECO whose changes keep the other wires, which the router
 has refused twice here (DRT-1231), or a slew and hold repair that runs after the reroute and changes no footprint.
+
+Hold ECO by Vt swaps on clock paths
+-----------------------------------
+
+Attempt 3 above swapped one cell at a time, the capture flop and the launch leaf buffer. A swap on a clock path moves
+a whole branch, though, and the capture path of this step has two LVT cells below the point where it parts from the
+launch path: ``u_mlse1``'s pipeline clock gate and the balancing buffer ahead of it. ``flow/eco_vt.tcl`` (stage
+``eco_vt``, run after the ECO by ``make eco-vt``) reads the ECO's routed database with the flow's extracted
+parasitics at both corners and, for each endpoint under a 2 ps hold margin in either mode, walks both clock paths
+up from the registers and tries the cells below their common point: capture cells from LVT to SLVT, launch cells
+from SLVT to LVT. A swap stays only if the worst hold slack over both modes and both corners rises and the worst
+functional setup slack stays at or above zero. The LVT and SLVT cells differ only in their implant layers (the
+platform's LEF macros are the same but for the LVTN/LVTP and SLVTN/SLVTP layers), so no pin, obstruction or wire
+moves, and only the GDS changes. On the ECO layout of attempt 1 (11 minutes with the final report and GDS):
+
+.. code-block:: text
+
+   ECO Vt: before, worst hold -3.36 ps, worst setup 38.20 ps, 1 endpoints below 2.0 ps
+   ECO Vt: u_mlse1/u_gate_pipeline/u_icg ICGx1_ASAP7_75t_L -> ICGx1_ASAP7_75t_SL kept, worst hold -3.36 -> -1.38 ps
+   ECO Vt: u_mlse1/u_gate_pipeline/clkbalance_1674747 BUFx4_ASAP7_75t_L -> BUFx4_ASAP7_75t_SL kept, worst hold
+           -1.38 -> 0.32 ps
+   ECO Vt: clkbuf_leaf_19_core_clk_regs BUFx16f_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_L kept, worst hold 0.32 -> 1.41 ps
+   ECO Vt: clkbuf_1_1_0_core_clk_regs BUFx16f_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_L kept, worst hold 1.41 -> 3.65 ps,
+           worst setup 37.94 ps
+   ECO Vt: after, 4 cells swapped, worst hold 3.65 ps, worst setup 37.94 ps, 0 endpoints below 2.0 ps
+
+The first try measured setup in shift mode too, with ``scan_en`` free as in the hold repair; that mode then times
+functional paths at the shift clock's edges (-5.3 ns), which rejected every swap, so setup is now taken from the
+functional mode alone. Shift-mode setup, judged by sign-off with ``scan_en`` held, keeps hundreds of picoseconds.
+
+``signoff run signoff/kearsarge_rx.toml -j 7`` on the eco_vt layout, built stage by stage in the closure run's
+folder (commit 5454a64's flow), started while the two hold rows were still in ``signoff/pending``, 17 minutes:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 38 items passed, 279 s
+           fail pending/hold/func/FF: nothing fails under the pending row kearsarge_rx:slack:hold/func/FF: remove the row
+           fail pending/hold/shift/FF: nothing fails under the pending row kearsarge_rx:slack:hold/shift/FF: remove the row
+   figures: bench_throughput_mbps=8000 synth_cells=82735 die_area_um2=28238 core_area_um2=27506 cell_area_um2=12606
+            wire_length_um=3.7185e+05 power_mw=81.05 period_ns=0.94118 setup_slack_ns=0.037941 hold_slack_ns=0.003648
+   SIGNOFF FAIL kearsarge_rx (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+Every other check passed, ``record`` with 16 of 16 figures within tolerance. The slack check failed only on the two
+pending rows, which no miss stands under any more: hold +3.65 ps and setup +37.9 ps in both modes at every corner.
+Worst signal slew 0.295 ns at FF (limit 0.32), clock-pin slew 36.6 ps at TT, IR drop VDD 0.83% and VSS 1.12%,
+power 81.05 mW (estimates). The rows were removed from ``signoff/pending``.
+
+With ``signoff/pending`` empty, ``signoff run --only slack`` on the same layout: ``PASS slack 36 of 36 items
+passed``, hold +3.65 ps, setup +37.9 ps.
