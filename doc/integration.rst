@@ -3,8 +3,8 @@ Kearsarge-RX integration notes
 
 These notes are for the chip team that places Kearsarge-RX beside the optical front end, the FEC decoder and the AHB
 fabric. The block is one flat hard macro with its own power grid, delivered as GDS, LEF, Liberty, a routed netlist,
-SPEF and the SDC of both modes. ``make views`` builds them in ``build/views`` from the ECO variant's final database,
-the one sign-off judges. Nothing built is kept in the repository.
+SPEF and the SDC of both modes. ``make views`` builds them in ``build/views`` from the final database of the eco_vt
+variant (the hold ECO, then threshold-voltage swaps on clock paths), the one sign-off judges. Nothing built is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +28,8 @@ the one sign-off judges. Nothing built is kept in the repository.
 The mode SDCs call the ``at_mean_arrival`` procedure of the sign-off installation, and the resolved copies name the
 register clock pin that it chose instead, so they can be read without it.
 
-The block is not signed off yet. Layout figures below come from the full sign-off run on the ECO variant of the closure run (flow of commit 1fbc1f5, ECO at 5 ps), unless a
-line names another run.
+Layout figures below come from the full sign-off run on the eco_vt variant of the closure run (flow of commit
+5454a64), unless a line names another run; the README gives the block's sign-off status.
 
 Outline and pins
 ----------------
@@ -40,7 +40,7 @@ below are pin centres in um, y from the south edge for west and east pins and x 
 pins. ``flow/pin_place.tcl`` places the pins from the outline and the coefficient SRAM, and ``scripts/pin_map.tcl``
 lists them, with the supply pins, from a placed database::
 
-   DB=build/flow/results/asap7/kearsarge_rx/eco/6_final.odb openroad -no_init -exit scripts/pin_map.tcl
+   DB=build/flow/results/asap7/kearsarge_rx/eco_vt/6_final.odb openroad -no_init -exit scripts/pin_map.tcl
 
 The west edge faces the front end. Each lane has 26 pins at a 0.48 um pitch, from south to north ``lane_data(k)[0]``
 to ``[11]``, ``lane_clk(k)``, ``lane_data(k)[12]`` to ``[23]`` and ``lane_rst_n(k)``, with lane 0 northmost.
@@ -184,18 +184,21 @@ All six clocks are asynchronous to each other. In scan shift every clock pin is 
      - 1.0625 GHz
      - 28 / 10
      - 296.9
-     - 52.5
+     - 44.1
    * - ``hclk``
      - AHB fabric
      - 250 MHz
      - 120 / 10
-     - 101.3 to 120.1
+     - 79.4 to 99.9
      - not measured
 
 For ``core_clk`` and the lane clocks, insertion is the latest arrival at a register clock pin and skew the spread of
-the arrivals, at SS with the 5% derate, from ``make clock-report`` on the ECO variant of the closure run (flow of commit 1fbc1f5, ECO at 5 ps). That report
-leaves out ``hclk``, whose figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the SS Liberty
-view that ``make views`` wrote from the final layout of commit 98e4e37 (70.0 to 87.3 ps at FF). The Liberty views
+the arrivals, at SS with the 5% derate, from ``make clock-report`` on the eco_vt variant of the closure run (flow of
+commit 5454a64). That report leaves out ``hclk``, whose figures are the ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of the SS Liberty view that ``make views`` wrote from the same layout at commit af1e5a3
+(61.5 to 79.8 ps at FF; for ``core_clk`` the views give 205.0 to 279.4 ps at SS and 135.2 to 193.4 ps at FF, without
+the derate). The views are written without the SDC's driving cells, which write_timing_model would otherwise count
+into every arc. The Liberty views
 carry these arcs for every clock pin, and the chip's timing should take the insertion from them. The
 uncertainties are the block's allowance for the jitter of each source.
 
@@ -221,8 +224,8 @@ its 24 data bits from the front end as one matched group, which the pin order ke
 
 The AHB inputs and outputs have 2.0 ns of external delay on ``hclk``, and ``dec_data`` and ``dec_valid`` 425 ps on
 ``core_clk``. These budgets count from the register clock pin nearest the mean arrival of the clock inside the block,
-not from the clock pin. On the ECO variant of the closure run (flow of commit 1fbc1f5, ECO at 5 ps) that mean arrival at SS is 108.8 ps for
-``hclk`` and 253.7 ps for ``core_clk`` (sign-off's clock figures), so the chip's registers on these interfaces should see their
+not from the clock pin. On the eco_vt variant of the closure run (flow of commit 5454a64) that mean arrival at SS is
+108.8 ps for ``hclk`` and 253.4 ps for ``core_clk`` (sign-off's clock figures), so the chip's registers on these interfaces should see their
 clock at about the same insertion. Port drivers are taken as ``BUFx2_ASAP7_75t_L`` (clocks ``BUFx4_ASAP7_75t_L``) and
 output loads as 4 fF, 10 fF on the AHB outputs.
 
@@ -293,7 +296,7 @@ Scan
 Scan is full, with 13 chains that never leave their clock domain. They are stitched by location after global
 placement and again by clock leaf after the clock tree, their ports are buffered then, and the ECO keeps them. The
 list is ``build/flow/results/asap7/kearsarge_rx/base/scan_chains.txt``, and ``make scan-sim`` shifted random data
-through all 13 chains of the ECO variant of the closure run (flow of commit 1fbc1f5, ECO at 5 ps) without error. The pins are on the south edge.
+through all 13 chains of the eco_vt variant of the closure run (flow of commit 5454a64) without error. The pins are on the south edge.
 
 .. list-table::
    :header-rows: 1
@@ -356,14 +359,15 @@ synchronized reset inactive. A chain samples ``scan_in`` and changes ``scan_out`
 the shift SDC gives both 4 ns (40% of the 10 ns cycle) from the mean arrival of that clock, with a 0 ps minimum. In
 functional mode both controls are 0. Only shift is constrained, so a capture cycle (``scan_en`` 0 with ``scan_mode``
 1) is not timed, and the only scan simulation is the shift. The flow repairs hold in shift mode as well as in the
-functional mode. In the closure run one scan step, from ``u_tb0/decision_valid`` to an SI pin in ``u_mlse1``, misses
-hold at FF by 3.4 ps in both modes (the block's open item).
+functional mode. Sign-off finds hold met in both modes at every corner (+3.65 ps at FF, the worst endpoint).
 
 Power
 -----
 
 Sign-off takes power from the final netlist with extracted parasitics at SS (0.63 V, 100 C), with the activity of the
-testbench's workload run at the signed-off periods. On the ECO variant of the closure run (flow of commit 1fbc1f5, ECO at 5 ps):
+testbench's workload run at the signed-off periods. The parts below are from the ECO layout of the closure run before
+the Vt swaps (flow of commit 1fbc1f5, 81.054 mW in all); on the eco_vt layout (flow of commit 5454a64) the total is
+81.05 mW:
 
 .. list-table::
    :header-rows: 1

@@ -288,3 +288,41 @@ power 81.05 mW (estimates). The rows were removed from ``signoff/pending``.
 
 With ``signoff/pending`` empty, ``signoff run --only slack`` on the same layout: ``PASS slack 36 of 36 items
 passed``, hold +3.65 ps, setup +37.9 ps.
+
+Sign-off of the eco_vt layout
+-----------------------------
+
+``signoff run signoff/kearsarge_rx.toml -j 7 --record`` on the eco_vt layout with ``signoff/pending`` empty (working
+tree of commit af1e5a3, same build folder), 17 minutes, beside the clean-checkout run's detailed routing on 8 other
+cores. It wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 209 s
+   PASS  clocks       40 of 40 items passed, 485 s
+   PASS  ir           2 of 2 items passed, 729 s
+   PASS  drc          3 of 3 items passed, 912 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_throughput_mbps=8000 synth_cells=82735 die_area_um2=28238 core_area_um2=27506 cell_area_um2=12606
+            wire_length_um=3.7185e+05 power_mw=81.05 period_ns=0.94118 setup_slack_ns=0.037941 hold_slack_ns=0.003648
+            timed_endpoints=47309 exceptions=24 excepted_endpoints=5176 max_delays_ns=0.5
+   SIGNOFF PASS kearsarge_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+All 28 applicable checks passed, among them lock, design, bench (8,000 Mb/s), coverage (lines 99.7%, branches
+98.0%), mutants (96.7% and 85.0%), gatesim (22 runs), size, equiv, rtl, structure, crossings, placement, macros,
+grid, routing, lvs, drc (60 of 300 windows), power (81.05 mW at SS, estimate), ir (VDD 0.83%, VSS 1.12%,
+estimates), corners, parasitics, clocks (clock-pin slew 36.6 ps at TT), electrical (worst signal slew 0.295 ns at
+FF), sdc, constrained, exceptions and goals (die 28,238 um2).
+
+``make own-signoff`` on the same layout (6 passed, 0 failed): ``core_clk`` insertion 296.9 ps and skew 44.1 ps at SS
+(52.5 ps before the swaps, since the gated ``u_mlse1`` branch now arrives earlier), lane clocks 130.7 to 135.0 ps and
+7.0 to 7.8 ps, Gray buses 144.7 / 36.5 ps at SS and 77.0 / 19.8 ps at FF (``runs/gray_buses_routed.rst``), SLVT
+17.88%, utilization 58.60%, scan shift through all 13 chains, four-state run and floorplan targets met. Its first
+run failed in ``make scan-sim``: the netlist's SLVT clock gate had no simulation model (``Unknown module type:
+ICGx1_ASAP7_75t_SL``), which commit af1e5a3 adds.
+
+``make views`` at commit af1e5a3 built every view from this layout; each Liberty view was written in its own session,
+from the final SDC without ``set_driving_cell``: ``hclk`` clock-tree arcs 79.4 to 99.9 ps at SS and 61.5 to 79.8 ps
+at FF, ``core_clk`` 205.0 to 279.4 ps and 135.2 to 193.4 ps, ``dec_data[0]`` clock-to-output 338.2 ps at SS and
+204.6 ps at FF at the smallest load. ``scripts/lef_check.tcl``: 231 signal pins, supply pins on M8 and M9, no
+obstruction above M7.

@@ -1,8 +1,8 @@
 .. Copied from build/own_checks/gray_bus_table.rst, written by make gray-report (scripts/gray_bus_table.tcl) on the
-   ECO variant of the closure run (flow of commit 1fbc1f5, ECO at 5 ps); run record Closure.
+   eco_vt variant of the closure run (flow of commit 5454a64: ECO at 5 ps, then Vt swaps on clock paths); run record Closure.
 
 
-Gray pointer buses of build/flow/results/asap7/kearsarge_rx/eco/6_final.odb with build/flow/results/asap7/kearsarge_rx/eco/6_final.spef.
+Gray pointer buses of build/flow/results/asap7/kearsarge_rx/eco_vt/6_final.odb with build/flow/results/asap7/kearsarge_rx/eco_vt/6_final.spef.
 
 The delay runs from the launch flop's clock pin to the D pin of the first synchronizer flop. The spread is the bus's bit-to-bit arrival spread at its synchronizer, with both clock trees counted. The limits are 500 ps of delay and 100 ps of spread at each corner.
 

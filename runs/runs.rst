@@ -99,6 +99,15 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - n/a
      - 665 at 40% of pass 0
      - n/a
+   * - closure, Vt swaps on clock paths (eco_vt)
+     - 5454a64
+     - eco_vt variant, GDS, full sign-off with ``--record``
+     - +37.9 (sign-off)
+     - 0
+     - +3.65 at FF (sign-off), both modes
+     - n/a (no wire moved)
+     - 0; routing and drc passed
+     - 12,606 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``. ``signoff.csv`` holds the
 main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each

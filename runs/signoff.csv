@@ -5,11 +5,11 @@ kearsarge_rx,core_area_um2,27506
 kearsarge_rx,die_area_um2,28237.6
 kearsarge_rx,excepted_endpoints,5176
 kearsarge_rx,exceptions,24
-kearsarge_rx,hold_slack_ns,-0.00336
+kearsarge_rx,hold_slack_ns,0.003648
 kearsarge_rx,max_delays_ns,0.5
 kearsarge_rx,period_ns,0.94118
-kearsarge_rx,power_mw,81.0536
-kearsarge_rx,setup_slack_ns,0.038198
+kearsarge_rx,power_mw,81.0504
+kearsarge_rx,setup_slack_ns,0.037941
 kearsarge_rx,synth_cells,82735
 kearsarge_rx,timed_endpoints,47309
 kearsarge_rx,wire_length_um,371850

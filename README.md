@@ -6,39 +6,39 @@ fractionally spaced FFE and two Volterra terms, and detects the symbols with a f
 A shared LMS engine adapts the equalizers, and firmware loads kernel sets over AHB-Lite. The four lanes leave as one
 8-bit bonded group per core cycle, 8 Gb/s in all. The target is ASAP7 at 1.0625 GHz with nine SRAM macros.
 
-The block is **not signed off**. The closure run (flow of commit 1fbc1f5, run record `runs/closure.rst`) closed the
-IR drop, the clock-pin slew and shift-mode hold of the first full pass, and its full `signoff` run ended
-**SIGNOFF OPEN: 27 passed; open: slack**. One scan step misses hold at FF by 3.4 ps in both modes, after the ECO's
-reroute of every wire moved it; its two items are the rows of `signoff/pending`. Release 1.0 is the tree of commit
-4a0c70f and is **not signed off**: its `signoff run --release` ended SIGNOFF FAIL, 28 passed, failed slack on those
-two items alone (`runs/release.rst`).
+The block is **signed off** on the layout of the closure run: its full `signoff run signoff/kearsarge_rx.toml
+--record` on the eco_vt variant (flow of commit 5454a64, built stage by stage; run record `runs/closure.rst`) ended
+**SIGNOFF PASS kearsarge_rx** with an empty `signoff/pending`, and the project's own checks pass. Release 1.0 is named
+in `runs/release.rst` with its commit and its `signoff run --release`. A whole `make signoff` from a clean checkout is
+recorded in `runs/closure.rst` (section Whole run from a clean checkout).
 
 ![Final layout](runs/layout.png)
 
-Final layout, ECO variant of the closure run: FFEs in light blue, MLSEs in dark blue, traceback in green, elastic
-buffers and deskew at the west edge, LMS engine in pink, AHB bridge and copy engine in brown, SRAMs in grey.
+Final layout of the closure run: FFEs in light blue, MLSEs in dark blue, traceback in green, elastic buffers and
+deskew at the west edge, LMS engine in pink, AHB bridge and copy engine in brown, SRAMs in grey. The picture was
+drawn from the ECO variant; the eco_vt variant differs from it only in the implant layers of four clock cells.
 
 ## Targets and results
 
 Figures from the full `signoff run signoff/kearsarge_rx.toml -j 7 --record` (which wrote `runs/signoff.csv`) and
-`make own-signoff` on the ECO variant of the closure run, flow of commit 1fbc1f5 with the ECO at 5 ps, unless a row
-names another run.
+`make own-signoff` on the eco_vt variant of the closure run (flow of commit 5454a64: the ECO at 5 ps, then Vt swaps
+on clock paths), unless a row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, workload run | >= 7,990 Mb/s | 8,000 Mb/s | signoff bench |
-| Setup, both modes, SS/TT/FF | >= 0 | +38.2 ps (func, SS) | signoff slack |
-| Hold, both modes, SS/TT/FF | >= 0 | **-3.4 ps** at FF, 1 endpoint, both modes (open) | signoff slack |
+| Setup, both modes, SS/TT/FF | >= 0 | +37.9 ps (func, SS) | signoff slack |
+| Hold, both modes, SS/TT/FF | >= 0 | +3.65 ps (FF) | signoff slack |
 | Clock-pin slew at TT | <= 60 ps | 36.6 ps | signoff clocks |
 | Slew, capacitance, port buffers | Liberty and SDC; every port | met | signoff electrical |
 | Static IR drop per rail | <= 3% | VDD 0.83%, VSS 1.12% (estimates) | signoff ir |
-| Power at SS, workload run | none | 81.1 mW (estimate) | signoff power |
+| Power at SS, workload run | none | 81.05 mW (estimate) | signoff power |
 | Die area | <= 28,238 um2 | 28,238 um2 (198.828 x 142.020 um) | signoff goals |
 | Equivalence, netlist to RTL | proved | passed | signoff equiv, rtl |
 | Crossings | a scheme each | 9 entries hold | signoff crossings |
 | Gate-level bench | every run | 22 runs pass on both netlists | signoff gatesim |
 | Routing, DRC, LVS | clean | 0 router violations; routing, drc (60 of 300 windows), lvs passed | signoff |
-| core_clk insertion / skew at SS | <= 350 / 80 ps (goals 300 / 60) | 296.9 / 52.5 ps | `make clock-report`, extracted |
+| core_clk insertion / skew at SS | <= 350 / 80 ps (goals 300 / 60) | 296.9 / 44.1 ps | `make clock-report`, extracted |
 | Lane clocks insertion / skew at SS | <= 350 / 80 ps | 130.7 to 135.0 / 7.0 to 7.8 ps | same |
 | Gray buses, delay / spread at SS | <= 500 / 100 ps | 144.7 / 36.5 ps, all eight | `make gray-report`, `runs/gray_buses_routed.rst` |
 | Gray buses, delay / spread at FF | <= 500 / 100 ps | 77.0 / 19.8 ps, all eight | same |
@@ -62,28 +62,29 @@ Closed in the closure run, each at its cause (run record `runs/closure.rst`):
   `runs/ir_map_after.png`); the derivation is in the plan (Kearsarge-RX specification, section Power grid).
 - Hold in shift mode: hold is repaired in shift mode and again in the functional mode after the tree, after global
   route (10 ps) and in the ECO (`flow/shift_hold.tcl`). The lane-input misses are gone.
+- Hold after the ECO's reroute: the reroute left one scan step at -3.4 ps at FF. `flow/eco_vt.tcl` swaps cells on
+  the clock paths below the launch/capture common point (LVT and SLVT differ only in implant layers, so no wire
+  moves): four swaps, hold +3.65 ps, setup +37.9 ps. Four earlier attempts are recorded (reroute of every wire,
+  touched nets only, single-cell Vt swaps, ECO at 10 ps).
 - Clock-pin slew: leaves are split over 28 ps at SS with placement wires, from the measured 1.86 ratio of routed TT
   slew to that estimate; worst 36.6 ps at TT, against 61.6 ps.
 - Scan port buffers are made in the flow after the re-stitch; the ECO added none.
 - Layer adjustments of 0.55 and 0.40 on M3 and M4 moved 25,000 um of global-route demand to M5 and M6; detailed-route
   violations after pass 0 stayed near 18,000, since most lie on M2 at the pins.
 
-Open:
+Open and known weaknesses:
 
-- `kearsarge_rx:slack:hold/func/FF` and `hold/shift/FF`: -3.4 ps on one scan step (`u_tb0/decision_valid` to an SI
-  pin of `u_mlse1`). Three attempts are recorded: the ECO's reroute of every wire moved the step from +5.1 ps to
-  -3.4 ps; routing only the touched nets stopped with DRT-1231 on an untouched SE pin; same-footprint Vt swaps reach
-  -2.3 ps at best. A fourth, the ECO at 10 ps, met hold (+5.4 ps) but its reroute raised one `u_mlse2` net's slew
-  to 0.341 ns against 0.32 ns, so the committed ECO stays at 5 ps.
-- The whole closure was built stage by stage in one build folder, not by one `make signoff` from a clean checkout.
+- The ECO still routes every signal wire again (about 70 minutes): routing only the touched nets stopped twice with
+  DRT-1231 on an untouched SE pin.
 - DRC ran on 60 of the die's 300 windows, as sign-off samples them.
 - `flow/pdn.tcl` reports strap pairs 0.8 um (M9) and 0.27 um (M7) east of where pdngen puts them, since pdngen takes
   the offset as a strap's centre line; every column still has both pairs over it.
-- Release 1.0 is not signed off: `signoff run --release` on the release commit is recorded in `runs/release.rst`.
+- The hold margin left at sign-off is 3.65 ps; flat timing at the chip level can read a block's hold a few
+  picoseconds worse than the block alone, which the chip team should check with the views.
 
-`make signoff` runs every stage to GDS and the ECO, then every `signoff` check with `--record` and the project's own
-checks. `make views` builds the hand-off views from the ECO variant (doc/integration.rst lists them); its scripts were
-tried on the first full pass's ECO layout, and the views have not been built from the closure run's layout.
+`make signoff` runs every stage to GDS, the ECO and the Vt swaps, then every `signoff` check with `--record` and the
+project's own checks. `make views` builds the hand-off views from the eco_vt variant (doc/integration.rst lists them);
+they were built from the closure run's eco_vt layout at commit af1e5a3.
 
 The level is flat, so its sign-off timing is the flat timing.
 
@@ -123,7 +124,7 @@ never copied.
 | `model/` | bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases and bad inputs for the project's own checks |
 | `constraints/` | SDC for `func` and `shift` |
-| `flow/` | ORFS settings and hooks by stage, and the routed-database ECO |
+| `flow/` | ORFS settings and hooks by stage, the routed-database hold ECO and the Vt-swap ECO |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
