@@ -8,8 +8,8 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 The block is **signed off** on the layout of the closure run: its full `signoff run signoff/kearsarge_rx.toml
 --record` on the eco_vt variant (flow of commit 5454a64, built stage by stage; run record `runs/closure.rst`) ended
-**SIGNOFF PASS kearsarge_rx** with an empty `signoff/pending`, and the project's own checks pass. Release 1.0 is named
-in `runs/release.rst` with its commit and its `signoff run --release`. A whole `make signoff` from a clean checkout is
+**SIGNOFF PASS kearsarge_rx** with an empty `signoff/pending`, and the project's own checks pass. Release 1.0 is the tree of
+commit 8273bf6: its `signoff run --release` ended **SIGNOFF PASS kearsarge_rx: 29 passed** (`runs/release.rst`). A whole `make signoff` from a clean checkout is
 recorded in `runs/closure.rst` (section Whole run from a clean checkout).
 
 ![Final layout](runs/layout.png)
