@@ -612,7 +612,9 @@ The smaller differences have these causes:
 
 The layout adds clock trees, hold buffers and the buffers of design repair. On the final database of the ECO variant
 of commit 453d12c the same script counts 84,088 standard cells on 12,533.1 um2 (taps, fill and decaps left out):
-79,768 in the units and 4,320 at the top level, which holds the clock-tree, hold and repair buffers.
+79,768 in the units and 4,320 at the top level, which holds the clock-tree, hold and repair buffers. On the signed-off
+eco_vt database of the closure run (flow of commit 5454a64) it counts 84,756 cells on 12,606.3 um2: 79,946 in the
+units and 4,810 at the top level.
 
 Floorplan
 ---------
