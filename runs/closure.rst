@@ -326,3 +326,36 @@ from the final SDC without ``set_driving_cell``: ``hclk`` clock-tree arcs 79.4 t
 at FF, ``core_clk`` 205.0 to 279.4 ps and 135.2 to 193.4 ps, ``dec_data[0]`` clock-to-output 338.2 ps at SS and
 204.6 ps at FF at the smallest load. ``scripts/lef_check.tcl``: 231 signal pins, supply pins on M8 and M9, no
 obstruction above M7.
+
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff`` in a fresh clone of commit 5454a64 with an empty build folder, pinned to 8 cores (``taskset -c
+0-7``, ``NUM_CORES`` 8, ``SIGNOFF_CORES`` 8), from 18:06 to 21:29, 3 hours 23 minutes, exit status 0. About 50 minutes
+in, while the clock tree was built, the clone was fast-forwarded to commit af1e5a3, which adds the simulation model of
+the SLVT clock gate (needed by ``make scan-sim`` on the eco_vt netlist) and this record, and changes no input of any
+flow stage. Every stage ran in that run: synthesis, floorplan, placement, clock tree, global route, detailed route
+(63.5 minutes; 18,160, 1,401, 703, 25, 6, 6 and 0 violations), final report and GDS, the hold ECO (10 cells on 20
+nets, every wire routed again: 18,076 violations after pass 0, 0 at the end), the Vt-swap stage (the same four swaps,
+worst hold -3.36 to +3.65 ps), sign-off and the own checks.
+
+The routed databases came out byte for byte as in the stage-by-stage build above: ``6_final.odb`` of the base, ECO and
+eco_vt variants are identical (``cmp``). The GDS files have the same size and differ in 990 bytes, as the write dates
+in a GDS's library and structure records would; they were not compared further. The run's sign-off:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 170 s
+   PASS  drc          3 of 3 items passed, 807 s
+   PASS  mutants      2 of 2 items passed, 905 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_throughput_mbps=8000 synth_cells=82735 die_area_um2=28238 core_area_um2=27506 cell_area_um2=12606
+            wire_length_um=3.7185e+05 power_mw=81.05 period_ns=0.94118 setup_slack_ns=0.037941 hold_slack_ns=0.003648
+            timed_endpoints=47309 exceptions=24 excepted_endpoints=5176 max_delays_ns=0.5
+   SIGNOFF PASS kearsarge_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+then ``make own-signoff``: 6 passed, 0 failed (``core_clk`` 296.9 / 44.1 ps, SLVT 17.88%, utilization 58.60%, scan
+shift through all 13 chains). The ``runs/signoff.csv`` that it wrote is the committed one, line for line.
+``signoff/pending`` was empty. ``make own-checks-bad`` on the eco_vt layout (stage-by-stage build): each of the four
+own checks failed on its bad input. Two further draws of the DRC windows (``signoff run --only drc --seed 2`` and
+``--seed 3``, 60 windows each) also passed; the draws may overlap.

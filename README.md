@@ -6,11 +6,13 @@ fractionally spaced FFE and two Volterra terms, and detects the symbols with a f
 A shared LMS engine adapts the equalizers, and firmware loads kernel sets over AHB-Lite. The four lanes leave as one
 8-bit bonded group per core cycle, 8 Gb/s in all. The target is ASAP7 at 1.0625 GHz with nine SRAM macros.
 
-The block is **signed off** on the layout of the closure run: its full `signoff run signoff/kearsarge_rx.toml
---record` on the eco_vt variant (flow of commit 5454a64, built stage by stage; run record `runs/closure.rst`) ended
-**SIGNOFF PASS kearsarge_rx** with an empty `signoff/pending`, and the project's own checks pass. Release 1.0 is the tree of
-commit 8273bf6: its `signoff run --release` ended **SIGNOFF PASS kearsarge_rx: 29 passed** (`runs/release.rst`). A whole `make signoff` from a clean checkout is
-recorded in `runs/closure.rst` (section Whole run from a clean checkout).
+The block is **signed off** on the layout of the closure run (eco_vt variant, flow of commit 5454a64; run record
+`runs/closure.rst`). Its full `signoff run signoff/kearsarge_rx.toml --record` ended **SIGNOFF PASS kearsarge_rx**
+with an empty `signoff/pending`, and the project's own checks pass. Release 1.0 is the tree of commit 8273bf6: its
+`signoff run --release` ended **SIGNOFF PASS kearsarge_rx: 29 passed** (`runs/release.rst`). One whole `make signoff`
+from a fresh clone and an empty build folder, on 8 pinned cores, took 3 h 23 min, rebuilt the same routed databases
+byte for byte, and ended SIGNOFF PASS with the own checks passing; the clone was fast-forwarded once during the run by
+a commit that changes no stage input (section Whole run from a clean checkout of the run record).
 
 ![Final layout](runs/layout.png)
 
