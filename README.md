@@ -104,8 +104,9 @@ cells, 11,065.4 um2 of standard cells (11,898.5 um2 with scan flops) and 3,511.2
 
 It runs `make ci`: `signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants` (coverage
 joins CI there), the control bench, the four-state simulation and its failing case, the flow through global placement
-with its checks, and `signoff run --early` on the placed database. On a clean clone of commit 8a3d52e, with an empty
-HOME, it took 15.8 minutes on 7 of the machine's 15 cores beside a routing run (6 passed, 0 failed). On 8 threads the
+with its checks, and `signoff run --early` on the placed database. On clean clones of commits 8a3d52e and 4eaae80, with
+an empty HOME, it took 15.8 minutes each on 7 and 8 of the machine's 15 cores (6 passed, 0 failed); later commits
+change documents only. On 8 threads the
 closure run's stages took about 2 hours 10 minutes to the final GDS (detailed routing 1 h 08 min), the ECO about 80
 minutes, the Vt-swap stage 11 minutes, a full sign-off run 17 to 18 minutes and `make own-signoff` 6 minutes,
 outside CI. `make own-checks-bad` shows each own check
