@@ -125,6 +125,9 @@ clean-flow:
 -include tb/sim.mk
 -include tb/ctrl.mk
 
+# Release 1.1: the functional ECO sticky_lanes
+include eco/sticky_lanes/sticky_lanes.mk
+
 # ==============================================================================
 # Own checks seen to fail on a bad input
 
