@@ -266,44 +266,52 @@ signoff: eco-vt
 	$(MAKE) --no-print-directory own-signoff || status=1; \
 	exit $$status
 
-# Hand-off views in build/views, from the eco_vt variant's final database, which sign-off judges. Each Liberty view is
-# written in a session of its own, since with both corners loaded the fast view would take the slow corner's
-# clock-to-output, and from the final SDC without set_driving_cell (scripts/views_abstract.tcl). The abstract keeps
-# obstructions on M1 to M7 only, because the M8 and M9 straps are the supply pins.
+# Hand-off views in build/views, of release 1.1: from the sticky_lanes variant's final database, which its sign-off
+# judges (VIEWS_VARIANT=eco_vt gives those of release 1.0). Each Liberty view is written in a session of its own,
+# since with both corners loaded the fast view would take the slow corner's clock-to-output, and from the final SDC
+# without set_driving_cell (scripts/views_abstract.tcl). The abstract keeps obstructions on M1 to M7 only, because
+# the M8 and M9 straps are the supply pins. Its pins must equal those of release 1.0's abstract.
 VIEWS = build/views
 VIEWS_COMMIT = $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+VIEWS_VARIANT ?= sticky_lanes
+VIEWS_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/$(VIEWS_VARIANT)
 
 .PHONY: views
 # Outputs: kearsarge_rx.gds kearsarge_rx.lef kearsarge_rx_slow.lib kearsarge_rx_fast.lib kearsarge_rx.v kearsarge_rx_physical.v
 # kearsarge_rx_slow.spef kearsarge_rx_fast.spef kearsarge_rx_func.sdc kearsarge_rx_shift.sdc kearsarge_rx_{func,shift}_resolved.sdc
-views: eco-vt
+views: eco-vt $(VIEWS_RESULTS)/6_final.gds
 	@rm -rf $(VIEWS)
 	@mkdir -p $(VIEWS)
-	cp $(FINAL_RESULTS)/6_final.gds $(VIEWS)/kearsarge_rx.gds
-	grep -v '^set_driving_cell' $(FINAL_RESULTS)/6_1_fill.sdc > $(FINAL_RESULTS)/views_no_drive.sdc
+	cp $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/kearsarge_rx.gds
+	grep -v '^set_driving_cell' $(VIEWS_RESULTS)/6_1_fill.sdc > $(VIEWS_RESULTS)/views_no_drive.sdc
 	for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(ORFS) FLOW_VARIANT=$(VIEWS_VARIANT) run RUN_SCRIPT=scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEWS_SDC=views_no_drive.sdc || exit 1; \
-	  cp $(FINAL_RESULTS)/kearsarge_rx_$$corner.lib $(VIEWS)/ || exit 1; \
-	  python3 scripts/lib_note.py $(VIEWS)/kearsarge_rx_$$corner.lib $$corner $(FINAL_RESULTS)/6_final.odb \
+	  cp $(VIEWS_RESULTS)/kearsarge_rx_$$corner.lib $(VIEWS)/ || exit 1; \
+	  python3 scripts/lib_note.py $(VIEWS)/kearsarge_rx_$$corner.lib $$corner $(VIEWS_RESULTS)/6_final.odb \
 	    $(VIEWS_COMMIT) || exit 1; \
 	done
-	python3 scripts/lef_top_layers.py $(FINAL_RESULTS)/kearsarge_rx.lef $(VIEWS)/kearsarge_rx.lef M8 M9
+	python3 scripts/lef_top_layers.py $(VIEWS_RESULTS)/kearsarge_rx.lef $(VIEWS)/kearsarge_rx.lef M8 M9
 	FLOW_HOME=$(FLOW_HOME) LEF=$(VIEWS)/kearsarge_rx.lef openroad -no_init -exit scripts/lef_check.tcl
+# Release 1.0's abstract, for its pins
+	grep -v '^set_driving_cell' $(FINAL_RESULTS)/6_1_fill.sdc > $(FINAL_RESULTS)/views_no_drive.sdc
+	$(ORFS) FLOW_VARIANT=eco_vt run RUN_SCRIPT=scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_pins \
+	  CORNERS=slow VIEWS_SDC=views_no_drive.sdc
+	python3 scripts/lef_pins_compare.py $(FINAL_RESULTS)/kearsarge_rx.lef $(VIEWS)/kearsarge_rx.lef
 # The flow writes the netlist without fill, decap and tap cells or supplies, for simulation and equivalence. The
 # physical netlist, for LVS, has them all.
 	{ echo "// Routed netlist of kearsarge_rx, written by OpenROAD write_verilog in the flow's final report from" \
-	    "$(FINAL_RESULTS)/6_final.odb (commit $(VIEWS_COMMIT))"; cat $(FINAL_RESULTS)/6_final.v; } > $(VIEWS)/kearsarge_rx.v
-	DB=$(FINAL_RESULTS)/6_final.odb NETLIST=$(VIEWS)/kearsarge_rx_physical.v COMMIT=$(VIEWS_COMMIT) \
+	    "$(VIEWS_RESULTS)/6_final.odb (commit $(VIEWS_COMMIT))"; cat $(VIEWS_RESULTS)/6_final.v; } > $(VIEWS)/kearsarge_rx.v
+	DB=$(VIEWS_RESULTS)/6_final.odb NETLIST=$(VIEWS)/kearsarge_rx_physical.v COMMIT=$(VIEWS_COMMIT) \
 	  openroad -no_init -exit scripts/physical_netlist.tcl
 # The platform has one set of RC rules, so the flow writes one 6_final.spef, and it serves both corners.
-	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/kearsarge_rx_slow.spef
-	cp $(FINAL_RESULTS)/6_final.spef $(VIEWS)/kearsarge_rx_fast.spef
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/kearsarge_rx_slow.spef
+	cp $(VIEWS_RESULTS)/6_final.spef $(VIEWS)/kearsarge_rx_fast.spef
 	cp constraints/func.sdc $(VIEWS)/kearsarge_rx_func.sdc
 	cp constraints/shift.sdc $(VIEWS)/kearsarge_rx_shift.sdc
 # The mode SDCs call a procedure of the sign-off installation; the resolved copies name the reference pins instead
 	for mode in func shift; do \
-	  FLOW_HOME=$(FLOW_HOME) DB=$(FINAL_RESULTS)/6_final.odb SPEF=$(FINAL_RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
+	  FLOW_HOME=$(FLOW_HOME) DB=$(VIEWS_RESULTS)/6_final.odb SPEF=$(VIEWS_RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
 	    OUT=$(VIEWS)/kearsarge_rx_$${mode}_resolved.sdc COMMIT=$(VIEWS_COMMIT) \
 	    openroad -no_init -exit scripts/resolved_sdc.tcl > $(VIEWS)/resolved_$$mode.log 2>&1 || exit 1; \
 	done

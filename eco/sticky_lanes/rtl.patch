@@ -71,19 +71,34 @@
  );
  
    // Lane resets, each seen once at its rising edge
-@@ -65,11 +67,13 @@
+@@ -65,11 +67,28 @@
        locked <= locked_next;
    end
  
++  // Lanes that the lock last waited for. A slow lane starves advance only in
++  // the odd cycle, so its FIFO is seldom empty in the cycle of the loss itself;
++  // we keep the lanes that were empty in the latest cycle without an advance.
++  reg  [3:0] starved;
++  wire [3:0] starved_now;
++
++  assign starved_now = (locked & ~advance_shared) ? empty : starved;
++
++  always @(posedge clk) begin
++    if (rst | ~locked)
++      starved <= 4'd0;
++    else
++      starved <= starved_now;
++  end
++
 +  // Causes of a loss of lock, and from release 1.1 its lanes: the lanes that
-+  // overflowed and the lanes whose FIFO was empty in the cycle of the loss
++  // overflowed and the lanes that the lock last waited for
    always @(posedge clk) begin
      if (rst)
 -      sticky_set <= 3'd0;
 +      sticky_set <= 11'd0;
      else
 -      sticky_set <= {lose_dry, lose_overflow, lose_lock};
-+      sticky_set <= {{4{lose_lock}} & empty, {4{lose_lock}} & overflow, lose_dry, lose_overflow, lose_lock};
++      sticky_set <= {{4{lose_lock}} & starved_now, {4{lose_lock}} & overflow, lose_dry, lose_overflow, lose_lock};
    end
  
    // Flush on a loss of lock, a restart and the start of a lane reset

@@ -22,3 +22,109 @@ $(STICKY_SRC)/.applied: $(STICKY_PATCHES) $(STICKY_BASE_FILES) $(STICKY_DIR)/sti
 	  echo "applying $$patch"; patch -s -p1 -d $(STICKY_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	touch $@
+
+# ==============================================================================
+# ECO stage: synthesis of the patched copy with the release's settings, the changed cones, their patch into the
+# signed-off eco_vt database, the route of the touched nets, the release's Vt-swap pass, the corner checks and GDS.
+# Results in the sticky_lanes variant (sign-off's) and sticky_lanes_route (the routed patch before the Vt pass).
+
+STICKY_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/sticky_lanes
+STICKY_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/sticky_lanes_route
+STICKY_ROUTE_LOGS = $(FLOW_WORK)/logs/asap7/kearsarge_rx/sticky_lanes_route
+STICKY_RTL = $(addprefix $(STICKY_SRC)/,$(VERILOG_FILES))
+STICKY_CONES = $(STICKY_WORK)/cones
+SC_LIBRARIES = '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*[LS]VT_SS_nldm_2*'
+
+.PHONY: sticky-synth eco-sticky-lanes sticky-check
+sticky-synth: $(STICKY_RESULTS)/1_2_yosys.v
+eco-sticky-lanes: $(STICKY_RESULTS)/6_final.gds
+
+# The patched RTL's content, since the copy is written again whenever a patch changes
+$(STAMPS)/sticky_synth.sha256: $(STICKY_SRC)/.applied flow/config.mk constraints/func.sdc FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(STICKY_RTL) flow/config.mk constraints/func.sdc; echo '$(DONT_USE_CELLS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(STAMPS)/sticky_cones.sha256: eco/sticky_lanes/cones.tcl eco/sticky_lanes/cone_compare.py eco/sticky_lanes/cone_patch.py
+$(STAMPS)/sticky_route.sha256: eco/sticky_lanes/eco_patch.tcl eco/sticky_lanes/eco_route.tcl eco/sticky_lanes/eco_route.sh \
+                               flow/config.mk flow/grt_pre.tcl constraints/func.sdc
+$(STAMPS)/sticky_final.sha256: eco/sticky_lanes/vt_pass.tcl eco/sticky_lanes/eco_check.tcl flow/eco_vt.tcl \
+                               flow/shift_hold.tcl flow/final_pre.tcl flow/config.mk constraints/func.sdc \
+                               constraints/shift.sdc
+
+$(STICKY_RESULTS)/1_2_yosys.v: $(STAMPS)/sticky_synth.sha256
+	$(ORFS) FLOW_VARIANT=sticky_lanes VERILOG_FILES='$(STICKY_RTL)' clean_synth
+	$(ORFS) FLOW_VARIANT=sticky_lanes VERILOG_FILES='$(STICKY_RTL)' synth
+
+# Each netlist written out gate by gate; a file is replaced only when its content changes
+$(STICKY_CONES)/old.dump: $(RESULTS)/1_2_yosys.v $(STAMPS)/sticky_cones.sha256
+	@mkdir -p $(@D)
+	CONE_NETLIST=../base/1_2_yosys.v CONE_SDC=../base/1_synth.sdc CONE_DUMP=$(abspath $@.new) \
+	  $(ORFS) FLOW_VARIANT=sticky_lanes run RUN_SCRIPT=eco/sticky_lanes/cones.tcl RUN_LOG_NAME_STEM=cones_old
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STICKY_CONES)/new.dump: $(STICKY_RESULTS)/1_2_yosys.v $(STAMPS)/sticky_cones.sha256
+	@mkdir -p $(@D)
+	CONE_NETLIST=1_2_yosys.v CONE_SDC=1_synth.sdc CONE_DUMP=$(abspath $@.new) \
+	  $(ORFS) FLOW_VARIANT=sticky_lanes run RUN_SCRIPT=eco/sticky_lanes/cones.tcl RUN_LOG_NAME_STEM=cones_new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STICKY_CONES)/patch.list: $(STICKY_CONES)/old.dump $(STICKY_CONES)/new.dump
+	cd $(STICKY_CONES) && python3 $(CURDIR)/eco/sticky_lanes/cone_patch.py old.dump new.dump $(SC_LIBRARIES) \
+	  patch.list.new | tee patch.log
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# The patch on the signed-off layout, the route of its nets, then the final report with extraction
+$(STICKY_ROUTE_RESULTS)/6_final.odb: $(STICKY_CONES)/patch.list $(FINAL_RESULTS)/6_final.gds $(STAMPS)/sticky_route.sha256
+	ECO_PATCH=$(abspath $(STICKY_CONES)/patch.list) ECO_CHAINS=$(abspath $(RESULTS)/scan_chains.txt) \
+	  $(ORFS) FLOW_VARIANT=sticky_lanes_route run RUN_SCRIPT=eco/sticky_lanes/eco_patch.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco_patch
+	eco/sticky_lanes/eco_route.sh $(STICKY_ROUTE_RESULTS) $(STICKY_ROUTE_LOGS) $(ORFS) FLOW_VARIANT=sticky_lanes_route
+	$(ORFS) FLOW_VARIANT=sticky_lanes_route do-6_report
+
+# The release's Vt-swap pass, its final report, the checks at every corner in both modes, then the GDS
+$(STICKY_RESULTS)/6_final.gds: $(STICKY_ROUTE_RESULTS)/6_final.odb $(STAMPS)/sticky_final.sha256
+	$(ORFS) FLOW_VARIANT=sticky_lanes run RUN_SCRIPT=eco/sticky_lanes/vt_pass.tcl RUN_LOG_NAME_STEM=6_0_vt
+	$(ORFS) FLOW_VARIANT=sticky_lanes do-6_report
+	$(MAKE) --no-print-directory sticky-check
+	$(ORFS) FLOW_VARIANT=sticky_lanes do-gds
+
+# Hold, signal slew and clock-pin slew at SS, TT and FF in both modes, one session each
+STICKY_CHECK_DB ?= $(STICKY_RESULTS)/6_final.odb
+STICKY_CHECK_SPEF ?= $(STICKY_RESULTS)/6_final.spef
+STICKY_CHECK_WORK ?= $(STICKY_WORK)/check
+sticky-check:
+	@mkdir -p $(STICKY_CHECK_WORK)
+	@status=0; for corner in SS TT FF; do for mode in func shift; do \
+	  CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME) DB=$(STICKY_CHECK_DB) SPEF=$(STICKY_CHECK_SPEF) \
+	    openroad -no_init -exit eco/sticky_lanes/eco_check.tcl > $(STICKY_CHECK_WORK)/$${corner}_$$mode.log 2>&1 \
+	    || status=1; \
+	  grep -h '^CHECK\|^MISS' $(STICKY_CHECK_WORK)/$${corner}_$$mode.log || { echo "no result at $$corner $$mode"; status=1; }; \
+	done; done; exit $$status
+
+# ==============================================================================
+# Own checks on the ECO's layout, with its own chain list
+
+STICKY_OWN = OWN_DB=$(STICKY_RESULTS)/6_final.odb OWN_SPEF=$(STICKY_RESULTS)/6_final.spef \
+             OWN_CHAINS=$(STICKY_ROUTE_RESULTS)/scan_chains.txt OWN_WORK=build/own_checks_sticky_lanes
+
+.PHONY: own-signoff-sticky scan-sim-sticky-stale
+own-signoff-sticky:
+	@passed=0; failed=0; \
+	for target in gray-report clock-report vt-report scan-sim sticky-fourstate fourstate-netlist check-floorplan; do \
+	  echo "=== $$target (sticky_lanes)"; \
+	  if $(MAKE) --no-print-directory $$target $(STICKY_OWN) FOURSTATE_DB=$(STICKY_RESULTS)/6_final.odb \
+	       FOURSTATE_WORK=build/own_checks_sticky_lanes/fourstate_netlist; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$target FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The release's chain list on the ECO's netlist must fail: three core chains are longer by the new flops
+scan-sim-sticky-stale:
+	@if FLOW_HOME=$(FLOW_HOME) DB=$(STICKY_RESULTS)/6_final.odb CHAINS=$(RESULTS)/scan_chains.txt \
+	    WORK=build/own_checks_sticky_lanes/scan_stale scripts/scan_sim.sh > build/own_checks_sticky_lanes/scan_stale.log 2>&1; then \
+	  echo "scan_sim passed the ECO netlist with the release's chain list"; exit 1; fi
+	@grep '^SCAN\|_errors [1-9]' build/own_checks_sticky_lanes/scan_stale.log | head; \
+	grep -q 'scan_chain[0-9]*_errors [1-9]' build/own_checks_sticky_lanes/scan_stale.log \
+	  || { echo "scan_sim failed, but not on a chain's data"; exit 1; }
+	@echo "scan_sim failed with the release's chain list on the ECO netlist, as it must"
