@@ -125,8 +125,9 @@ clean-flow:
 -include tb/sim.mk
 -include tb/ctrl.mk
 
-# Release 1.1: the functional ECO sticky_lanes
+# Release 1.1: the functional ECO sticky_lanes, and the four-state run of a routed netlist
 include eco/sticky_lanes/sticky_lanes.mk
+include eco/fourstate_netlist.mk
 
 # ==============================================================================
 # Own checks seen to fail on a bad input
@@ -144,14 +145,18 @@ fourstate-bad:
 # CI: sign-off of the sources, own simulations, the flow through global placement
 
 SIGNOFF_CI = signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
+SIGNOFF_CI_STICKY = signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock,design,bench --out build/signoff/ci_sticky
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-signoff-sticky
 ci-signoff:
 	$(SIGNOFF_CI)
 
+ci-signoff-sticky: sticky-src
+	$(SIGNOFF_CI_STICKY)
+
 ci:
 	@passed=0; failed=0; \
-	for target in ci-signoff ctrl-bench fourstate fourstate-bad check-logs-bad ci-flow; do \
+	for target in ci-signoff ci-signoff-sticky ctrl-bench fourstate fourstate-bad check-logs-bad ci-flow; do \
 	  echo "=== $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$target FAILED"; fi; \
@@ -254,16 +259,19 @@ own-checks-bad:
 	test $$failed -eq 0
 
 # ==============================================================================
-# Full sign-off: every stage to GDS, the signoff command on every check (its figures written to runs/signoff.csv),
-# then the own checks. Both parts run, and the target fails if either fails.
+# Full sign-off: every stage to GDS of release 1.0 and of the ECO sticky_lanes (release 1.1), the signoff command on
+# every check of both configurations (their figures written to runs/signoff.csv), and the own checks on both
+# layouts. Every part runs, and the target fails if any fails.
 
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff
-signoff: eco-vt
+signoff: eco-vt eco-sticky-lanes sticky-src
 	@status=0; \
 	signoff run signoff/kearsarge_rx.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \
+	signoff run signoff/kearsarge_rx_sticky_lanes.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory own-signoff-sticky || status=1; \
 	exit $$status
 
 # Hand-off views in build/views, of release 1.1: from the sticky_lanes variant's final database, which its sign-off

@@ -116,3 +116,70 @@ named *bench* is a run of the main testbench, and *ctrl* one of the control test
      - serious
      - Running dry is an empty FIFO for more than 16 consecutive core cycles.
      - bench ``pause``
+
+Release 1.1, ECO sticky_lanes
+-----------------------------
+
+The ECO that adds the lane fields of ``STICKY`` changes the architecture, so it had a review of its own. A reader who
+had no part in it was given the requirements and the plan with its ECO section, and worked cases against the released
+RTL, documents and run records. The specification has been changed for every finding (sections Loss-of-lock status and
+Changes in release 1.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the lanes locked 16 symbols apart, the latest lane stops. ``advance`` stops, and the earliest lane, at 20
+       to 22 of its 24 symbols, overflows about six cycles later, while dry needs 17 empty cycles. Overflow and dry
+       bits per lane would name only that healthy lane and not the stopped one. A lane at -2% ends its lock the same
+       way.
+     - serious
+     - Bits 7:4 (``overflow_lane``) name the lanes that overflowed and bits 11:8 (``empty_lane``) the lanes that the
+       lock last waited for, whose FIFO was empty in the latest locked cycle without an advance, up to and including
+       the cycle of the loss. This names a stopped lane and also a slow one, whose FIFO runs empty only in the odd
+       cycle in which the lock waits for it and is seldom empty in the cycle of the loss itself. The specification
+       tables what each fault reads.
+     - bench ``sticky_stop0`` to ``sticky_stop3``, ``sticky_slow0`` to ``sticky_slow3``, ``sticky_fast``,
+       ``sticky_pause``
+   * - E2
+     - The ECO's route would move 1.0 wires on a layout with a few picoseconds of hold margin, and nothing timed them
+       again. New clock, SE and SI pins change the leaf, ``scan_en`` and chain nets, and the router's repair passes rip
+       up their neighbours. A reroute of this design has already turned a scan step from +5.1 ps to -3.4 ps of hold
+       (run record Closure, section Scan ports and the ECO).
+     - serious
+     - Only nets whose pins changed or moved are routed again, with every other net held, and a net on which the
+       router stops with DRT-1231 is released and routed again by script. The Vt-swap pass runs again after the
+       route, and hold, signal slew and clock-pin slew are checked in both modes at SS, TT and FF before the GDS is
+       written. A 1.0 cell resized or swapped is listed by name in the ``[frozen]`` exceptions.
+     - the ECO stage's run record (cells added and removed, nets routed again, worst hold and slew before and after),
+       sign-off of ``kearsarge_rx-sticky_lanes``
+   * - E3
+     - The 16 new flops on one clock leaf would give it 56 registers against the leaf rule's 40 and add about 40% to a
+       full leaf's pin load, so its slew would rise past what the rule allows.
+     - moderate
+     - The new flops, 20 in the change as built (16 for the register fields and 4 for the lanes that the lock last
+       waited for), are spread over existing leaves chosen by load, each kept within 40 registers and 28 ps of
+       estimated slew.
+     - clock-pin slew of the sign-off of ``kearsarge_rx-sticky_lanes``, leaf loads in the ECO stage's run record
+   * - E4
+     - The scan shift simulation read the 1.0 chain list, while core chains grow by the new flops, so it would compare
+       ``scan_out`` too early or judge the 1.0 netlist.
+     - minor
+     - The ECO stage writes its own chain list, and the scan shift simulation runs on the ECO netlist with it.
+     - ``make scan-sim`` on the ECO database with its chain list, and its bad case
+
+The reading also found that an event in the cycle of its clear keeps the bit, and that a restart in search, a lane
+reset and a core reset set no new bit, since every new bit is set only while locked. The control bench runs
+``sticky_w1c``, ``sticky_clear_event`` and ``sticky_resets`` cover the new fields' clear, an event in the cycle of a
+clear, and each reset.
+
+The register of waited-for lanes (``starved`` in ``deskew_ctrl``), which the fix of E1 needs, came after this reading.
+A probe run of the patched RTL with one lane 2% slow found its FIFO empty in the cycle of the loss in none of 12
+runs, so ``empty_lane`` taken from that cycle alone would not name a slow lane. That register has had no reading of
+its own.

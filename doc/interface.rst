@@ -82,7 +82,7 @@ core reset.
 
 A lane word is sampled on every rising edge of its lane clock unless the lane's write side is in reset. The elastic
 buffer never drops a word silently: a lane that runs ahead of the core is reported as a loss of lock (see the
-specification, section Deskew and lock).
+specification, section Loss of lock).
 
 AHB-Lite transfers
 ------------------
@@ -160,7 +160,7 @@ Register map
      - core
      - W1C
      - 0
-     - bit 0 ``loss_of_lock``, bit 1 ``overflow``, bit 3 ``dry``; bit 2 reserved, reads 0
+     - loss of lock by cause (bits 0, 1 and 3) and by lane (bits 11:4), see section Loss-of-lock status
    * - 0x81C
      - ``SYMBOL_COUNT``
      - core
@@ -193,6 +193,71 @@ zero with OKAY and do not reach the core. Writes of zero bits to a W1C register 
 which ``core_in_reset`` is high, and cleared by writing 1 when the core is out of reset. After ``hresetn`` it therefore
 reads 1 if the core was in reset at any time since, which is always the case at power-up provided ``core_rst_n`` is
 released no earlier than ``hresetn``.
+
+Loss-of-lock status
+-------------------
+
+``STICKY`` records each loss of lock. The cause bits and ``overflow_lane`` are set from the state of the lanes in the
+core cycle in which lock is lost. ``empty_lane`` gives the lanes that the lock last waited for, so that a slow lane is
+named although its FIFO is seldom empty in the cycle of the loss (see the specification, section Loss-of-lock
+status). It reads 0 only if lock was lost before the lock had waited for a symbol once. Every field that a loss sets
+stays set until firmware writes 1 to it or the core is reset.
+
+.. list-table:: ``STICKY`` (0x818), release 1.1
+   :header-rows: 1
+
+   * - Bits
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0
+     - ``loss_of_lock``
+     - W1C
+     - 0
+     - lock was lost
+   * - 1
+     - ``overflow``
+     - W1C
+     - 0
+     - lock was lost because a lane's elastic buffer held a word that its deskew FIFO had no room for
+   * - 2
+     - reserved
+     - RO
+     - 0
+     - reads 0
+   * - 3
+     - ``dry``
+     - W1C
+     - 0
+     - lock was lost because a lane's deskew FIFO had been empty for more than 16 consecutive core cycles
+   * - 7:4
+     - ``overflow_lane``
+     - W1C
+     - 0
+     - bit 4 + k is set when, in the cycle in which lock was lost, lane k's elastic buffer held a word that its deskew
+       FIFO had no room for
+   * - 11:8
+     - ``empty_lane``
+     - W1C
+     - 0
+     - bit 8 + k is set when lane k's deskew FIFO was empty in the latest core cycle of the lock without an advance
+       (the lock waited for a symbol), up to and including the cycle in which lock was lost
+   * - 31:12
+     - reserved
+     - RO
+     - 0
+     - reads 0
+
+A loss sets ``loss_of_lock``, at least one of ``overflow`` and ``dry``, and the lane bits that apply. A later loss
+adds its bits to those still set, so the lane bits of two losses can't be told apart unless firmware clears the
+register in between. A restart in search, a lane reset and a core reset set no bit, and ``hresetn`` leaves the
+register as it is. The specification (section Loss-of-lock status) tables what firmware reads for a stopped, slow or
+fast lane and for a pause of every lane clock.
+
+Release 1.1 added ``overflow_lane`` and ``empty_lane`` in bits 11:4, which were reserved and read 0 in release 1.0.
+Bits 0, 1 and 3 are unchanged. Firmware written for release 1.0 that clears the register with 0xF leaves the lane bits
+set, and must write 1 to bits 11:4 as well (0xFFB, or all ones) to clear them.
 
 Coefficient SRAM
 ----------------

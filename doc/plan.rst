@@ -8,8 +8,9 @@ LMS engine adapts the equalizers. Firmware keeps kernel sets in a coefficient SR
 lanes. The four lanes leave bonded, one 2-bit symbol per lane, as an 8-bit group with a valid.
 
 This document is the specification that the RTL, the reference model (``model/kearsarge_model.py``) and the testbench
-are built from. The register map and the behaviour seen at the ports are in the interface document. Sizes and
-margins are derived in the last sections.
+are built from. It describes release 1.1, which differs from release 1.0 only in the loss-of-lock status (section
+Changes in release 1.1). The register map and the behaviour seen at the ports are in the interface document. Sizes and
+margins are derived in the sections from Sizing to Throughput.
 
 Data flow
 ---------
@@ -107,29 +108,133 @@ that it can enable the clock gates of the lane pipelines: it is computed one cyc
 advance pops one symbol from every lane and moves every pipeline register from the deskew output to the survivor
 write and through the LMS engine by one stage. Latencies below are therefore counted in advances.
 
-Lock is lost, and every lane returns to search, when any of these occurs while locked:
+Loss of lock
+------------
 
-.. list-table:: Loss of lock
+Lock is lost, and every lane returns to search, when either of these events occurs while locked:
+
+.. list-table:: Events that end a lock
    :header-rows: 1
 
    * - Event
-     - Sticky bit
+     - Cause bit
    * - a lane's elastic buffer holds a word that its FIFO has no room for
      - ``STICKY.overflow``
    * - a lane's FIFO stays empty for more than 16 consecutive core cycles
      - ``STICKY.dry``
 
-Each also sets ``STICKY.loss_of_lock``. An elastic buffer can't fill while locked, because the core reads it whenever
-the FIFO has room, so a lane that runs ahead overflows its FIFO first and that is the event reported. With the markers
-16 symbols apart, the earliest lane's FIFO peaks at 20 to 22 of its 24 symbols while locked. In normal traffic the latest lane's FIFO is empty for one cycle in about 17 and
-never for more than 4 cycles in a row, because its words arrive every 2.125 core cycles. A pause of all four lane clocks
-longer than about 16 ns is therefore a loss of lock, and a shorter one is absorbed. A lane reset or a core reset also
-returns every lane to search, without setting a sticky bit. On a return to search the lane pipelines and the LMS
-engine drop their contents (the valid flags clear), and ``dec_valid`` stays low until the first decision of the next
-lock.
+Both can occur in the same cycle. An elastic buffer can't fill while locked, because the core reads it whenever the
+FIFO has room, so a lane that runs ahead overflows its FIFO first and that is the event reported. With the markers 16
+symbols apart, the earliest lane's FIFO peaks at 20 to 22 of its 24 symbols while locked. In normal traffic the latest
+lane's FIFO is empty for one cycle in about 17 and never for more than 4 cycles in a row, because its words arrive
+every 2.125 core cycles. A pause of all four lane clocks longer than about 16 ns is therefore a loss of lock, and a
+shorter one is absorbed.
+
+A lane reset or a core reset also returns every lane to search, without setting a sticky bit. On a return to search
+the lane pipelines and the LMS engine drop their contents (the valid flags clear), and ``dec_valid`` stays low until
+the first decision of the next lock.
 
 The four lane clocks are one transmit clock recovered four times, so they share one mean frequency (within 200 ppm of
 nominal) and differ only in phase and wander. Lanes at different mean frequencies overflow a FIFO and lose lock.
+
+Loss-of-lock status
+-------------------
+
+``STICKY`` tells firmware how lock was lost and, from release 1.1, which lanes were involved. The fields are set at a
+loss of lock and stay set until firmware writes 1 to them or the core is reset. Access and reset are given in the
+interface document.
+
+.. list-table:: ``STICKY`` in release 1.1
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Set at a loss of lock
+   * - 0
+     - ``loss_of_lock``
+     - always
+   * - 1
+     - ``overflow``
+     - if any lane's elastic buffer holds a word that its FIFO has no room for
+   * - 3
+     - ``dry``
+     - if any lane's FIFO has been empty for more than 16 consecutive core cycles
+   * - 7:4
+     - ``overflow_lane``
+     - bit 4 + k, if lane k's elastic buffer holds a word that its FIFO has no room for
+   * - 11:8
+     - ``empty_lane``
+     - bit 8 + k, if lane k's FIFO was empty in the latest locked cycle in which ``advance`` was low, up to and
+       including the cycle of the loss
+
+Bit 2 and bits 31:12 read 0. A restart in search, a lane reset and a core reset set no field, since the fields are set
+only by the two events above while locked. The fields of a later loss are added to those still held, so firmware that
+wants the lanes of each loss reads and clears ``STICKY`` after each one.
+
+The cause bits and ``overflow_lane`` describe the cycle of the loss itself. ``empty_lane`` looks back to the latest
+cycle in which the lock waited for a symbol, and so names the lanes that the lock last waited for. We don't take the
+lanes that are empty in the cycle of the loss, because a slow lane would seldom be among them. Its words still arrive,
+only late, so its FIFO runs empty just in the odd cycle in which ``advance`` waits for it, and the overflow that ends
+the lock rarely falls in one of those cycles. To keep the lanes, ``deskew_ctrl`` holds a 4-bit register (``starved``)
+that is cleared while not locked and takes the FIFO empty flags in each locked cycle in which ``advance`` is low. At a
+loss, ``empty_lane`` is taken from the empty flags of that cycle if ``advance`` is low in it, and from ``starved``
+otherwise. A locked cycle with ``advance`` low always has at least one empty FIFO, so ``empty_lane`` reads 0 only when
+lock is lost before the lock has waited once.
+
+The cause bits say how the lock ended, and the lane at fault is not always the one that overflowed. The table gives
+what firmware reads for the faults that a link can have, with the lanes locked up to 16 symbols apart.
+
+.. list-table:: What firmware reads for each fault
+   :header-rows: 1
+
+   * - Fault
+     - Cause bits
+     - ``overflow_lane``
+     - ``empty_lane``
+   * - one lane stopped, lanes locked far apart (up to 16 symbols)
+     - ``overflow``
+     - the lane that ran furthest ahead
+     - the stopped lane
+   * - one lane stopped, lanes locked a few symbols apart
+     - ``dry``, with ``overflow`` if both fall in the same cycle
+     - none, or the lane that ran furthest ahead if ``overflow`` is set
+     - the stopped lane
+   * - one lane slow (2% slow, for example)
+     - ``overflow``
+     - the lane that ran furthest ahead
+     - the slow lane, which is the lane that the lock last waited for
+   * - one lane fast (2% fast, for example)
+     - ``overflow``
+     - the fast lane
+     - the lane that the lock last waited for, normally the latest lane of normal traffic
+   * - all four lane clocks paused for more than about 16 ns
+     - ``dry``
+     - none
+     - the lanes whose FIFO had run out when the lock waited, normally the latest lane alone
+
+With the lanes locked far apart, a stopped lane reads as an overflow rather than dry. Its FIFO runs out, ``advance``
+stops, and every other lane goes on filling its FIFO by two symbols every 2.125 core cycles. With the lanes 16 symbols
+apart, the earliest lane is already at 20 to 22 of its 24 symbols and overflows within about six cycles, long before
+the stopped lane's FIFO has been empty for 17 cycles. The lane in ``overflow_lane`` is then a healthy one, and the
+lane at fault is the one in ``empty_lane``. In those 17 cycles the fullest lane takes in about 16 symbols, so it
+overflows first only if it holds about 8 symbols or more when ``advance`` stops. With the lanes locked closer together
+the loss reads dry, and near that point both bits can be set in one cycle. Either way the lock waits for the stopped
+lane from the cycle in which its FIFO runs out, so ``empty_lane`` names it.
+
+A slow lane also ends the lock by an overflow of the lane that has gained most on it. The lock waits for the slow lane
+each time its FIFO runs out, so ``empty_lane`` names the slow lane, although the overflow itself seldom falls in such a
+cycle.
+
+A fast lane overflows its own FIFO and is named in ``overflow_lane``. The other lanes run as in normal traffic, in
+which the latest lane's FIFO runs empty about one cycle in 17, and ``empty_lane`` normally names that lane. It only
+shows which lane the lock waited for last and is not a fault indication by itself. The readings of a slow lane and of
+a fast one therefore look alike, with one lane in each field, and ``STICKY`` alone can't tell whether the lane in
+``empty_lane`` is slow or the lane in ``overflow_lane`` is fast.
+
+When all four lane clocks pause, ``advance`` stops as soon as the latest lane's FIFO runs out, and the other lanes keep
+the symbols of their lead. After 17 empty cycles the loss reads dry. The lock waits in each of those cycles, so
+``empty_lane`` names the lanes whose FIFO had run out by the cycle of the loss, which is normally the latest lane
+alone.
 
 Pipeline
 --------
@@ -740,3 +845,58 @@ Throughput
 Each lane carries 1 GBd, 2 bits a symbol, so the block decides 8 Gb/s. The core could take 1.0625 G symbols a
 second, so it idles one cycle in 17 and the lanes set the rate. The testbench's workload run measures the decided bits
 on ``dec_data`` per microsecond over its steady-state window, which must be at least 7,990 Mb/s.
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds the lane fields of ``STICKY`` (section Loss-of-lock status). Every other function, bits 0, 1 and 3
+of ``STICKY`` included, is as in release 1.0.
+
+.. list-table:: Changes from release 1.0
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - ``STICKY`` bits 7:4
+     - reserved, read 0
+     - ``overflow_lane``, W1C
+   * - ``STICKY`` bits 11:8
+     - reserved, read 0
+     - ``empty_lane``, W1C
+   * - ``sticky_set`` in ``deskew_ctrl``, ``sticky`` in ``ahb_regs``
+     - 3 bits each
+     - 11 bits each
+   * - FIFO empty flag of ``lane_deskew``
+     - internal
+     - output to ``deskew_ctrl``
+   * - ``starved`` in ``deskew_ctrl`` (lanes that the lock last waited for)
+     - none
+     - 4 bits
+
+The change adds 20 flops in core_clk, with the gates that set and clear them, and no port, clock, crossing or SRAM. Of
+the 20 flops, 16 hold the new register fields (8 in ``sticky_set`` and 8 in ``sticky``) and 4 hold the lanes that the
+lock last waited for (``starved``). We build it as a functional ECO on the signed-off layout of release 1.0 (the
+eco_vt variant), so the released RTL, constraints and flow stay as they are and make still rebuilds the 1.0 database.
+The RTL change is a patch in ``eco/sticky_lanes/``, which ``make sticky-src`` applies to a copy in the build folder.
+The ECO stage (flow variant ``sticky_lanes``) synthesizes that copy with the 1.0 synthesis settings, copies the fan-in
+cones of the changed registers into the 1.0 database by register name, removes the gates left dead and places only the
+new cells, with every 1.0 cell held in place.
+
+The new flops are scan flops. Each is stitched into the core_clk chain that passes nearest, so some of chains 5 to 12
+grow, and the stage writes its own chain list, which the scan shift simulation of the ECO database reads. The flops
+are clocked from existing leaves chosen by load, and no leaf may go past the rule of section Clocking (40 registers
+within 60 um and 28 ps of estimated slew at SS).
+
+The 1.0 layout signed off with +3.65 ps of hold and 0.295 ns of worst signal slew against 0.32 ns (run record Closure,
+section Sign-off of the eco_vt layout). Earlier routes of every wire on this design turned a repaired scan step to
+negative hold and put a net over the slew limit (same record, sections Scan ports and the ECO and ECO at 10 ps). The
+stage therefore routes again only the nets whose pins changed or moved, with every other net held. Where the router
+stops with DRT-1231 on a pin that the ECO did not touch, that pin's net is released as well and the route is run
+again, by script. After the route the Vt-swap pass runs again, since it moves no wire, and hold, signal slew and
+clock-pin slew are checked in both modes at SS, TT and FF before the GDS is written.
+
+Release 1.1 has its own sign-off configuration, ``kearsarge_rx-sticky_lanes``, with the same limits, which judges the
+patched RTL and its netlists. Its ``[frozen]`` table holds the ports, pins, pin order, outline, placement and clock
+tree of the 1.0 layout, apart from the new flops, the removed gates and any 1.0 cell resized or swapped on a failing
+path, which is listed by name with its reason. Logic, netlist and base layers change by design.

@@ -3,9 +3,9 @@
 # Reads the eco_vt variant's final database and the patch that cone_patch.py wrote (ECO_PATCH). New flops are scan
 # flops on existing core_clk leaves, new gates take the sources that the patch names, the changed registers' D pins
 # move to their new cones, and the gates that then drive nothing are removed. Only new cells are placed, every 1.0
-# cell stays locked where it is. Writes 5_eco_placed.odb with the guides of the touched nets, the nets to route
-# again (eco_nets.txt), the chain list (scan_chains.txt) and a record of what changed (eco_record.txt), all in
-# this variant's results folder.
+# cell stays locked where it is. Writes 5_eco_placed.odb and .def, in which the touched nets have no wires, the
+# nets to route again (eco_nets.txt), the chain list (scan_chains.txt) and a record of what changed
+# (eco_record.txt), all in this variant's results folder.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../eco_vt/6_final.odb ../eco_vt/6_1_fill.sdc
@@ -26,11 +26,11 @@ proc note {text} {
 
 # Fillers out, and every placed cell locked
 remove_fillers
-set released_cells {}
+set locked_cells {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend released_cells $inst
+        lappend locked_cells $inst
     }
 }
 global_route -start_incremental
@@ -231,6 +231,9 @@ foreach inst $new_insts {
     $inst setPlacementStatus PLACED
 }
 detailed_placement
+foreach inst $locked_cells {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Clock leaves of core_clk that no clock gate drives: register count and centre
@@ -437,8 +440,12 @@ foreach inst $new_insts {
 }
 set out [open $::env(RESULTS_DIR)/eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
-    if {[$block findNet $name] ne "NULL"} {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
         puts $out $name
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
     }
 }
 close $out
@@ -447,4 +454,5 @@ note "cells added: [llength $new_insts] ([llength $new_flops] flops)"
 close $record
 
 write_db $::env(RESULTS_DIR)/5_eco_placed.odb
+write_def $::env(RESULTS_DIR)/5_eco_placed.def
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_eco_placed.sdc

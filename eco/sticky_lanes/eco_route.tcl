@@ -1,12 +1,15 @@
-# Detailed route of the ECO's nets, every other wire kept as routed
+# Detailed route of the ECO's nets alone, every other wire held
 #
-# The wires of the nets that eco_patch.tcl touched are taken out, and so are those of nets released after the
-# router stopped on one of their pins without an access point (DRT-1231) in an earlier try; the router then
-# works from the guides of the incremental global route and keeps every other wire. Writes 6_1_fill.odb with
-# fillers back in place.
+# A scratch session reads the patched layout from DEF, since a session read from the database crashed in the
+# router once nets were made special. Every signal net that the ECO did not touch becomes a special net with its
+# routed shapes as special wires, which the router takes as fixed, and the touched nets, with any released after
+# a stop with DRT-1231 on one of their neighbours' pins, get a global route of their own and a detailed route.
+# Writes 5_eco_routed.def, whose routed nets eco_splice.py puts into the patched DEF.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_eco_placed.odb 5_eco_placed.sdc
+foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(RESULTS_DIR)/5_eco_placed.def
 set block [ord::get_db_block]
 
 proc read_names {path} {
@@ -23,52 +26,78 @@ proc read_names {path} {
     return $names
 }
 
-set nets [dict create]
+# Nets to route: the touched ones and those released by an earlier try
+set route [dict create]
 foreach name [read_names $::env(RESULTS_DIR)/eco_nets.txt] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "ECO net $name is not in the database"
+    if {[$block findNet $name] eq "NULL"} {
+        error "ECO net $name is not in the patched DEF"
     }
-    dict set nets $name $net
+    dict set route $name 1
 }
-set touched [dict size $nets]
+set touched [dict size $route]
 foreach pin [read_names $::env(RESULTS_DIR)/eco_released_pins.txt] {
     regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
-        error "released pin $pin is not in the database"
+        error "released pin $pin is not in the patched DEF"
     }
     set net [[$inst findITerm $pin_name] getNet]
     puts "ECO route: $pin releases net [$net getName]"
-    dict set nets [$net getName] $net
+    dict set route [$net getName] 1
 }
-set destroyed 0
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+
+# Every other signal net held: its wire as special shapes, vias at their origins
+set path_itr [odb::new_dbWirePathItr]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set held 0
+set shapes 0
+set unrouted {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [dict exists $route [$net getName]]} {
+        continue
     }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend unrouted [$net getName]
+        }
+        $net setSpecial
+        continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbWirePathItr_begin $path_itr $wire
+    while {[odb::dbWirePathItr_getNextPath $path_itr $path]} {
+        while {[odb::dbWirePathItr_getNextShape $path_itr $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                lassign [odb::dbShape_getViaXY $shape] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+            } else {
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] \
+                    NONE
+            }
+            incr shapes
+        }
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    incr held
 }
-puts "ECO route: $touched nets touched, [expr {[dict size $nets] - $touched}] released, $destroyed wires taken out"
+if {[llength $unrouted]} {
+    error "nets without wires outside the ECO: [lrange $unrouted 0 9]"
+}
+puts "ECO route: $touched nets touched, [expr {[dict size $route] - $touched}] released, $held held with $shapes shapes"
 
-set_propagated_clock [all_clocks]
+# Global route of the ECO's nets, with the flow's layer adjustments, then the detailed route
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -verbose
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-                    -verbose 1]
+                    -verbose 1 -droute_end_iter 12]
 detailed_route {*}$route_args
-
-# Long rerouted nets can break the antenna rule again
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
-if {![design_is_routed]} {
-    error "the ECO left nets unrouted"
-}
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+write_def $::env(RESULTS_DIR)/5_eco_routed.def

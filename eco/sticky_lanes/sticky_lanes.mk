@@ -46,7 +46,8 @@ $(STAMPS)/sticky_synth.sha256: $(STICKY_SRC)/.applied flow/config.mk constraints
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/sticky_cones.sha256: eco/sticky_lanes/cones.tcl eco/sticky_lanes/cone_compare.py eco/sticky_lanes/cone_patch.py
 $(STAMPS)/sticky_route.sha256: eco/sticky_lanes/eco_patch.tcl eco/sticky_lanes/eco_route.tcl eco/sticky_lanes/eco_route.sh \
-                               flow/config.mk flow/grt_pre.tcl constraints/func.sdc
+                               eco/sticky_lanes/eco_splice.py eco/sticky_lanes/eco_finish.tcl flow/config.mk \
+                               flow/grt_pre.tcl constraints/func.sdc
 $(STAMPS)/sticky_final.sha256: eco/sticky_lanes/vt_pass.tcl eco/sticky_lanes/eco_check.tcl flow/eco_vt.tcl \
                                flow/shift_hold.tcl flow/final_pre.tcl flow/config.mk constraints/func.sdc \
                                constraints/shift.sdc
@@ -73,12 +74,17 @@ $(STICKY_CONES)/patch.list: $(STICKY_CONES)/old.dump $(STICKY_CONES)/new.dump
 	  patch.list.new | tee patch.log
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# The patch on the signed-off layout, the route of its nets, then the final report with extraction
+# The patch on the signed-off layout, the route of its nets in a scratch session with every other net held, their
+# wires spliced into the patched layout, then the final report with extraction
 $(STICKY_ROUTE_RESULTS)/6_final.odb: $(STICKY_CONES)/patch.list $(FINAL_RESULTS)/6_final.gds $(STAMPS)/sticky_route.sha256
 	ECO_PATCH=$(abspath $(STICKY_CONES)/patch.list) ECO_CHAINS=$(abspath $(RESULTS)/scan_chains.txt) \
 	  $(ORFS) FLOW_VARIANT=sticky_lanes_route run RUN_SCRIPT=eco/sticky_lanes/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_patch
 	eco/sticky_lanes/eco_route.sh $(STICKY_ROUTE_RESULTS) $(STICKY_ROUTE_LOGS) $(ORFS) FLOW_VARIANT=sticky_lanes_route
+	python3 eco/sticky_lanes/eco_splice.py $(STICKY_ROUTE_RESULTS)/5_eco_placed.def \
+	  $(STICKY_ROUTE_RESULTS)/5_eco_routed.def $(STICKY_ROUTE_RESULTS)/5_eco_spliced.def
+	$(ORFS) FLOW_VARIANT=sticky_lanes_route run RUN_SCRIPT=eco/sticky_lanes/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
+	cp $(STICKY_ROUTE_RESULTS)/5_eco_placed.sdc $(STICKY_ROUTE_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=sticky_lanes_route do-6_report
 
 # The release's Vt-swap pass, its final report, the checks at every corner in both modes, then the GDS
