@@ -90,4 +90,5 @@ top = "kearsarge_rx_ctrl_tb"
 files = ["build/eco/sticky_lanes/src/tb/kearsarge_rx_ctrl_tb.sv"]
 plusargs = ["+test=registers", "+test=window", "+test=first_access", "+test=lane_reset", "+test=core_reset",
             "+test=hclk_reset", "+test=core_reset_sweep", "+test=core_reset_copy_sweep", "+test=min_resets +seed=1",
-            "+test=min_resets +seed=2", "+test=handshake_sweep", "+test=second_load"]
+            "+test=min_resets +seed=2", "+test=handshake_sweep", "+test=second_load", "+test=sticky_w1c",
+            "+test=sticky_clear_event", "+test=sticky_resets"]

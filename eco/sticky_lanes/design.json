@@ -104,7 +104,8 @@
       "+test=pause",
       "+test=lane_reset",
       "+test=core_reset",
-      "+test=all_reset"
+      "+test=all_reset",
+      "+test=sticky_lanes"
     ]
   },
   "spec": "doc/plan.rst",

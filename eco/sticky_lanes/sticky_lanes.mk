@@ -23,6 +23,9 @@ $(STICKY_SRC)/.applied: $(STICKY_PATCHES) $(STICKY_BASE_FILES) $(STICKY_DIR)/sti
 	done
 	touch $@
 
+# Benches of the patched copy
+include $(STICKY_DIR)/bench.mk
+
 # ==============================================================================
 # ECO stage: synthesis of the patched copy with the release's settings, the changed cones, their patch into the
 # signed-off eco_vt database, the route of the touched nets, the release's Vt-swap pass, the corner checks and GDS.
