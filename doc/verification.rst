@@ -99,3 +99,48 @@ or lane 1's stage 8, whose error no LMS slot and no drained segment ever uses, a
 whose data no job uses. Runs with lane pauses after each of the first 14 symbols gave the same ``dec_data`` stream and
 AHB responses with and without each of the three. The catch of the write-pointer mutant in ``registers`` depends on the
 lanes' skews, and was seen with the default seed only.
+
+Release 1.1
+-----------
+
+The benches of release 1.1 are the released ones with the patch ``eco/sticky_lanes/tb.patch``, built on the patched
+copy of the RTL by ``make sticky-bench`` and ``make sticky-ctrl-bench``. The release 1.0 runs are kept, and two of
+the control bench's runs expect the lane fields in ``STICKY`` where they read a whole word (``registers`` after the
+lanes ran dry, ``lane_reset`` after two losses). The main bench's new runs relock on the ``lane_offset`` case and
+read ``STICKY`` after each loss, with bit 2 and bits 31:12 required to read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it shows
+   * - ``sticky_stop0`` to ``sticky_stop3``
+     - lane k stopped alone with the lanes 13 symbols apart: ``overflow``, ``overflow_lane`` the earliest lane,
+       ``empty_lane`` lane k
+   * - ``sticky_slow0`` to ``sticky_slow3``
+     - lane k 2% slow alone: the same reading, the slow lane in ``empty_lane``
+   * - ``sticky_fast``
+     - lane 2 at +2%: ``overflow_lane`` lane 2, ``empty_lane`` the latest lane
+   * - ``sticky_pause``
+     - all lane clocks paused 48 ns, twice, with two lanes tied latest each time: ``dry``, ``empty_lane`` the lanes
+       that ran out
+   * - ``sticky_lanes``
+     - all of the above in one run, the run that sign-off takes, since its main bench has room for one more
+   * - ``sticky_w1c`` (control)
+     - losses that set every lane field, checked exactly after each, then writes of 0 and of the reserved bits, and
+       each of the 11 bits cleared alone
+   * - ``sticky_clear_event`` (control)
+     - 64 clears swept across a loss, each reading either the whole loss or 0
+   * - ``sticky_resets`` (control)
+     - lane resets, restarts in search and a core reset after a loss, each leaving ``STICKY`` at 0
+
+``make sticky-bench-released`` and ``make sticky-ctrl-bench-released`` build the same benches on the released RTL and
+pass only if every new run fails there. Two weaknesses are known. A loss before the lock has waited once is never
+reached, so a ``starved`` register that is not cleared out of lock would pass every run. ``sticky_clear_event``
+judges the lane fields against bits 0 and 1, so a fault that let the clear win for every bit would pass it.
+
+``make fourstate-netlist`` runs the four-state bench on a routed netlist. Flops without a reset that are still
+unknown when the bench starts judging get drawn values, and a second run the inverse of each, and both runs must pass
+with the same control outputs; with every such flop left unknown, Icarus reads a reload of ``symbol_count`` in the
+traceback as unknown (``q | ~q`` after gate mapping) and ``dec_valid`` never becomes known. Flops with a reset are never
+drawn. ``make fourstate-netlist-bad`` shows it failing on a netlist whose request toggle has lost its reset.

@@ -24,7 +24,14 @@ proc note {text} {
     puts $::record $text
 }
 
-# Fillers out, and every placed cell locked
+# Fillers out, listed for eco_finish.tcl to put back where no new cell lands, and every placed cell locked
+set out [open $::env(RESULTS_DIR)/eco_fillers.txt w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        puts $out [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+}
+close $out
 remove_fillers
 set locked_cells {}
 foreach inst [$block getInsts] {
@@ -230,10 +237,19 @@ foreach inst $new_insts {
     }
     $inst setPlacementStatus PLACED
 }
+# Two free sites on each side of a new cell: abutted among the routed cells, the new AO222 cells in u_ahb left
+# shorts on M2 and M3 that the router could not clear in twelve passes, with their neighbours' nets released.
+foreach inst $new_insts {
+    dpl::set_padding_inst $inst 2 2
+}
 detailed_placement
+foreach inst $new_insts {
+    dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked_cells {
     $inst setPlacementStatus PLACED
 }
+
 check_placement -verbose
 
 # Clock leaves of core_clk that no clock gate drives: register count and centre
@@ -438,6 +454,11 @@ foreach inst $new_insts {
         touch [$iterm getNet]
     }
 }
+set out [open $::env(RESULTS_DIR)/eco_new_cells.txt w]
+foreach inst $new_insts {
+    puts $out [$inst getName]
+}
+close $out
 set out [open $::env(RESULTS_DIR)/eco_nets.txt w]
 foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]

@@ -34,6 +34,7 @@ include $(STICKY_DIR)/bench.mk
 STICKY_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/sticky_lanes
 STICKY_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/sticky_lanes_route
 STICKY_ROUTE_LOGS = $(FLOW_WORK)/logs/asap7/kearsarge_rx/sticky_lanes_route
+STICKY_ROUTE_REPORTS = $(FLOW_WORK)/reports/asap7/kearsarge_rx/sticky_lanes_route
 STICKY_RTL = $(addprefix $(STICKY_SRC)/,$(VERILOG_FILES))
 STICKY_CONES = $(STICKY_WORK)/cones
 SC_LIBRARIES = '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*[LS]VT_SS_nldm_2*'
@@ -59,23 +60,32 @@ $(STICKY_RESULTS)/1_2_yosys.v: $(STAMPS)/sticky_synth.sha256
 	$(ORFS) FLOW_VARIANT=sticky_lanes VERILOG_FILES='$(STICKY_RTL)' clean_synth
 	$(ORFS) FLOW_VARIANT=sticky_lanes VERILOG_FILES='$(STICKY_RTL)' synth
 
-# Each netlist written out gate by gate; a file is replaced only when its content changes
-$(STICKY_CONES)/old.dump: $(RESULTS)/1_2_yosys.v $(STAMPS)/sticky_cones.sha256
+# Each netlist written out gate by gate, and the patch. A file is replaced only when its content changes, and a
+# stamp beside it records the run, so that later stages follow content, not dates.
+$(STICKY_CONES)/old.dump.done: $(RESULTS)/1_2_yosys.v $(STAMPS)/sticky_cones.sha256
 	@mkdir -p $(@D)
-	CONE_NETLIST=../base/1_2_yosys.v CONE_SDC=../base/1_synth.sdc CONE_DUMP=$(abspath $@.new) \
+	CONE_NETLIST=../base/1_2_yosys.v CONE_SDC=../base/1_synth.sdc CONE_DUMP=$(abspath $(STICKY_CONES)/old.dump.new) \
 	  $(ORFS) FLOW_VARIANT=sticky_lanes run RUN_SCRIPT=eco/sticky_lanes/cones.tcl RUN_LOG_NAME_STEM=cones_old
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cd $(@D) && if cmp -s old.dump.new old.dump; then rm old.dump.new; else mv old.dump.new old.dump; fi
+	@touch $@
 
-$(STICKY_CONES)/new.dump: $(STICKY_RESULTS)/1_2_yosys.v $(STAMPS)/sticky_cones.sha256
+$(STICKY_CONES)/new.dump.done: $(STICKY_RESULTS)/1_2_yosys.v $(STAMPS)/sticky_cones.sha256
 	@mkdir -p $(@D)
-	CONE_NETLIST=1_2_yosys.v CONE_SDC=1_synth.sdc CONE_DUMP=$(abspath $@.new) \
+	CONE_NETLIST=1_2_yosys.v CONE_SDC=1_synth.sdc CONE_DUMP=$(abspath $(STICKY_CONES)/new.dump.new) \
 	  $(ORFS) FLOW_VARIANT=sticky_lanes run RUN_SCRIPT=eco/sticky_lanes/cones.tcl RUN_LOG_NAME_STEM=cones_new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cd $(@D) && if cmp -s new.dump.new new.dump; then rm new.dump.new; else mv new.dump.new new.dump; fi
+	@touch $@
 
-$(STICKY_CONES)/patch.list: $(STICKY_CONES)/old.dump $(STICKY_CONES)/new.dump
+$(STICKY_CONES)/old.dump: $(STICKY_CONES)/old.dump.done ;
+$(STICKY_CONES)/new.dump: $(STICKY_CONES)/new.dump.done ;
+
+$(STICKY_CONES)/patch.list.done: $(STICKY_CONES)/old.dump $(STICKY_CONES)/new.dump
 	cd $(STICKY_CONES) && python3 $(CURDIR)/eco/sticky_lanes/cone_patch.py old.dump new.dump $(SC_LIBRARIES) \
 	  patch.list.new | tee patch.log
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@cd $(@D) && if cmp -s patch.list.new patch.list; then rm patch.list.new; else mv patch.list.new patch.list; fi
+	@touch $@
+
+$(STICKY_CONES)/patch.list: $(STICKY_CONES)/patch.list.done ;
 
 # The patch on the signed-off layout, the route of its nets in a scratch session with every other net held, their
 # wires spliced into the patched layout, then the final report with extraction
@@ -83,7 +93,8 @@ $(STICKY_ROUTE_RESULTS)/6_final.odb: $(STICKY_CONES)/patch.list $(FINAL_RESULTS)
 	ECO_PATCH=$(abspath $(STICKY_CONES)/patch.list) ECO_CHAINS=$(abspath $(RESULTS)/scan_chains.txt) \
 	  $(ORFS) FLOW_VARIANT=sticky_lanes_route run RUN_SCRIPT=eco/sticky_lanes/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_patch
-	eco/sticky_lanes/eco_route.sh $(STICKY_ROUTE_RESULTS) $(STICKY_ROUTE_LOGS) $(ORFS) FLOW_VARIANT=sticky_lanes_route
+	eco/sticky_lanes/eco_route.sh $(STICKY_ROUTE_RESULTS) $(STICKY_ROUTE_LOGS) $(STICKY_ROUTE_REPORTS) \
+	  $(ORFS) FLOW_VARIANT=sticky_lanes_route
 	python3 eco/sticky_lanes/eco_splice.py $(STICKY_ROUTE_RESULTS)/5_eco_placed.def \
 	  $(STICKY_ROUTE_RESULTS)/5_eco_routed.def $(STICKY_ROUTE_RESULTS)/5_eco_spliced.def
 	$(ORFS) FLOW_VARIANT=sticky_lanes_route run RUN_SCRIPT=eco/sticky_lanes/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
@@ -103,11 +114,15 @@ STICKY_CHECK_SPEF ?= $(STICKY_RESULTS)/6_final.spef
 STICKY_CHECK_WORK ?= $(STICKY_WORK)/check
 sticky-check:
 	@mkdir -p $(STICKY_CHECK_WORK)
+	@rm -f $(STICKY_CHECK_WORK)/*.log
+	@for corner in SS TT FF; do for mode in func shift; do echo $$corner $$mode; done; done | \
+	  xargs -P 3 -L 1 sh -c 'CORNER=$$0 MODE=$$1 FLOW_HOME=$(FLOW_HOME) DB=$(STICKY_CHECK_DB) SPEF=$(STICKY_CHECK_SPEF) \
+	    openroad -no_init -exit eco/sticky_lanes/eco_check.tcl > $(STICKY_CHECK_WORK)/$$0_$$1.log 2>&1; \
+	    echo "exit $$?" >> $(STICKY_CHECK_WORK)/$$0_$$1.log'
 	@status=0; for corner in SS TT FF; do for mode in func shift; do \
-	  CORNER=$$corner MODE=$$mode FLOW_HOME=$(FLOW_HOME) DB=$(STICKY_CHECK_DB) SPEF=$(STICKY_CHECK_SPEF) \
-	    openroad -no_init -exit eco/sticky_lanes/eco_check.tcl > $(STICKY_CHECK_WORK)/$${corner}_$$mode.log 2>&1 \
-	    || status=1; \
-	  grep -h '^CHECK\|^MISS' $(STICKY_CHECK_WORK)/$${corner}_$$mode.log || { echo "no result at $$corner $$mode"; status=1; }; \
+	  log=$(STICKY_CHECK_WORK)/$${corner}_$$mode.log; \
+	  grep -h '^CHECK\|^MISS' $$log || { echo "no result at $$corner $$mode"; status=1; }; \
+	  grep -qx 'exit 0' $$log || status=1; \
 	done; done; exit $$status
 
 # ==============================================================================
@@ -137,3 +152,13 @@ scan-sim-sticky-stale:
 	grep -q 'scan_chain[0-9]*_errors [1-9]' build/own_checks_sticky_lanes/scan_stale.log \
 	  || { echo "scan_sim failed, but not on a chain's data"; exit 1; }
 	@echo "scan_sim failed with the release's chain list on the ECO netlist, as it must"
+
+# The same checks on the release's layout and on the routed patch before the Vt-swap pass, for the ECO's record
+.PHONY: sticky-check-before sticky-check-route
+sticky-check-before:
+	$(MAKE) --no-print-directory sticky-check STICKY_CHECK_DB=$(FINAL_RESULTS)/6_final.odb \
+	  STICKY_CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef STICKY_CHECK_WORK=$(STICKY_WORK)/check_before
+
+sticky-check-route:
+	$(MAKE) --no-print-directory sticky-check STICKY_CHECK_DB=$(STICKY_ROUTE_RESULTS)/6_final.odb \
+	  STICKY_CHECK_SPEF=$(STICKY_ROUTE_RESULTS)/6_final.spef STICKY_CHECK_WORK=$(STICKY_WORK)/check_route
