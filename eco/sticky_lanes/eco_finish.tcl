@@ -52,6 +52,10 @@ foreach name $dropped {
 close $out
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 check_placement
+
+# Supplies by the rules of flow/pdn.tcl, which a DEF does not carry
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 if {![design_is_routed]} {
     error "the spliced layout has unrouted nets"

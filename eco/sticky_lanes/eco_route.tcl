@@ -5,7 +5,7 @@
 # routed shapes as special wires, which the router takes as fixed, and the touched nets get a global route of their
 # own and a detailed route. So do the nets released after an earlier try: one whose pin had no access point
 # (DRT-1231), or a held net that a routed one could not get clear of.
-# Writes 5_eco_routed.def, whose routed nets eco_splice.py puts into the patched DEF.
+# Writes 5_eco_routed.def and the names of its routed nets, which eco_splice.py puts into the patched DEF.
 
 foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
@@ -199,3 +199,8 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maz
                     -verbose 1 -droute_end_iter 12]
 detailed_route {*}$route_args
 write_def $::env(RESULTS_DIR)/5_eco_routed.def
+set out [open $::env(RESULTS_DIR)/eco_routed_nets.txt w]
+foreach name [lsort [dict keys $route]] {
+    puts $out $name
+}
+close $out

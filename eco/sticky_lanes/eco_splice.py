@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
 """Put the nets routed in the scratch session into the patched DEF.
 
-Every net in the NETS section of the routed DEF is one that the ECO routed, since the scratch session held all
-others as special nets. Each replaces the entry of the same name in the patched DEF, whose held nets keep their
-wires as they were. Fails if a routed net is missing there or has no wire.
+The entry of each net that the scratch session routed replaces the one of the same name in the patched DEF, whose
+held nets keep their wires as they were. Fails if a routed net is missing from either DEF or has no wire.
 """
 
 import re
@@ -28,13 +27,17 @@ def net_entries(lines):
 
 
 def main():
-    placed_path, routed_path, out_path = sys.argv[1:4]
+    placed_path, routed_path, names_path, out_path = sys.argv[1:5]
+    names = [line.strip() for line in open(names_path) if line.strip()]
     placed = open(placed_path).readlines()
     routed = open(routed_path).readlines()
     placed_entries = net_entries(placed)
     routed_entries = net_entries(routed)
     replacements = {}
-    for name, (first, last) in routed_entries.items():
+    for name in names:
+        if name not in routed_entries:
+            raise SystemExit(f'routed net {name} is not in the routed DEF')
+        first, last = routed_entries[name]
         text = routed[first:last + 1]
         if name not in placed_entries:
             raise SystemExit(f'routed net {name} is not in the patched DEF')

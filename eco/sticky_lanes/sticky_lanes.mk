@@ -96,7 +96,8 @@ $(STICKY_ROUTE_RESULTS)/6_final.odb: $(STICKY_CONES)/patch.list $(FINAL_RESULTS)
 	eco/sticky_lanes/eco_route.sh $(STICKY_ROUTE_RESULTS) $(STICKY_ROUTE_LOGS) $(STICKY_ROUTE_REPORTS) \
 	  $(ORFS) FLOW_VARIANT=sticky_lanes_route
 	python3 eco/sticky_lanes/eco_splice.py $(STICKY_ROUTE_RESULTS)/5_eco_placed.def \
-	  $(STICKY_ROUTE_RESULTS)/5_eco_routed.def $(STICKY_ROUTE_RESULTS)/5_eco_spliced.def
+	  $(STICKY_ROUTE_RESULTS)/5_eco_routed.def $(STICKY_ROUTE_RESULTS)/eco_routed_nets.txt \
+	  $(STICKY_ROUTE_RESULTS)/5_eco_spliced.def
 	$(ORFS) FLOW_VARIANT=sticky_lanes_route run RUN_SCRIPT=eco/sticky_lanes/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
 	cp $(STICKY_ROUTE_RESULTS)/5_eco_placed.sdc $(STICKY_ROUTE_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=sticky_lanes_route do-6_report
