@@ -27,9 +27,9 @@ read_spef $::env(SPEF)
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set slew_violations [sta::max_slew_violation_count]
 set capacitance_violations [sta::max_capacitance_violation_count]
-# In seconds, whatever the SDC's unit
-set slew_slack [expr {[sta::max_slew_check_slack] * 1e12}]
-set slew_limit [expr {[sta::max_slew_check_limit] * 1e12}]
+# In the SDC's unit (ps)
+set slew_slack [sta::max_slew_check_slack]
+set slew_limit [sta::max_slew_check_limit]
 set clock_slew 0.0
 foreach pin [all_registers -clock_pins] {
     set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]

@@ -1,11 +1,9 @@
-# The patched layout with the ECO's routed nets spliced in: the gaps next to new cells filled, supplies joined,
-# written as 6_1_fill.odb
-foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
-    read_lef $lef
-}
-read_def $::env(RESULTS_DIR)/5_eco_spliced.def
+# The patched database with the ECO's routed wires: fillers back, supplies joined, written as 6_1_fill.odb
+source eco/sticky_lanes/wire_io.tcl
+read_db $::env(RESULTS_DIR)/5_eco_placed.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
+puts "ECO finish: [read_wires $block $::env(RESULTS_DIR)/eco_wires.txt] routed nets given their wires"
 
 # The release's fillers back in place, but for those that a cell now covers, which only a new cell can, and the
 # gaps that those leave filled anew
@@ -52,10 +50,6 @@ foreach name $dropped {
 close $out
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 check_placement
-
-# Supplies by the rules of flow/pdn.tcl, which a DEF does not carry
-add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 if {![design_is_routed]} {
     error "the spliced layout has unrouted nets"

@@ -1,11 +1,12 @@
 # Detailed route of the ECO's nets alone, every other wire held
 #
-# A scratch session reads the patched layout from DEF, since a session read from the database crashed in the
-# router once nets were made special. Every signal net that the ECO did not touch becomes a special net with its
+# A scratch session reads the patched layout from DEF, since nets made special in a session read from the database
+# are known to crash the router. The DEF has no hierarchy, so only the routed wires go back to the database. Every signal net that the ECO did not touch becomes a special net with its
 # routed shapes as special wires, which the router takes as fixed, and the touched nets get a global route of their
 # own and a detailed route. So do the nets released after an earlier try: one whose pin had no access point
 # (DRT-1231), or a held net that a routed one could not get clear of.
-# Writes 5_eco_routed.def and the names of its routed nets, which eco_splice.py puts into the patched DEF.
+# Writes 5_eco_routed.def and the names of its routed nets, whose wires eco_wires.py and eco_finish.tcl carry into
+# the patched database.
 
 foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef

@@ -50,7 +50,7 @@ $(STAMPS)/sticky_synth.sha256: $(STICKY_SRC)/.applied flow/config.mk constraints
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/sticky_cones.sha256: eco/sticky_lanes/cones.tcl eco/sticky_lanes/cone_compare.py eco/sticky_lanes/cone_patch.py
 $(STAMPS)/sticky_route.sha256: eco/sticky_lanes/eco_patch.tcl eco/sticky_lanes/eco_route.tcl eco/sticky_lanes/eco_route.sh \
-                               eco/sticky_lanes/eco_splice.py eco/sticky_lanes/eco_finish.tcl flow/config.mk \
+                               eco/sticky_lanes/eco_wires.py eco/sticky_lanes/wire_io.tcl eco/sticky_lanes/eco_finish.tcl flow/config.mk \
                                flow/grt_pre.tcl constraints/func.sdc
 $(STAMPS)/sticky_final.sha256: eco/sticky_lanes/vt_pass.tcl eco/sticky_lanes/eco_check.tcl flow/eco_vt.tcl \
                                flow/shift_hold.tcl flow/final_pre.tcl flow/config.mk constraints/func.sdc \
@@ -88,16 +88,15 @@ $(STICKY_CONES)/patch.list.done: $(STICKY_CONES)/old.dump $(STICKY_CONES)/new.du
 $(STICKY_CONES)/patch.list: $(STICKY_CONES)/patch.list.done ;
 
 # The patch on the signed-off layout, the route of its nets in a scratch session with every other net held, their
-# wires spliced into the patched layout, then the final report with extraction
+# wires carried into the patched database, then the final report with extraction
 $(STICKY_ROUTE_RESULTS)/6_final.odb: $(STICKY_CONES)/patch.list $(FINAL_RESULTS)/6_final.gds $(STAMPS)/sticky_route.sha256
 	ECO_PATCH=$(abspath $(STICKY_CONES)/patch.list) ECO_CHAINS=$(abspath $(RESULTS)/scan_chains.txt) \
 	  $(ORFS) FLOW_VARIANT=sticky_lanes_route run RUN_SCRIPT=eco/sticky_lanes/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_patch
 	eco/sticky_lanes/eco_route.sh $(STICKY_ROUTE_RESULTS) $(STICKY_ROUTE_LOGS) $(STICKY_ROUTE_REPORTS) \
 	  $(ORFS) FLOW_VARIANT=sticky_lanes_route
-	python3 eco/sticky_lanes/eco_splice.py $(STICKY_ROUTE_RESULTS)/5_eco_placed.def \
-	  $(STICKY_ROUTE_RESULTS)/5_eco_routed.def $(STICKY_ROUTE_RESULTS)/eco_routed_nets.txt \
-	  $(STICKY_ROUTE_RESULTS)/5_eco_spliced.def
+	python3 eco/sticky_lanes/eco_wires.py $(STICKY_ROUTE_RESULTS)/5_eco_routed.def \
+	  $(STICKY_ROUTE_RESULTS)/eco_routed_nets.txt $(STICKY_ROUTE_RESULTS)/eco_wires.txt
 	$(ORFS) FLOW_VARIANT=sticky_lanes_route run RUN_SCRIPT=eco/sticky_lanes/eco_finish.tcl RUN_LOG_NAME_STEM=6_0_eco_finish
 	cp $(STICKY_ROUTE_RESULTS)/5_eco_placed.sdc $(STICKY_ROUTE_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=sticky_lanes_route do-6_report
