@@ -288,15 +288,22 @@ Control bench).
 After ``hresetn`` alone the core runs on, but the hclk copy of ``CONFIG`` and ``MARKER`` is back at its defaults.
 Firmware writes both again with the values in use, so that a later ``APPLY`` does not send the defaults to the core.
 After a lane reset or a loss of lock firmware need do nothing, since the lanes relock on the next training marker,
-which the link must send again. A loss of lock sets ``STICKY.loss_of_lock``, and a lane reset sets no sticky bit.
+which the link must send again. A loss of lock sets ``STICKY.loss_of_lock`` with its cause, and from release 1.1
+the lanes involved: ``overflow_lane`` (bits 7:4) names the lanes that overflowed and ``empty_lane`` (bits 11:8) the
+lanes that the lock last waited for. A stopped or slow lane is the one in ``empty_lane``, and a fast lane the one in
+``overflow_lane`` (the specification tables every case, section Loss-of-lock status). Firmware clears the register
+by writing 1 to each bit it has read, 0xFFB for every field. A lane reset sets no sticky bit.
 
 Scan
 ----
 
 Scan is full, with 13 chains that never leave their clock domain. They are stitched by location after global
-placement and again by clock leaf after the clock tree, their ports are buffered then, and the ECO keeps them. The
-list is ``build/flow/results/asap7/kearsarge_rx/base/scan_chains.txt``, and ``make scan-sim`` shifted random data
-through all 13 chains of the eco_vt variant of the closure run (flow of commit 5454a64) without error. The pins are on the south edge.
+placement and again by clock leaf after the clock tree, their ports are buffered then, and the hold ECO keeps them.
+Release 1.1 puts its 20 new flops into chains 8, 9 and 10, each between two flops of the clock leaf that the new flop
+joins, and writes its own list, ``build/flow/results/asap7/kearsarge_rx/sticky_lanes_route/scan_chains.txt``. Release
+1.0's list is ``build/flow/results/asap7/kearsarge_rx/base/scan_chains.txt``. The pins are on the south edge. The table
+gives release 1.1; in release 1.0 chains 8, 9 and 10 held 1,305, 1,306 and 1,304 flops, and chains 8 and 9 delivered
+the opposite polarity.
 
 .. list-table::
    :header-rows: 1
@@ -319,21 +326,27 @@ through all 13 chains of the eco_vt variant of the closure run (flow of commit 5
      - 104.556
      - 105.036
      - true
-   * - 5 to 8
+   * - 5 to 7
      - ``core_clk``
      - 1,305 each
-     - 9.420, 34.284, 59.148, 83.964
-     - 15.420, 40.284, 65.148, 89.964
+     - 9.420, 34.284, 59.148
+     - 15.420, 40.284, 65.148
      - inverted
+   * - 8
+     - ``core_clk``
+     - 1,310
+     - 83.964
+     - 89.964
+     - true
    * - 9
      - ``core_clk``
-     - 1,306
+     - 1,317
      - 108.828
      - 114.828
-     - true
+     - inverted
    * - 10
      - ``core_clk``
-     - 1,304
+     - 1,308
      - 133.692
      - 139.692
      - true
@@ -350,7 +363,7 @@ through all 13 chains of the eco_vt variant of the closure run (flow of commit 5
      - 189.420
      - inverted
 
-The chains hold 11,422 flops. The scan flop (``SDFH``) has only an inverted output, so a chain of odd length delivers
+The chains hold 11,442 flops (11,422 in release 1.0). The scan flop (``SDFH``) has only an inverted output, so a chain of odd length delivers
 the complement of what was shifted in.
 
 To shift, set ``scan_mode`` and ``scan_en`` to 1 and clock each domain through its own clock pin at up to 100 MHz.

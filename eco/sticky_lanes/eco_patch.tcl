@@ -24,20 +24,12 @@ proc note {text} {
     puts $::record $text
 }
 
-# Fillers out, listed for eco_finish.tcl to put back where no new cell lands, and every placed cell locked
-set out [open $::env(RESULTS_DIR)/eco_fillers.txt w]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-        puts $out [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-}
-close $out
-remove_fillers
-set locked_cells {}
+# Every placed cell locked
+set locked_cells [dict create]
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked_cells $inst
+        dict set locked_cells $inst 1
     }
 }
 global_route -start_incremental
@@ -237,6 +229,42 @@ foreach inst $new_insts {
     }
     $inst setPlacementStatus PLACED
 }
+
+# Fillers out of a window around each new cell, 5 um to either side and one row above and below, so that the
+# legalizer finds room there; the rest of the release's fillers stay as they are
+set row_y0 [lindex [[lindex [$block getRows] 0] getOrigin] 1]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set windows [dict create]
+foreach inst $new_insts {
+    set box [$inst getBBox]
+    set row [expr {([$box yMin] - $row_y0) / $row_height}]
+    foreach window_row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        dict lappend windows $window_row [list [expr {[$box xMin] - 5000}] [expr {[$box xMax] + 5000}]]
+    }
+}
+set removed_fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set row [expr {([$box yMin] - $row_y0) / $row_height}]
+    if {![dict exists $windows $row]} {
+        continue
+    }
+    foreach span [dict get $windows $row] {
+        if {[$box xMin] < [lindex $span 1] && [$box xMax] > [lindex $span 0]} {
+            lappend removed_fillers [$inst getName]
+            dict unset locked_cells $inst
+            odb::dbInst_destroy $inst
+            break
+        }
+    }
+}
+note "fillers removed around new cells: [llength $removed_fillers]"
+foreach name $removed_fillers {
+    note "  removed filler $name"
+}
 # Two free sites on each side of a new cell: abutted among the routed cells, the new AO222 cells in u_ahb left
 # shorts on M2 and M3 that the router could not clear in twelve passes, with their neighbours' nets released.
 foreach inst $new_insts {
@@ -246,7 +274,7 @@ detailed_placement
 foreach inst $new_insts {
     dpl::set_padding_inst $inst 0 0
 }
-foreach inst $locked_cells {
+foreach inst [dict keys $locked_cells] {
     $inst setPlacementStatus PLACED
 }
 
