@@ -278,6 +278,10 @@ foreach inst [dict keys $locked_cells] {
     $inst setPlacementStatus PLACED
 }
 
+# The gaps around the new cells filled here: fillers placed in a later session, after the routed wires went in,
+# gave a database that could not be read back
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+
 check_placement -verbose
 
 # Clock leaves of core_clk that no clock gate drives: register count and centre
