@@ -178,6 +178,12 @@ while {[llength $orphans]} {
         }
     }
     lappend removed "[$inst getName] [$master getName]"
+    # Out of the locked list too: setting the status of a destroyed cell later corrupted the free list, and the
+    # fillers placed next took over two live cells, so that the database no longer read back
+    dict unset locked_cells $inst
+    foreach iterm [$inst getITerms] {
+        $iterm disconnect
+    }
     odb::dbInst_destroy $inst
     dict unset touched [$net getName]
     odb::dbNet_destroy $net
@@ -256,6 +262,9 @@ foreach inst [$block getInsts] {
         if {[$box xMin] < [lindex $span 1] && [$box xMax] > [lindex $span 0]} {
             lappend removed_fillers [$inst getName]
             dict unset locked_cells $inst
+            foreach iterm [$inst getITerms] {
+                $iterm disconnect
+            }
             odb::dbInst_destroy $inst
             break
         }
@@ -278,8 +287,7 @@ foreach inst [dict keys $locked_cells] {
     $inst setPlacementStatus PLACED
 }
 
-# The gaps around the new cells filled here: fillers placed in a later session, after the routed wires went in,
-# gave a database that could not be read back
+# The gaps around the new cells filled
 filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
 
 check_placement -verbose
