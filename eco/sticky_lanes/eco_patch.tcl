@@ -193,14 +193,67 @@ foreach line $removed {
     note "  removed $line"
 }
 
+# New loads on a net that keeps loads of the release go behind a buffer beside its driver. Hung on directly, the
+# new gates slowed the read path from u_ahb.access_address[0] through its fanout inverter by 52 ps at SS (4 of the
+# response_data bits missed setup by up to 22.9 ps).
+set buffered 0
+set isolation_buffers {}
+set source_nets [dict create]
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+        }
+        dict lappend source_nets [$net getName] $iterm
+    }
+}
+dict for {name new_loads} $source_nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] getName] in [lmap inst $new_insts {$inst getName}]} {
+        continue
+    }
+    set old_loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && $iterm ni $new_loads} {
+            incr old_loads
+        }
+    }
+    if {$old_loads == 0} {
+        continue
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_L] "eco_sticky_lanes_buffer_$buffered"]
+    set buffer_net [odb::dbNet_create $block "eco_sticky_lanes_buffered_$buffered"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    foreach iterm $new_loads {
+        $iterm disconnect
+        $iterm connect $buffer_net
+    }
+    lappend isolation_buffers [list $buffer [$driver getInst]]
+    lappend new_insts $buffer
+    touch $buffer_net
+    incr buffered
+}
+note "isolation buffers: $buffered"
+
 # Placement: each new cell at the mean of the cells it connects to, a few rounds so that chains of new gates
-# settle between their ends, then legalized with every 1.0 cell locked
+# settle between their ends, then legalized with every 1.0 cell locked. An isolation buffer sits at its driver.
 foreach inst $new_insts {
     $inst setLocation 0 0
 }
 set placed_once [dict create]
+foreach pair $isolation_buffers {
+    lassign $pair buffer driver_inst
+    $buffer setLocation {*}[$driver_inst getLocation]
+    dict set placed_once [$buffer getName] 1
+}
 for {set round 0} {$round < 8} {incr round} {
     foreach inst $new_insts {
+        if {[string match eco_sticky_lanes_buffer_* [$inst getName]]} {
+            continue
+        }
         set x 0
         set y 0
         set count 0
