@@ -13,6 +13,30 @@ synth = "build/flow/results/asap7/kearsarge_rx/sticky_lanes/1_2_yosys.v"
 odb = "build/flow/results/asap7/kearsarge_rx/$variant/6_final.odb"
 gds = "build/flow/results/asap7/kearsarge_rx/$variant/6_final.gds"
 
+# The ECO against the release 1.0 layout it starts from. Ports, pins, outline, the place of every cell and the clock
+# tree stay as released; the 20 new flops join existing clock leaves, and the 22 gates of the old read-back cones
+# that the patch left without loads are removed (ECO record, section Patch). Logic, netlist and base layers change by
+# design.
+[frozen]
+start = "build/flow/results/asap7/kearsarge_rx/eco_vt/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_ahb/sticky[3]$_SDFF_PP0_", "u_ahb/sticky[4]$_SDFF_PP0_", "u_ahb/sticky[5]$_SDFF_PP0_",
+    "u_ahb/sticky[6]$_SDFF_PP0_", "u_ahb/sticky[7]$_SDFF_PP0_", "u_ahb/sticky[8]$_SDFF_PP0_",
+    "u_ahb/sticky[9]$_SDFF_PP0_", "u_ahb/sticky[10]$_SDFF_PP0_", "u_deskew_ctrl/sticky_set[3]$_SDFF_PP0_",
+    "u_deskew_ctrl/sticky_set[4]$_SDFF_PP0_", "u_deskew_ctrl/sticky_set[5]$_SDFF_PP0_",
+    "u_deskew_ctrl/sticky_set[6]$_SDFF_PP0_", "u_deskew_ctrl/sticky_set[7]$_SDFF_PP0_",
+    "u_deskew_ctrl/sticky_set[8]$_SDFF_PP0_", "u_deskew_ctrl/sticky_set[9]$_SDFF_PP0_",
+    "u_deskew_ctrl/sticky_set[10]$_SDFF_PP0_", "u_deskew_ctrl/starved[0]$_SDFF_PP0_",
+    "u_deskew_ctrl/starved[1]$_SDFF_PP0_", "u_deskew_ctrl/starved[2]$_SDFF_PP0_",
+    "u_deskew_ctrl/starved[3]$_SDFF_PP0_",
+    "u_ahb/_2292_", "u_ahb/_2287_", "u_ahb/_2326_", "u_ahb/_2321_", "u_ahb/_2316_", "u_ahb/_2311_", "u_ahb/_2306_",
+    "u_ahb/_2301_", "u_ahb/_2291_", "u_ahb/_2286_", "u_ahb/_2323_", "u_ahb/_2318_", "u_ahb/_2313_", "u_ahb/_2308_",
+    "u_ahb/_2303_", "u_ahb/_2298_", "u_ahb/_2322_", "u_ahb/_2317_", "u_ahb/_2312_", "u_ahb/_2307_", "u_ahb/_2302_",
+    "u_ahb/_2297_"
+]
+reason = "functional ECO sticky_lanes: new flops on existing core_clk leaves, gates left dead by the patch removed"
+
 # Modes
 [[mode]]
 name = "func"

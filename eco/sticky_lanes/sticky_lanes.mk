@@ -52,7 +52,8 @@ $(STAMPS)/sticky_cones.sha256: eco/sticky_lanes/cones.tcl eco/sticky_lanes/cone_
 $(STAMPS)/sticky_route.sha256: eco/sticky_lanes/eco_patch.tcl eco/sticky_lanes/eco_route.tcl eco/sticky_lanes/eco_route.sh \
                                eco/sticky_lanes/eco_wires.py eco/sticky_lanes/wire_io.tcl eco/sticky_lanes/eco_finish.tcl flow/config.mk \
                                flow/grt_pre.tcl constraints/func.sdc
-$(STAMPS)/sticky_final.sha256: eco/sticky_lanes/vt_pass.tcl eco/sticky_lanes/eco_check.tcl flow/eco_vt.tcl \
+$(STAMPS)/sticky_final.sha256: eco/sticky_lanes/vt_pass.tcl eco/sticky_lanes/setup_swap.tcl eco/sticky_lanes/eco_check.tcl \
+                               flow/eco_vt.tcl \
                                flow/shift_hold.tcl flow/final_pre.tcl flow/config.mk constraints/func.sdc \
                                constraints/shift.sdc
 
