@@ -9,20 +9,15 @@ proc setup_worst {} {
     return [sta::time_sta_ui [sta::worst_slack_cmd max]]
 }
 
-# Cells of a path's data part, from the endpoint back to the launch register's output, with their delays
+# Cells of a path's data part, from the launch register's output to the endpoint, with their delays
 proc setup_path_cells {path_end} {
     set cells {}
-    set pins [[$path_end path] pins]
-    for {set index 1} {$index < [llength $pins] - 1} {incr index 2} {
-        set output [lindex $pins $index]
-        set input [lindex $pins $index+1]
-        set output_name [get_full_name $output]
-        if {[string match */CLK [get_full_name $input]]} {
-            break
-        }
-        set cell [get_cells -of_objects $output]
-        set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
-        lappend cells [list [get_full_name $cell] $delay]
+    set points [get_property $path_end points]
+    for {set index 1} {$index < [llength $points] - 1} {incr index 2} {
+        set input [lindex $points $index]
+        set output [lindex $points $index+1]
+        set cell [get_cells -of_objects [get_property $output pin]]
+        lappend cells [list [get_full_name $cell] [expr {[get_property $output arrival] - [get_property $input arrival]}]]
     }
     return $cells
 }
@@ -57,15 +52,14 @@ proc setup_swap_pass {margin} {
         }
         lassign [lindex [lsort -real -decreasing -index 1 $candidates] 0] name delay master twin
         dict set tried $name 1
-        set inst [$block findInst $name]
-        $inst swapMaster [$db findMaster $twin]
+        replace_cell [get_cells $name] [lindex [get_lib_cells */$twin] 0]
         set after [setup_worst]
         if {$after > $worst} {
             puts [format "Setup swaps: %s %s -> %s, worst setup %.2f -> %.2f ps" $name $master $twin $worst $after]
             lappend swapped $name
             set worst $after
         } else {
-            $inst swapMaster [$db findMaster $master]
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
         }
     }
     puts [format "Setup swaps: %d cells swapped, worst setup %.2f ps" [llength $swapped] $worst]
