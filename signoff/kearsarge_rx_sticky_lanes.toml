@@ -40,6 +40,18 @@ reason = """functional ECO sticky_lanes: new flops on existing core_clk leaves, 
 two cells of the read path from u_ahb.access_address[0] swapped from LVT to SLVT in place (same footprint), which
 the ECO's loads and wires had left 5.3 ps short of setup at SS"""
 
+# Bounds of the ECO from its synthesized cone (ECO record, section Bounds): 109 gates and 20 flops of the changed
+# cones, and one buffer for each of the 70 nets of the release that the cones read and that keep loads of the
+# release; the nets routed by the ECO (its 328 touched nets and the 200 whose wires lay over a new cell) and the 22
+# output nets of the removed gates
+[[goal]]
+figure = "cells_added"
+max = 199
+
+[[goal]]
+figure = "nets_rerouted"
+max = 550
+
 # Modes
 [[mode]]
 name = "func"
