@@ -163,3 +163,23 @@ sticky-check-before:
 sticky-check-route:
 	$(MAKE) --no-print-directory sticky-check STICKY_CHECK_DB=$(STICKY_ROUTE_RESULTS)/6_final.odb \
 	  STICKY_CHECK_SPEF=$(STICKY_ROUTE_RESULTS)/6_final.spef STICKY_CHECK_WORK=$(STICKY_WORK)/check_route
+
+# The pin comparison of the views must fail on an abstract with one pin's direction turned round
+.PHONY: lef-pins-bad own-checks-bad-sticky
+lef-pins-bad:
+	@mkdir -p $(STICKY_WORK)
+	@sed '0,/DIRECTION INPUT/s//DIRECTION OUTPUT/' $(FINAL_RESULTS)/kearsarge_rx.lef > $(STICKY_WORK)/pins_bad.lef
+	@if python3 scripts/lef_pins_compare.py $(FINAL_RESULTS)/kearsarge_rx.lef $(STICKY_WORK)/pins_bad.lef \
+	    > $(STICKY_WORK)/pins_bad.log 2>&1; then echo "lef_pins_compare passed a pin turned round"; exit 1; fi
+	@grep '^MISS' $(STICKY_WORK)/pins_bad.log
+	@echo "lef_pins_compare failed on the pin turned round, as it must"
+
+# The ECO's own checks on their bad inputs
+own-checks-bad-sticky:
+	@failed=0; \
+	for target in scan-sim-sticky-stale fourstate-netlist-bad lef-pins-bad sticky-bench-released \
+	              sticky-ctrl-bench-released; do \
+	  echo "=== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed=$$((failed + 1)); \
+	done; \
+	test $$failed -eq 0

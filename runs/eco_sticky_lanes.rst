@@ -1,0 +1,188 @@
+ECO sticky_lanes
+================
+
+Release 1.1 adds the lanes of a loss of lock to ``STICKY`` as a functional ECO on the signed-off layout of release
+1.0 (eco_vt variant). ``make eco-sticky-lanes`` runs the stage from ``eco/sticky_lanes/``: the patched RTL is
+synthesized with the release's settings, the changed registers' cones are patched into the routed database, only
+the nets whose pins changed or that a new cell covers are routed again with every other wire held, the release's
+Vt-swap pass runs again after a few setup swaps, and hold, signal slew and clock-pin slew are checked at SS, TT and
+FF in both modes before the GDS is written. The figures below come from the stage at commit c13954d, run on this
+machine in the working build and again in the whole ``make signoff`` from a clean checkout (section Whole run),
+which gave the same figures.
+
+Patch
+-----
+
+``cone_compare.py`` evaluates every endpoint of the release's synthesis and of the patched one on the same 4,096
+random vectors at the same registers, macros and ports, and compares values and the set of signals read. Only the
+20 new registers and the 8 bits of ``u_ahb.response_data`` that read ``STICKY`` bits 11:4 differ. Random values alone
+missed ``response_data``, whose change sits behind the 10-bit decode of ``STICKY_WORD``, and the support caught it.
+The first structural comparison, by gate types, named 496 endpoints, because the three changed modules were mapped
+afresh by ABC.
+
+``cone_patch.py`` walks each changed cone back from its endpoint and stops at a net that the released synthesis
+already has with the same values and support, so the patch holds only the new logic: 109 gates and 20 scan flops,
+against 1,371 gates for the whole cones. The sign-off check ``equiv`` proves the result against the patched
+synthesis.
+
+.. code-block:: text
+
+   ECO: flops added: 20
+   ECO: gates added: 109
+   ECO: gates removed: 22
+   ECO: isolation buffers: 70
+   ECO: fillers removed around new cells: 2807
+   ECO: nets touched: 328
+   ECO: cells added: 199 (20 flops)
+
+The 22 removed gates are the old read-back cones of ``response_data[11:4]``. The 70 isolation buffers sit beside the
+drivers of nets of the release that the new gates read and that keep their old loads. Without them the new loads
+on ``u_ahb.access_address[0]`` and its fanout inverter slowed the read path by 52 ps at SS, and four bits of
+``response_data`` missed setup by up to 22.9 ps. New cells are placed at the mean of the cells they connect to and
+legalized with two free sites on each side, with every release cell locked; fillers are taken out only within 5 um
+and a row of a new cell (2,807 of 103,048), and 2,918 new fillers close the gaps. The largest move in legalization
+was 10.9 um.
+
+Clock leaves and scan
+---------------------
+
+Each new flop hangs on a free ``core_clk`` leaf whose centre lies within 30 um, chosen by load (a register counting as
+3 um), only below 40 registers and 28 ps of estimated slew at SS with placement wires. One try was refused at 28.2 ps.
+The leaves after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Leaf
+     - Registers
+     - Estimated slew at SS (ps)
+   * - ``clksplit_net_0``
+     - 23
+     - 17.9
+   * - ``clksplit_net_5``
+     - 22
+     - 17.3
+   * - ``clksplit_net_8``
+     - 22
+     - 17.9
+   * - ``clksplit_net_12``
+     - 21
+     - 26.9
+   * - ``clksplit_net_13``
+     - 22
+     - 19.0
+   * - ``clknet_leaf_5_core_clk_regs``
+     - 23
+     - 27.9
+   * - ``clknet_leaf_6_core_clk_regs``
+     - 21
+     - 20.1
+   * - ``clknet_leaf_7_core_clk_regs``
+     - 22
+     - 21.5
+   * - ``clknet_leaf_8_core_clk_regs``
+     - 23
+     - 22.0
+   * - ``clknet_leaf_15_core_clk_regs``
+     - 21
+     - 17.9
+
+Each new flop goes between two flops of its leaf that follow each other in a ``core_clk`` chain with no cell
+between them, so neither new shift step crosses a branch of the tree. Chains 8, 9 and 10 grow to 1,310, 1,317 and
+1,308 flops, and the stage writes its own chain list.
+
+Route
+-----
+
+The router never touches a held wire. A scratch session reads the patched layout from DEF, turns every net that the
+ECO did not touch into a special net with its routed shapes, and routes the rest from a global route of their own.
+The touched nets are the 328 whose pins changed; 200 more are routed because they had an M1 or M2 shape over a new
+cell (the scan flop has M2 pins and obstructions there). The first try routed clean:
+
+.. code-block:: text
+
+   ECO route: 200 nets with wires over new cells routed again
+   ECO route: 328 nets touched, 200 released, 84489 held with 1417452 shapes
+   ECO route: try 1 routed clean
+
+The DEF has no hierarchy, so the routed wires go back into the hierarchical patched database as DEF path
+operations through ``dbWireEncoder``. Earlier tries met three causes, each fixed at its source:
+
+- Held nets over new flops shorted to the flops' M2 pins, and the router could not clear them in 12 passes. Nets
+  with an M1 or M2 shape over a new cell are now routed with the ECO.
+- A layout rebuilt from the scratch DEF lost its 411 module instances, and the SPEF it gave no longer matched the
+  nets' names (hold read -18.4 ps at FF). The wires now go back into the hierarchical database.
+- Fillers placed after a status was set on a destroyed gate took over two live cells, and the database no longer
+  read back. Destroyed cells now leave the locked list, and fillers are placed in the patch session.
+
+Routing only the touched nets of the release 1.0 database in place stopped in the router's first pass at 24 GB and
+20% after 5 minutes, against the clean build's detailed route, and was not used.
+
+Timing
+------
+
+The route left ``u_ahb.response_data[4]`` at -5.30 ps of setup, through ``u_coef/_3493_`` and ``place3562``.
+``setup_swap.tcl`` swapped those two cells from LVT to SLVT in place (same footprint, no wire moved), and the
+release's Vt-swap pass then found no hold endpoint below its 2 ps margin:
+
+.. code-block:: text
+
+   Setup swaps: u_coef/_3493_ AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL, worst setup -5.30 -> -1.10 ps
+   Setup swaps: place3562 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL, worst setup -1.10 -> 7.52 ps
+   ECO Vt: after, 0 cells swapped, worst hold 3.66 ps, worst setup 7.52 ps, 0 endpoints below 2.0 ps
+
+Both swapped cells are listed under ``[frozen]`` ``except``. The stage's corner checks (``make sticky-check``, one
+session per corner and mode, extracted wires) against the release's layout (``make sticky-check-before``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, mode
+     - Hold before / after (ps)
+     - Worst signal slew before / after (ps)
+     - Register clock-pin slew before / after (ps)
+   * - SS, func
+     - 24.66 / 24.85
+     - 279.9 / 292.7
+     - 39.5 / 39.5
+   * - SS, shift
+     - 24.66 / 24.69
+     - 279.9 / 292.7
+     - 39.5 / 39.5
+   * - TT, func
+     - 12.83 / 12.74
+     - 280.8 / 285.5
+     - 36.6 / 36.6
+   * - TT, shift
+     - 12.99 / 12.74
+     - 280.8 / 285.5
+     - 36.6 / 36.6
+   * - FF, func
+     - 3.65 / 3.66
+     - 295.2 / 295.4
+     - 35.8 / 35.8
+   * - FF, shift
+     - 3.65 / 3.66
+     - 295.2 / 295.4
+     - 35.8 / 35.8
+
+The slew limit is the Liberty's 320 ps, and no pin has a slew or capacitance violation before or after. Shift mode is
+checked with ``scan_en`` free, as in the flow's hold repair, so the registers behind clock gates are timed.
+
+Bounds
+------
+
+The sign-off configuration bounds what the ECO may change, from the synthesized cone and the route:
+
+- ``cells_added`` at most 199: the 109 gates and 20 flops of the changed cones and the 70 isolation buffers, one for
+  each net of the release that the cones read and that keeps loads of the release. Fillers are not counted.
+- ``nets_rerouted`` at most 550: the 528 nets that the ECO routes (328 touched, 200 under new cells) and the 22 output
+  nets of the removed gates.
+
+Sign-off
+--------
+
+Whole run
+---------
+
+Not yet run.

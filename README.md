@@ -6,6 +6,35 @@ fractionally spaced FFE and two Volterra terms, and detects the symbols with a f
 A shared LMS engine adapts the equalizers, and firmware loads kernel sets over AHB-Lite. The four lanes leave as one
 8-bit bonded group per core cycle, 8 Gb/s in all. The target is ASAP7 at 1.0625 GHz with nine SRAM macros.
 
+## Release 1.1
+
+Release 1.1 adds the lanes of a loss of lock to ``STICKY`` (bits 7:4 ``overflow_lane``, bits 11:8 ``empty_lane``), so
+that firmware can tell which laser channel ended a lock. It is a functional ECO on the signed-off layout of release
+1.0, as a late change reaches a block after release: the RTL change lives as patches in `eco/sticky_lanes/`, which
+make applies to a copy in the build folder, and `make eco-sticky-lanes` patches the changed cones into the 1.0 routed
+database, routes only the nets that changed or that a new cell covers with every other wire held, and checks hold and
+slew at SS, TT and FF before the GDS (run record `runs/eco_sticky_lanes.rst`). The specification gives the register
+and what firmware reads for each fault (Kearsarge-RX specification, sections Loss-of-lock status and Changes in
+release 1.1).
+
+| Target (release 1.1) | Limit | Measured | Run |
+|---|---|---|---|
+| Sign-off, `signoff/kearsarge_rx_sticky_lanes.toml` | SIGNOFF PASS | RESULT_11 | RUN_11 |
+| Setup / hold, both modes, SS/TT/FF | >= 0 | SETUP_11 / HOLD_11 | same, slack |
+| Clock-pin slew at TT | <= 60 ps | 36.6 ps | `make sticky-check`, and sign-off clocks |
+| Worst signal slew | <= 320 ps | 295.4 ps (FF) | `make sticky-check` |
+| Cells added / removed | <= 199 added | 199 / 22, 2 swapped to SLVT | sign-off frozen, goals |
+| Nets routed again | <= 550 | NETS_11 | same |
+| Ports, pins, outline, placement, clock tree | as 1.0 | kept, except the new flops and removed gates | sign-off frozen |
+| New STICKY fields, each lane stopped, slow, fast, all paused | bench | every run passes; each new run fails on the 1.0 RTL | sign-off bench, `make sticky-bench-released` |
+| Scan shift, 13 chains, ECO chain list | no error | SCAN_11 | `make own-signoff-sticky` |
+| ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | TIME_11 | run record, section Whole run |
+
+Release 1.0 stays buildable as released: `rtl/`, the constraints, `flow/` and `flow/config.mk` are unchanged, `make`
+still rebuilds its eco_vt database byte for byte, and `make signoff` signs off both releases.
+
+## Release 1.0
+
 The block is **signed off** on the layout of the closure run (eco_vt variant, flow of commit 5454a64; run record
 `runs/closure.rst`). Its full `signoff run signoff/kearsarge_rx.toml --record` ended **SIGNOFF PASS kearsarge_rx**
 with an empty `signoff/pending`, and the project's own checks pass. Release 1.0 is the tree of commit 8273bf6: its
