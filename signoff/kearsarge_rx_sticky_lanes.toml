@@ -14,9 +14,11 @@ odb = "build/flow/results/asap7/kearsarge_rx/$variant/6_final.odb"
 gds = "build/flow/results/asap7/kearsarge_rx/$variant/6_final.gds"
 
 # The ECO against the release 1.0 layout it starts from. Ports, pins, outline, the place of every cell and the clock
-# tree stay as released; the 20 new flops join existing clock leaves, the 22 gates of the old read-back cones that
-# the patch left without loads are removed, and two cells are swapped to SLVT for setup (ECO record, sections Patch
-# and Timing). Logic, netlist and base layers change by design.
+# tree stay as released; the 20 new flops join existing clock leaves, and the 22 gates of the old read-back cones
+# that the patch left without loads are removed (ECO record, section Patch). Logic, netlist and base layers change by
+# design. Two cells of the release on the read path from u_ahb.access_address[0], u_coef/_3493_ and place3562, are
+# swapped from LVT to SLVT in place for setup (ECO record, section Timing); a swap keeps footprint, place and pins,
+# changes none of the kept items, and so can't be listed under except, where a name that matches no change fails.
 [frozen]
 start = "build/flow/results/asap7/kearsarge_rx/eco_vt/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -33,12 +35,9 @@ except = [
     "u_ahb/_2292_", "u_ahb/_2287_", "u_ahb/_2326_", "u_ahb/_2321_", "u_ahb/_2316_", "u_ahb/_2311_", "u_ahb/_2306_",
     "u_ahb/_2301_", "u_ahb/_2291_", "u_ahb/_2286_", "u_ahb/_2323_", "u_ahb/_2318_", "u_ahb/_2313_", "u_ahb/_2308_",
     "u_ahb/_2303_", "u_ahb/_2298_", "u_ahb/_2322_", "u_ahb/_2317_", "u_ahb/_2312_", "u_ahb/_2307_", "u_ahb/_2302_",
-    "u_ahb/_2297_",
-    "u_coef/_3493_", "place3562"
+    "u_ahb/_2297_"
 ]
-reason = """functional ECO sticky_lanes: new flops on existing core_clk leaves, gates left dead by the patch removed, and
-two cells of the read path from u_ahb.access_address[0] swapped from LVT to SLVT in place (same footprint), which
-the ECO's loads and wires had left 5.3 ps short of setup at SS"""
+reason = "functional ECO sticky_lanes: new flops on existing core_clk leaves, gates left dead by the patch removed"
 
 # Bounds of the ECO from its synthesized cone (ECO record, section Bounds): 109 gates and 20 flops of the changed
 # cones, and one buffer for each of the 70 nets of the release that the cones read and that keep loads of the
