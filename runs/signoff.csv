@@ -13,3 +13,17 @@ kearsarge_rx,setup_slack_ns,0.037941
 kearsarge_rx,synth_cells,82735
 kearsarge_rx,timed_endpoints,47309
 kearsarge_rx,wire_length_um,371850
+kearsarge_rx-sticky_lanes,bench_throughput_mbps,8000
+kearsarge_rx-sticky_lanes,cell_area_um2,12626.3
+kearsarge_rx-sticky_lanes,core_area_um2,27506
+kearsarge_rx-sticky_lanes,die_area_um2,28237.6
+kearsarge_rx-sticky_lanes,excepted_endpoints,5176
+kearsarge_rx-sticky_lanes,exceptions,24
+kearsarge_rx-sticky_lanes,hold_slack_ns,0.00366
+kearsarge_rx-sticky_lanes,max_delays_ns,0.5
+kearsarge_rx-sticky_lanes,period_ns,0.94118
+kearsarge_rx-sticky_lanes,power_mw,81.0898
+kearsarge_rx-sticky_lanes,setup_slack_ns,0.007523
+kearsarge_rx-sticky_lanes,synth_cells,80654
+kearsarge_rx-sticky_lanes,timed_endpoints,47389
+kearsarge_rx-sticky_lanes,wire_length_um,374599
