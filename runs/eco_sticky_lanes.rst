@@ -182,6 +182,41 @@ The sign-off configuration bounds what the ECO may change, from the synthesized 
 Sign-off
 --------
 
+``signoff run signoff/kearsarge_rx_sticky_lanes.toml -j 7 --record`` on the ECO layout (configuration of commit
+c13954d, the layout of the stage above) took 21 minutes and ended **SIGNOFF FAIL**, 26 passed:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  bench        20 of 20 items passed
+   PASS  gatesim      24 of 24 items passed
+   FAIL  frozen       6 of 7 items passed
+           fail listed: 2 frozen.except names that match no change: u_coef/_3493_, place3562
+   FAIL  routing      4 of 12 items passed
+           fail rules/Corner_Spacing/M2: 44 ...  rules/Corner_Spacing/M3: 65 ...
+   FAIL  drc          3 of 6 items passed
+           fail rule/M2.S.6: 10 ...  rule/M3.S.6: 28 ...  rule/M4.S.2: 2 ...
+   figures: ... cells_added 199, cells_removed 22, cells_resized 2, cells_moved 0, nets_rerouted 545 ...
+            power_mw=81.09 setup_slack_ns=0.007523 hold_slack_ns=0.00366
+   SIGNOFF FAIL kearsarge_rx-sticky_lanes (not signed off): 26 passed; failed: frozen, routing, drc
+
+Equivalence of the patched layout to the patched synthesis, setup and hold in both modes at every corner (+7.5 and
++3.66 ps), clock slew, electrical rules, crossings, the benches on both netlists, coverage (99.7% lines, 98.0%
+branches), mutants (96.7% and 85.0%), power (81.09 mW, an estimate with the SRAM views), IR drop, LVS and the goals
+(199 cells added against 199, 545 nets rerouted against 550) passed.
+
+- ``frozen`` failed only on its list: a Vt swap keeps footprint, place and pins, so the two swapped cells change
+  none of the kept items, and the check fails an ``except`` name that matches no change. They are now named in the
+  configuration's comment instead; the check then passed on the routed patch (``--only frozen``).
+- ``routing`` and ``drc`` failed on the ECO's route: 130 corner-spacing and end-of-line violations on M2 to M4
+  (``router_violations`` 130) and 40 deck markers of the same rules, all between a net routed by the ECO and a held
+  wire, around the new cells in ``u_ahb``, ``u_coef`` and ``u_deskew_ctrl``. The scratch session held the untouched
+  nets as special wires, and the router does not check these rules against special wires, so its own report was
+  clean. They stand in ``signoff/pending``. The fix we expect to work is a repair pass of the router on the whole
+  patched database, starting from these wires, with only the nets around the violations free to move; it was not
+  run in this session.
+
 Whole run
 ---------
 

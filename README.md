@@ -17,18 +17,25 @@ slew at SS, TT and FF before the GDS (run record `runs/eco_sticky_lanes.rst`). T
 and what firmware reads for each fault (Kearsarge-RX specification, sections Loss-of-lock status and Changes in
 release 1.1).
 
+**Release 1.1 is not signed off.** The ECO's route held every untouched wire as a special wire, and the router does
+not check corner spacing and end-of-line rules against special wires, so 130 such violations on M2 to M4 remain
+between the ECO's nets and held wires; sign-off's routing and drc checks fail on them and they stand in
+`signoff/pending` (run record `runs/eco_sticky_lanes.rst`, section Sign-off). Every other check passed, the equivalence
+proof among them. Figures below are from the stage and sign-off runs of the record, on the layout that commit
+c13954d builds.
+
 | Target (release 1.1) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `signoff/kearsarge_rx_sticky_lanes.toml` | SIGNOFF PASS | RESULT_11 | RUN_11 |
-| Setup / hold, both modes, SS/TT/FF | >= 0 | SETUP_11 / HOLD_11 | same, slack |
+| Sign-off, `signoff/kearsarge_rx_sticky_lanes.toml` | SIGNOFF PASS | **not signed off**: FAIL on routing and drc (130 router-rule and 40 deck violations, in `signoff/pending`); 26 checks passed | `signoff run ... --record`, configuration of commit c13954d |
+| Setup / hold, both modes, SS/TT/FF | >= 0 | +7.5 ps / +3.66 ps (FF) | same, slack |
 | Clock-pin slew at TT | <= 60 ps | 36.6 ps | `make sticky-check`, and sign-off clocks |
 | Worst signal slew | <= 320 ps | 295.4 ps (FF) | `make sticky-check` |
-| Cells added / removed | <= 199 added | 199 / 22, 2 swapped to SLVT | sign-off frozen, goals |
-| Nets routed again | <= 550 | NETS_11 | same |
+| Cells added / removed / swapped | <= 199 added | 199 / 22 / 2 (to SLVT, for setup) | sign-off frozen, goals |
+| Nets routed again | <= 550 | 545 | same |
 | Ports, pins, outline, placement, clock tree | as 1.0 | kept, except the new flops and removed gates | sign-off frozen |
 | New STICKY fields, each lane stopped, slow, fast, all paused | bench | every run passes; each new run fails on the 1.0 RTL | sign-off bench, `make sticky-bench-released` |
-| Scan shift, 13 chains, ECO chain list | no error | SCAN_11 | `make own-signoff-sticky` |
-| ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | TIME_11 | run record, section Whole run |
+| Scan shift, 13 chains, ECO chain list | no error | SCAN_11 | `make own-signoff-sticky` in the whole run |
+| ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | about 31 min, synthesis to GDS (route 8.5 min) | run record, section Whole run |
 
 Release 1.0 stays buildable as released: `rtl/`, the constraints, `flow/` and `flow/config.mk` are unchanged, `make`
 still rebuilds its eco_vt database byte for byte, and `make signoff` signs off both releases.
