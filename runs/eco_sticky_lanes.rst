@@ -6,9 +6,10 @@ Release 1.1 adds the lanes of a loss of lock to ``STICKY`` as a functional ECO o
 synthesized with the release's settings, the changed registers' cones are patched into the routed database, only
 the nets whose pins changed or that a new cell covers are routed again with every other wire held, the release's
 Vt-swap pass runs again after a few setup swaps, and hold, signal slew and clock-pin slew are checked at SS, TT and
-FF in both modes before the GDS is written. The figures below come from the stage at commit c13954d, run on this
-machine in the working build and again in the whole ``make signoff`` from a clean checkout (section Whole run),
-which gave the same figures.
+FF in both modes before the GDS is written. The figures below come from the stage as of commit 30e9d52, run in the
+working build and again in a clean clone (section Whole run), which gave the same databases. **The ECO is not signed
+off**: sign-off's routing and drc checks fail on 130 violations between the ECO's nets and held wires (section
+Sign-off).
 
 Patch
 -----
@@ -208,7 +209,7 @@ branches), mutants (96.7% and 85.0%), power (81.09 mW, an estimate with the SRAM
 
 - ``frozen`` failed only on its list: a Vt swap keeps footprint, place and pins, so the two swapped cells change
   none of the kept items, and the check fails an ``except`` name that matches no change. They are now named in the
-  configuration's comment instead; the check then passed on the routed patch (``--only frozen``).
+  configuration's comment instead.
 - ``routing`` and ``drc`` failed on the ECO's route: 130 corner-spacing and end-of-line violations on M2 to M4
   (``router_violations`` 130) and 40 deck markers of the same rules, all between a net routed by the ECO and a held
   wire, around the new cells in ``u_ahb``, ``u_coef`` and ``u_deskew_ctrl``. The scratch session held the untouched
@@ -217,7 +218,58 @@ branches), mutants (96.7% and 85.0%), power (81.09 mW, an estimate with the SRAM
   patched database, starting from these wires, with only the nets around the violations free to move; it was not
   run in this session.
 
+The frozen check on the final layout, with the two swapped cells out of the ``except`` list, passed in the clone's
+run (section Whole run).
+
 Whole run
 ---------
 
-Not yet run.
+A fresh clone of the repository, with an empty build folder and 8 pinned cores, built release 1.0 with ``make
+eco-vt`` at commit 8ce28b2 from 02:08 to 05:23 (3 h 15 min), and its base, eco and eco_vt databases came out byte for
+byte equal to those of the working build (``cmp``). ``make signoff`` then ran in the clone while the ECO stage was
+still being fixed: four starts were stopped when a stage input changed, and the last start, at commit 30e9d52
+(06:28), found the ECO's synthesis, cones, patch and route already built and ran the Vt stage, the corner checks,
+the GDS, both sign-offs and both sets of own checks. The clone was fast-forwarded twice during that run, to c13954d
+and 63cc04a, by commits that change the ECO's sign-off configuration, documents and make targets and no stage input.
+So this is not one uninterrupted ``make signoff`` from a clean checkout. On 8 threads the ECO stage took about 31
+minutes from synthesis to GDS, against about 70 minutes for the release's hold ECO, which routed every wire again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minutes
+   * - synthesis of the patched copy
+     - 1.7
+   * - cone dumps and patch list
+     - 3
+   * - patch, placement, leaves, chains (``eco_patch.tcl``)
+     - 2.7
+   * - route in the scratch session, one try
+     - 8.5
+   * - wires into the database (``eco_finish.tcl``)
+     - 0.3
+   * - final report of the routed patch
+     - 4.9
+   * - setup swaps and Vt pass
+     - 3.2
+   * - final report, corner checks, GDS
+     - 6.5
+
+Results of the clone's run, the same as those of the working build:
+
+- ``signoff run signoff/kearsarge_rx.toml --record``: **SIGNOFF PASS kearsarge_rx: 28 passed**, figures equal to
+  ``runs/signoff.csv``. ``make own-signoff``: 6 passed, 0 failed.
+- ``signoff run signoff/kearsarge_rx_sticky_lanes.toml --record``: **SIGNOFF FAIL kearsarge_rx-sticky_lanes: 27
+  passed; failed: routing, drc** (frozen passed with the corrected list). The run started before the pending rows
+  were committed, so it reads FAIL; with them it reads OPEN. Its figures equal those committed in
+  ``runs/signoff.csv``.
+- The ECO's patched, routed and final databases and its chain list are byte for byte equal to the working build's
+  (the GDS files differ in their header).
+- ``make own-signoff-sticky``: OWN_STICKY.
+
+``make own-checks-bad-sticky`` in the working build showed each of the ECO's own checks failing on its bad input:
+the scan shift with release 1.0's chain list on the ECO netlist (errors on chains 8, 9 and 10), the four-state run of
+a netlist whose request toggle lost its reset, the LEF pin comparison with one pin turned round, and every new bench
+run on the released RTL. ``make views`` at commit 298c78f built the views of release 1.1 from the ECO layout; its
+abstract's 233 pins equal those of release 1.0 (``lef_pins_compare.py``).

@@ -146,6 +146,7 @@ own-signoff-sticky:
 
 # The release's chain list on the ECO's netlist must fail: three core chains are longer by the new flops
 scan-sim-sticky-stale:
+	@mkdir -p build/own_checks_sticky_lanes
 	@if FLOW_HOME=$(FLOW_HOME) DB=$(STICKY_RESULTS)/6_final.odb CHAINS=$(RESULTS)/scan_chains.txt \
 	    WORK=build/own_checks_sticky_lanes/scan_stale scripts/scan_sim.sh > build/own_checks_sticky_lanes/scan_stale.log 2>&1; then \
 	  echo "scan_sim passed the ECO netlist with the release's chain list"; exit 1; fi

@@ -112,6 +112,16 @@ Closed in the closure run, each at its cause (run record `runs/closure.rst`):
 
 Open and known weaknesses:
 
+- Release 1.1 is not signed off: 130 corner-spacing and end-of-line violations between the ECO's routed nets and
+  held wires fail sign-off's routing and drc checks (`signoff/pending`). The router checks no such rule against the
+  special wires that held the untouched nets, so its own report was clean. A repair pass of the router on the whole
+  patched database around the violations is the next step; it was not run.
+- The ECO's new-bit benches never reach a loss before the lock has waited once, so a `starved` register that is not
+  cleared out of lock passes every run; `sticky_clear_event` judges the lane fields against bits 0 and 1. The
+  waited-for-lanes register came after the ECO's design review and has had no reading of its own.
+- The whole `make signoff` of release 1.1 ran in the clean clone as the last of several starts, with two fast-forwards
+  that change no stage input (run record ECO sticky_lanes, section Whole run).
+
 - The ECO still routes every signal wire again (about 70 minutes): routing only the touched nets stopped twice with
   DRT-1231 on an untouched SE pin.
 - DRC ran on 60 of the die's 300 windows, as sign-off samples them.
@@ -120,9 +130,10 @@ Open and known weaknesses:
 - The hold margin left at sign-off is 3.65 ps; flat timing at the chip level can read a block's hold a few
   picoseconds worse than the block alone, which the chip team should check with the views.
 
-`make signoff` runs every stage to GDS, the ECO and the Vt swaps, then every `signoff` check with `--record` and the
-project's own checks. `make views` builds the hand-off views from the eco_vt variant (doc/integration.rst lists them);
-they were built from the closure run's eco_vt layout at commit af1e5a3.
+`make signoff` runs every stage to GDS of release 1.0 and of the ECO, then every `signoff` check of both
+configurations with `--record` and the project's own checks on both layouts. `make views` builds the hand-off views
+of release 1.1 from the sticky_lanes variant (`VIEWS_VARIANT=eco_vt` those of release 1.0; doc/integration.rst lists
+them), and checks that the abstract's pins equal those of release 1.0; they were built at commit 298c78f.
 
 The level is flat, so its sign-off timing is the flat timing.
 
@@ -139,10 +150,11 @@ cells, 11,065.4 um2 of standard cells (11,898.5 um2 with scan flops) and 3,511.2
     bash .ci/run
 
 It runs `make ci`: `signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants` (coverage
-joins CI there), the control bench, the four-state simulation and its failing case, the flow through global placement
-with its checks, and `signoff run --early` on the placed database. On clean clones of commits 8a3d52e and 4eaae80, with
-an empty HOME, it took 15.8 minutes each on 7 and 8 of the machine's 15 cores (6 passed, 0 failed); later commits
-change documents only. On 8 threads the
+joins CI there), `signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock,design,bench` on the patched copy of
+release 1.1, the control bench, the four-state simulation and its failing case, the flow through global placement
+with its checks, and `signoff run --early` on the placed database. On a clean clone of commit cdbcd82, with an empty
+HOME, it took 18.3 minutes on 7 of the machine's 15 cores (7 passed, 0 failed); later commits change documents, the
+run record and `runs/signoff.csv` only. On 8 threads the
 closure run's stages took about 2 hours 10 minutes to the final GDS (detailed routing 1 h 08 min), the ECO about 80
 minutes, the Vt-swap stage 11 minutes, a full sign-off run 17 to 18 minutes and `make own-signoff` 6 minutes,
 outside CI. `make own-checks-bad` shows each own check
@@ -164,6 +176,7 @@ never copied.
 | `tests/cases/` | generated cases and bad inputs for the project's own checks |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS settings and hooks by stage, the routed-database hold ECO and the Vt-swap ECO |
+| `eco/sticky_lanes/` | release 1.1: RTL and bench patches, the ECO stage's scripts, the patched copy's design file |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review, verification |
