@@ -302,8 +302,8 @@ placement and again by clock leaf after the clock tree, their ports are buffered
 Release 1.1 puts its 20 new flops into chains 8, 9 and 10, each between two flops of the clock leaf that the new flop
 joins, and writes its own list, ``build/flow/results/asap7/kearsarge_rx/sticky_lanes_route/scan_chains.txt``. Release
 1.0's list is ``build/flow/results/asap7/kearsarge_rx/base/scan_chains.txt``. The pins are on the south edge. The table
-gives release 1.1; in release 1.0 chains 8, 9 and 10 held 1,305, 1,306 and 1,304 flops, and chains 8 and 9 delivered
-the opposite polarity.
+gives release 1.1; in release 1.0 chains 8, 9 and 10 held 1,305, 1,306 and 1,304 flops, and chains 9 and 10 delivered
+their data true.
 
 .. list-table::
    :header-rows: 1
@@ -334,10 +334,10 @@ the opposite polarity.
      - inverted
    * - 8
      - ``core_clk``
-     - 1,310
+     - 1,311
      - 83.964
      - 89.964
-     - true
+     - inverted
    * - 9
      - ``core_clk``
      - 1,317
@@ -346,10 +346,10 @@ the opposite polarity.
      - inverted
    * - 10
      - ``core_clk``
-     - 1,308
+     - 1,307
      - 133.692
      - 139.692
-     - true
+     - inverted
    * - 11
      - ``core_clk``
      - 1,305

@@ -48,8 +48,7 @@ Clock leaves and scan
 ---------------------
 
 Each new flop hangs on a free ``core_clk`` leaf whose centre lies within 30 um, chosen by load (a register counting as
-3 um), only below 40 registers and 28 ps of estimated slew at SS with placement wires. One try was refused at 28.2 ps.
-The leaves after the ECO:
+3 um), only below 40 registers and 28 ps of estimated slew at SS with placement wires. The leaves after the ECO:
 
 .. list-table::
    :header-rows: 1
@@ -89,8 +88,8 @@ The leaves after the ECO:
      - 17.9
 
 Each new flop goes between two flops of its leaf that follow each other in a ``core_clk`` chain with no cell
-between them, so neither new shift step crosses a branch of the tree. Chains 8, 9 and 10 grow to 1,310, 1,317 and
-1,308 flops, and the stage writes its own chain list.
+between them, so neither new shift step crosses a branch of the tree. Chains 8, 9 and 10 grow to 1,311, 1,317 and
+1,307 flops, and the stage writes its own chain list.
 
 Route
 -----
@@ -266,7 +265,11 @@ Results of the clone's run, the same as those of the working build:
   ``runs/signoff.csv``.
 - The ECO's patched, routed and final databases and its chain list are byte for byte equal to the working build's
   (the GDS files differ in their header).
-- ``make own-signoff-sticky``: OWN_STICKY.
+- ``make own-signoff-sticky``: 7 passed, 0 failed. Gray buses 144.7 ps delay and 36.4 ps spread at SS, 77.0 and
+  19.8 ps at FF; ``core_clk`` insertion 296.9 ps and skew 44.1 ps at SS, lane clocks 130.7 to 135.0 ps and 7.0 to
+  7.8 ps; SLVT share 17.86%; utilization 58.67%; the scan shift through all 13 chains with the ECO's chain list, the
+  four-state run of the patched RTL and of the ECO netlist, and the floorplan check passed. The last start of
+  ``make signoff`` ran from 06:28 to 07:28 and ended with exit 2, from the ECO's sign-off.
 
 ``make own-checks-bad-sticky`` in the working build showed each of the ECO's own checks failing on its bad input:
 the scan shift with release 1.0's chain list on the ECO netlist (errors on chains 8, 9 and 10), the four-state run of

@@ -8,7 +8,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 ## Release 1.1
 
-Release 1.1 adds the lanes of a loss of lock to ``STICKY`` (bits 7:4 ``overflow_lane``, bits 11:8 ``empty_lane``), so
+Release 1.1 adds the lanes of a loss of lock to `STICKY` (bits 7:4 `overflow_lane`, bits 11:8 `empty_lane`), so
 that firmware can tell which laser channel ended a lock. It is a functional ECO on the signed-off layout of release
 1.0, as a late change reaches a block after release: the RTL change lives as patches in `eco/sticky_lanes/`, which
 make applies to a copy in the build folder, and `make eco-sticky-lanes` patches the changed cones into the 1.0 routed
@@ -21,12 +21,12 @@ release 1.1).
 not check corner spacing and end-of-line rules against special wires, so 130 such violations on M2 to M4 remain
 between the ECO's nets and held wires; sign-off's routing and drc checks fail on them and they stand in
 `signoff/pending` (run record `runs/eco_sticky_lanes.rst`, section Sign-off). Every other check passed, the equivalence
-proof among them. Figures below are from the stage and sign-off runs of the record, on the layout that commit
-c13954d builds.
+proof among them. Figures below are from the stage and sign-off runs of the record, on the layout that the stage of
+commit 30e9d52 builds; the ECO's own scripts have not changed since.
 
 | Target (release 1.1) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `signoff/kearsarge_rx_sticky_lanes.toml` | SIGNOFF PASS | **not signed off**: FAIL on routing and drc (130 router-rule and 40 deck violations, in `signoff/pending`); 26 checks passed | `signoff run ... --record`, configuration of commit c13954d |
+| Sign-off, `signoff/kearsarge_rx_sticky_lanes.toml` | SIGNOFF PASS | **not signed off**: FAIL on routing and drc (130 router-rule and 40 deck violations, now in `signoff/pending`); 27 checks passed | `signoff run ... --record` in the clean clone, configuration of commit 63cc04a |
 | Setup / hold, both modes, SS/TT/FF | >= 0 | +7.5 ps / +3.66 ps (FF) | same, slack |
 | Clock-pin slew at TT | <= 60 ps | 36.6 ps | `make sticky-check`, and sign-off clocks |
 | Worst signal slew | <= 320 ps | 295.4 ps (FF) | `make sticky-check` |
@@ -34,7 +34,7 @@ c13954d builds.
 | Nets routed again | <= 550 | 545 | same |
 | Ports, pins, outline, placement, clock tree | as 1.0 | kept, except the new flops and removed gates | sign-off frozen |
 | New STICKY fields, each lane stopped, slow, fast, all paused | bench | every run passes; each new run fails on the 1.0 RTL | sign-off bench, `make sticky-bench-released` |
-| Scan shift, 13 chains, ECO chain list | no error | SCAN_11 | `make own-signoff-sticky` in the whole run |
+| Scan shift, 13 chains, ECO chain list; own checks on the ECO layout | no error; as release 1.0 | passed; 7 of 7 own checks (Gray 144.7/36.4 ps SS, core_clk 296.9/44.1 ps, SLVT 17.86%) | `make own-signoff-sticky` in the clean clone |
 | ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | about 31 min, synthesis to GDS (route 8.5 min) | run record, section Whole run |
 
 Release 1.0 stays buildable as released: `rtl/`, the constraints, `flow/` and `flow/config.mk` are unchanged, `make`
