@@ -108,7 +108,17 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - n/a (no wire moved)
      - 0; routing and drc passed
      - 12,606 (sign-off cell area)
+   * - ECO sticky_lanes (release 1.1), scratch route with held wires
+     - 30e9d52
+     - sticky_lanes variant, GDS, full sign-off with ``--record`` (FAIL: routing, drc)
+     - +7.5 (sign-off)
+     - 0
+     - +3.66 at FF (sign-off), both modes
+     - n/a (route of 528 nets)
+     - 0 by the router; 130 by sign-off's routing rules against held wires
+     - 12,626 (sign-off cell area)
 
-Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``. ``signoff.csv`` holds the
+Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
+``eco_sticky_lanes.rst``. ``signoff.csv`` holds the
 main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each
 later run with it.
