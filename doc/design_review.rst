@@ -172,7 +172,8 @@ Changes in release 1.1).
        ``scan_out`` too early or judge the 1.0 netlist.
      - minor
      - The ECO stage writes its own chain list, and the scan shift simulation runs on the ECO netlist with it.
-     - ``make scan-sim`` on the ECO database with its chain list, and its bad case
+     - ``make scan-sim`` on the ECO database with its chain list (in ``make own-signoff-sticky``), and its bad case
+       ``make scan-sim-sticky-stale``, which runs the release 1.0 chain list on the ECO netlist and must fail
 
 The reading also found that an event in the cycle of its clear keeps the bit, and that a restart in search, a lane
 reset and a core reset set no new bit, since every new bit is set only while locked. The control bench runs
