@@ -181,6 +181,6 @@ reset and a core reset set no new bit, since every new bit is set only while loc
 clear, and each reset.
 
 The register of waited-for lanes (``starved`` in ``deskew_ctrl``), which the fix of E1 needs, came after this reading.
-A probe run of the patched RTL with one lane 2% slow found its FIFO empty in the cycle of the loss in none of 12
-runs, so ``empty_lane`` taken from that cycle alone would not name a slow lane. That register has had no reading of
-its own.
+A probe of the first patched RTL, in which ``empty_lane`` was taken from the cycle of the loss, ran one lane 2% slow
+at three lane spacings and found the slow lane's FIFO empty in that cycle in none of its 12 runs, so a slow lane was
+never named (the probe is not kept in the repository). That register has had no reading of its own.
