@@ -213,12 +213,70 @@ branches), mutants (96.7% and 85.0%), power (81.09 mW, an estimate with the SRAM
   (``router_violations`` 130) and 40 deck markers of the same rules, all between a net routed by the ECO and a held
   wire, around the new cells in ``u_ahb``, ``u_coef`` and ``u_deskew_ctrl``. The scratch session held the untouched
   nets as special wires, and the router does not check these rules against special wires, so its own report was
-  clean. They stand in ``signoff/pending``. The fix we expect to work is a repair pass of the router on the whole
-  patched database, starting from these wires, with only the nets around the violations free to move; it was not
-  run in this session.
+  clean. They stand in ``signoff/pending``. Four repairs were tried and none closed them (section Repair of the
+  route).
 
 The frozen check on the final layout, with the two swapped cells out of the ``except`` list, passed in the clone's
 run (section Whole run).
+
+Repair of the route
+-------------------
+
+Four repairs of the route were tried on copies of the routed patch (variant ``sticky_lanes_rdev``, 8 threads); the
+scripts are in ``eco/sticky_lanes/trials/``, each headed by how it was run and what it gave. None is in the flow, and
+the ECO's layout is still the one of the stage above.
+
+The cause, as the trials show it: the router judges corner spacing and end-of-line keep-out between two wires that it
+routes in the same run, but not between a wire that it routes and one held as a special wire, and its checks on
+wires that it keeps without routing them (trial 2) do not match the checker's either. Of the 130 sign-off violations, 127 lie between a net routed by the ECO and a held
+net, 3 between a new scan flop and a held net, and none between two nets routed by the ECO. In the first repair
+below, 1 of the 119 violations left lay between two nets of that repair.
+
+To find the nets to repair, a session reads the routed patch as DEF with every net routed and runs the router's
+checker (``drt::check_drc``) over the ECO's area (x 9.5 to 151.1 um, y 30.9 to 135.9 um) in strips 20 um wide, since
+the whole area at once was killed by the kernel when it outgrew the 20 GB left beside another run. It reports 642 violations, 156 of which involve a net
+routed by the ECO or a new cell. The other 486 lie between nets of release 1.0 only; sign-off, which runs the same
+checker on three tilings, reports none of them, and the release's layout passes its routing check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - What it did
+     - Result
+   * - 2, ``repair_kept.tcl``
+     - scratch session from DEF; the ECO's nets and the 30,622 nets with a shape in a 2 um bin under or next to one
+       of the ECO's shapes or new cells kept as routed nets, with guides drawn from their wires, the other 54,395 held as special wires; the router to repair what it finds
+     - its first pass, which routes nothing, reported 644 violations of other kinds (metal spacing on M1 and M2, 417;
+       end-of-line keep-out, 168) and 2 corner-spacing ones, in 10.8 minutes at 25 GB; stopped in the second pass.
+       An earlier form with guides from a new global route reported 36,846 (32,396 minimum-area on M2), since those
+       guides did not cover the kept wires
+   * - 3, ``repair_release.sh``, ``drc_check_both.tcl``, ``repair_release.tcl``
+     - the checker's 156 violations name 187 nets (both nets of each, clock nets that the ECO did not route aside);
+       their wires are taken off and a scratch session routes them again with every other net held, then the checker
+       runs again
+     - the router's report clean after 6 passes (859 violations in its first); the checker then found 119 violations
+       involving the ECO (147 nets), 5 of them at the same pair of nets as before: the new wires broke the same rules
+       against other held wires. A second pass was stopped: at 156 to 119 a pass, four passes were not expected to
+       close them
+   * - 3b, ``repair_growth.tcl``
+     - as 3, with each held metal shape drawn 20 nm (M2, M3) or 40 nm (M4 to M7) longer along its layer for the
+       router, so that a line end meets the ordinary spacing rule
+     - the router ended with 30 violations against the longer shapes; the checker found 185 involving the ECO. Of
+       two corner violations read in detail, one lies between via enclosures 11 nm apart across the track and 8 nm
+       along it, which longer held shapes turn into an ordinary spacing violation; the other between shapes 18 nm
+       apart across (the ordinary spacing) and 2 nm along, which they do not
+   * - 4, ``repair_full.tcl``
+     - the stock incremental ECO route in the whole patched database: the 79 ECO nets of the violations (and the held
+       net of each violation with a new cell) lose their wires between ``global_route -start_incremental`` and
+       ``-end_incremental``, the ECO's other nets get guides from their wires, then ``detailed_route``
+     - the router's first pass reported 890 violations by 30% of the die at 27 GB and stopped after 40%, about 10 minutes into
+       the pass, with DRT-1231 (no access point) on the scan-enable pin of an untouched flop in ``u_mlse3``
+
+The 130 violations of the stage's route, as sign-off counts them, stay the best figure, and they stand in
+``signoff/pending``. What is left to try: a repair that knows these two rules, either the router with a held wire
+judged as a routed one (trial 2 shows the router's checks on kept wires do not match the checker's), or moving each
+offending line end by a few nanometres to overlap or clear its neighbour and judging the result with the checker.
 
 Whole run
 ---------
