@@ -117,8 +117,17 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - n/a (route of 528 nets)
      - 0 by the router; 130 by sign-off's routing rules against held wires
      - 12,626 (sign-off cell area)
+   * - ECO sticky_lanes, four repairs of the route (trials 2, 3, 3b, 4)
+     - 514d120
+     - copies of the routed patch (``sticky_lanes_rdev``), ``eco/sticky_lanes/trials/``; not in the flow
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 644 router markers, stopped (2); 156 to 119 (3) and 185 (3b) by the router's checker; DRT-1231 (4)
+     - n/a
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
-``eco_sticky_lanes.rst``. ``signoff.csv`` holds the
+``eco_sticky_lanes.rst``, ``release_1_1.rst``. ``signoff.csv`` holds the
 main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each
 later run with it.

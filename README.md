@@ -18,15 +18,18 @@ and what firmware reads for each fault (Kearsarge-RX specification, sections Los
 release 1.1).
 
 **Release 1.1 is not signed off.** The ECO's route held every untouched wire as a special wire, and the router does
-not check corner spacing and end-of-line rules against special wires, so 130 such violations on M2 to M4 remain
-between the ECO's nets and held wires; sign-off's routing and drc checks fail on them and they stand in
-`signoff/pending` (run record `runs/eco_sticky_lanes.rst`, section Sign-off). Every other check passed, the equivalence
-proof among them. Figures below are from the stage and sign-off runs of the record, on the layout that the stage of
-commit 30e9d52 builds; the ECO's own scripts have not changed since.
+not check corner spacing and end-of-line rules between a wire that it routes and a special wire, so 130 such
+violations on M2 to M4 remain between the ECO's nets and held wires; sign-off's routing and drc checks fail on them
+and they stand in `signoff/pending`. Four repairs of the route were tried and none closed them; their scripts are in
+`eco/sticky_lanes/trials/`, outside the flow (run record `runs/eco_sticky_lanes.rst`, sections Sign-off and Repair of
+the route). Every other check passed, the equivalence proof among them. Figures below are from the stage and sign-off
+runs of the record, on the layout that the stage of commit 30e9d52 builds; the ECO's stage scripts have not changed
+since.
 
 | Target (release 1.1) | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off, `signoff/kearsarge_rx_sticky_lanes.toml` | SIGNOFF PASS | **not signed off**: FAIL on routing and drc (130 router-rule and 40 deck violations, now in `signoff/pending`); 27 checks passed | `signoff run ... --record` in the clean clone, configuration of commit 63cc04a |
+| Release run, `--release` | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed; failed only on the pending routing and drc items | `signoff run ... --release` in the clean clone at commit 514d120 (`runs/release_1_1.rst`) |
 | Setup / hold, both modes, SS/TT/FF | >= 0 | +7.5 ps / +3.66 ps (FF) | same, slack |
 | Clock-pin slew at TT | <= 60 ps | 36.6 ps | `make sticky-check`, and sign-off clocks |
 | Worst signal slew | <= 320 ps | 295.4 ps (FF) | `make sticky-check` |
@@ -113,9 +116,13 @@ Closed in the closure run, each at its cause (run record `runs/closure.rst`):
 Open and known weaknesses:
 
 - Release 1.1 is not signed off: 130 corner-spacing and end-of-line violations between the ECO's routed nets and
-  held wires fail sign-off's routing and drc checks (`signoff/pending`). The router checks no such rule against the
-  special wires that held the untouched nets, so its own report was clean. A repair pass of the router on the whole
-  patched database around the violations is the next step; it was not run.
+  held wires fail sign-off's routing and drc checks (`signoff/pending`). The router checks no such rule between a wire
+  that it routes and a special wire, so its own report was clean. Four repairs were tried on copies of the layout
+  (`eco/sticky_lanes/trials/`): a scratch route keeping the nearby nets as routed nets (the router's first pass found
+  644 violations of other kinds and 2 of these, and was stopped), two reroutes of both nets of each violation found by
+  the router's checker (156 to 119 violations involving the ECO in a pass; 185 with held line ends drawn longer), and
+  the stock incremental ECO route in the whole database (stopped with DRT-1231 on an untouched scan-enable pin). What
+  is left to try is a repair that judges these two rules against held wires.
 - The ECO's new-bit benches never reach a loss before the lock has waited once, so a `starved` register that is not
   cleared out of lock passes every run; `sticky_clear_event` judges the lane fields against bits 0 and 1. The
   waited-for-lanes register came after the ECO's design review and has had no reading of its own.
