@@ -29,12 +29,16 @@ include $(STICKY_DIR)/bench.mk
 # ==============================================================================
 # ECO stage: synthesis of the patched copy with the release's settings, the changed cones, their patch into the
 # signed-off eco_vt database, the route of the touched nets, the release's Vt-swap pass, the corner checks and GDS.
-# Results in the sticky_lanes variant (sign-off's) and sticky_lanes_route (the routed patch before the Vt pass).
+# Results in the sticky_lanes variant (sign-off's), sticky_lanes_route (the routed patch) and sticky_lanes_repair
+# (the routed patch after the repair of its route, before the Vt pass).
 
 STICKY_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/sticky_lanes
 STICKY_ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/sticky_lanes_route
 STICKY_ROUTE_LOGS = $(FLOW_WORK)/logs/asap7/kearsarge_rx/sticky_lanes_route
 STICKY_ROUTE_REPORTS = $(FLOW_WORK)/reports/asap7/kearsarge_rx/sticky_lanes_route
+STICKY_REPAIR_RESULTS = $(FLOW_WORK)/results/asap7/kearsarge_rx/sticky_lanes_repair
+STICKY_REPAIR_LOGS = $(FLOW_WORK)/logs/asap7/kearsarge_rx/sticky_lanes_repair
+STICKY_REPAIR_REPORTS = $(FLOW_WORK)/reports/asap7/kearsarge_rx/sticky_lanes_repair
 STICKY_RTL = $(addprefix $(STICKY_SRC)/,$(VERILOG_FILES))
 STICKY_CONES = $(STICKY_WORK)/cones
 SC_LIBRARIES = '$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*[LS]VT_SS_nldm_2*'
@@ -52,6 +56,11 @@ $(STAMPS)/sticky_cones.sha256: eco/sticky_lanes/cones.tcl eco/sticky_lanes/cone_
 $(STAMPS)/sticky_route.sha256: eco/sticky_lanes/eco_patch.tcl eco/sticky_lanes/eco_route.tcl eco/sticky_lanes/eco_route.sh \
                                eco/sticky_lanes/eco_wires.py eco/sticky_lanes/wire_io.tcl eco/sticky_lanes/eco_finish.tcl flow/config.mk \
                                flow/grt_pre.tcl constraints/func.sdc
+$(STAMPS)/sticky_repair.sha256: eco/sticky_lanes/eco_repair.sh eco/sticky_lanes/eco_repair_def.tcl \
+                                eco/sticky_lanes/eco_rule_check.tcl eco/sticky_lanes/eco_corner_fix.tcl \
+                                eco/sticky_lanes/eco_reroute.tcl eco/sticky_lanes/eco_wires.py \
+                                eco/sticky_lanes/eco_repair_finish.tcl eco/sticky_lanes/wire_io.tcl flow/config.mk \
+                                flow/grt_pre.tcl constraints/func.sdc
 $(STAMPS)/sticky_final.sha256: eco/sticky_lanes/vt_pass.tcl eco/sticky_lanes/setup_swap.tcl eco/sticky_lanes/eco_check.tcl \
                                flow/eco_vt.tcl \
                                flow/shift_hold.tcl flow/final_pre.tcl flow/config.mk constraints/func.sdc \
@@ -102,8 +111,15 @@ $(STICKY_ROUTE_RESULTS)/6_final.odb: $(STICKY_CONES)/patch.list $(FINAL_RESULTS)
 	cp $(STICKY_ROUTE_RESULTS)/5_eco_placed.sdc $(STICKY_ROUTE_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=sticky_lanes_route do-6_report
 
+# The repair of the route at the violations of corner spacing and end-of-line rules that the router's checker finds
+# between the ECO's wires and held ones, then its final report with extraction
+$(STICKY_REPAIR_RESULTS)/6_final.odb: $(STICKY_ROUTE_RESULTS)/6_final.odb $(STAMPS)/sticky_repair.sha256
+	eco/sticky_lanes/eco_repair.sh $(STICKY_ROUTE_RESULTS) $(STICKY_REPAIR_RESULTS) $(STICKY_REPAIR_LOGS) \
+	  $(STICKY_REPAIR_REPORTS) $(ORFS) FLOW_VARIANT=sticky_lanes_repair
+	$(ORFS) FLOW_VARIANT=sticky_lanes_repair do-6_report
+
 # The release's Vt-swap pass, its final report, the checks at every corner in both modes, then the GDS
-$(STICKY_RESULTS)/6_final.gds: $(STICKY_ROUTE_RESULTS)/6_final.odb $(STAMPS)/sticky_final.sha256
+$(STICKY_RESULTS)/6_final.gds: $(STICKY_REPAIR_RESULTS)/6_final.odb $(STAMPS)/sticky_final.sha256
 	$(ORFS) FLOW_VARIANT=sticky_lanes run RUN_SCRIPT=eco/sticky_lanes/vt_pass.tcl RUN_LOG_NAME_STEM=6_0_vt
 	$(ORFS) FLOW_VARIANT=sticky_lanes do-6_report
 	$(MAKE) --no-print-directory sticky-check

@@ -1,10 +1,10 @@
-# The release's Vt-swap pass (flow/eco_vt.tcl), unchanged but for its input, the ECO's routed database and its
-# extracted parasitics in place of the hold ECO's, and for the setup swaps of setup_swap.tcl, which run first, on
-# the functional mode's SDC that the database is loaded with. It writes 6_1_fill.odb of this variant.
+# The release's Vt-swap pass (flow/eco_vt.tcl), unchanged but for its input, the ECO's routed and repaired database
+# and its extracted parasitics in place of the hold ECO's, and for the setup swaps of setup_swap.tcl, which run
+# first, on the functional mode's SDC that the database is loaded with. It writes 6_1_fill.odb of this variant.
 set in [open flow/eco_vt.tcl]
 set script [read $in]
 close $in
-set count [regsub -all {\.\./eco/} $script {../sticky_lanes_route/} script]
+set count [regsub -all {\.\./eco/} $script {../sticky_lanes_repair/} script]
 if {$count != 3} {
     error "flow/eco_vt.tcl names its input $count times, where 3 were expected"
 }

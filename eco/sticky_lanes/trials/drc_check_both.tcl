@@ -6,8 +6,7 @@
 # layout (6_1_fill.def) with every net as an ordinary routed net and runs the router's checker over the ECO's area,
 # the bounding box of its new cells and routed nets, so that the rules between the ECO's wires and the held ones
 # are judged too. Writes the checker's report to ECO_CHECK_REPORT, and to eco_repair_release.txt the nets to route
-# again: of a violation that involves a net routed by the ECO, that net; of one between a new cell and a held net,
-# the held net.
+# again: every signal net of each violation that involves the ECO, but a clock net that the ECO did not route.
 foreach lef [concat [list $::env(TECH_LEF)] $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
