@@ -222,21 +222,74 @@ run (section Whole run).
 Repair of the route
 -------------------
 
-Four repairs of the route were tried on copies of the routed patch (variant ``sticky_lanes_rdev``, 8 threads); the
-scripts are in ``eco/sticky_lanes/trials/``, each headed by how it was run and what it gave. None is in the flow, and
-the ECO's layout is still the one of the stage above.
+The stage's route leaves 130 violations that sign-off counts (section Sign-off). The cause: the router judges
+corner spacing and end-of-line keep-out between two wires that it routes in the same run, but not between a wire
+that it routes and one held as a special wire, and its checks on wires that it keeps without routing them (trial 2
+below) do not match its checker's either. Of the 130, 127 lie between a net routed by the ECO and a held net, 3
+between a new scan flop and a held net, and none between two nets routed by the ECO.
 
-The cause, as the trials show it: the router judges corner spacing and end-of-line keep-out between two wires that it
-routes in the same run, but not between a wire that it routes and one held as a special wire, and its checks on
-wires that it keeps without routing them (trial 2) do not match the checker's either. Of the 130 sign-off violations, 127 lie between a net routed by the ECO and a held
-net, 3 between a new scan flop and a held net, and none between two nets routed by the ECO. In the first repair
-below, 1 of the 119 violations left lay between two nets of that repair.
+The router's checker (``drt::check_drc``) does judge them. A session reads the routed patch as DEF with every net
+routed and runs it over the ECO's area (x 9.5 to 151.1 um, y 30.9 to 135.9 um) in strips 20 um wide, since the whole
+area at once was killed by the kernel when it outgrew the 20 GB left beside another run. On the stage's route it
+reports 642 violations: 141 between the ECO (a net that it routed, or a new cell) and another source, where
+sign-off, which runs the same checker on three tilings, counts 130; 15 of one ECO net alone; and 486 between nets of
+release 1.0 only. Sign-off reports none of the last two kinds, and the release's layout passes its routing check.
 
-To find the nets to repair, a session reads the routed patch as DEF with every net routed and runs the router's
-checker (``drt::check_drc``) over the ECO's area (x 9.5 to 151.1 um, y 30.9 to 135.9 um) in strips 20 um wide, since
-the whole area at once was killed by the kernel when it outgrew the 20 GB left beside another run. It reports 642 violations, 156 of which involve a net
-routed by the ECO or a new cell. The other 486 lie between nets of release 1.0 only; sign-off, which runs the same
-checker on three tilings, reports none of them, and the release's layout passes its routing check.
+Every corner violation lies between shapes on adjacent tracks at the ordinary spacing (18 nm on M2 and M3, 24 nm on
+M4) whose line ends miss each other along the track by less than the rule's distance, so that two convex corners
+face each other. Drawn 1 nm past the other shape's end, the ECO's shape runs beside it at the ordinary spacing, which
+the rules allow, and the corners no longer face.
+
+The stage
+~~~~~~~~~
+
+``make eco-sticky-lanes`` now repairs the route in the variant ``sticky_lanes_repair``, between the route and the
+Vt pass (``eco/sticky_lanes/eco_repair.sh``). Each round runs the checker (``eco_rule_check.tcl``), patches every
+corner violation between the ECO and another source with such a rectangle on the ECO's wire
+(``eco_corner_fix.tcl``), and routes again, in a scratch session with every other net held, the ECO's nets of the
+other violations, the held net where the ECO's source is a new cell, and both nets of a violation that the previous
+round left at the same sources (``eco_reroute.tcl``, ``eco_repair_finish.tcl``). In the working build at commit
+376a3b0, on 8 threads, from 10:58 to 11:19:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Violations between the ECO and another source
+     - Corner violations patched
+     - Nets routed again
+   * - 1
+     - 141 (121 corner spacing, 20 end-of-line and others)
+     - 121, by 111 rectangles on 74 nets
+     - 6: ``access_address[0]``, ``net4173``, ``u_ahb/net2725``, ``u_coef/_1095_``, ``u_ahb/_1100_`` and the held
+       ``u_deskew_ctrl/_032_`` at the new flop ``sticky_set[6]``
+   * - 2
+     - 19 (16 corner, 3 end-of-line keep-out)
+     - 16, by 11 rectangles on 6 nets
+     - 1 (``u_ahb/_1100_``)
+   * - 3
+     - 5 (2 corner, 3 end-of-line keep-out left by round 2 at the same nets)
+     - 2
+     - 2 (``u_ahb/_1100_`` and the held ``u_ahb/_1117_``)
+   * - 4
+     - 1 (corner)
+     - 1
+     - 0
+   * - 5
+     - 0
+     - 
+     - 
+
+The held nets stay as they are but for the two routed again, ``u_deskew_ctrl/_032_`` and ``u_ahb/_1117_``. The 13
+to 17 violations of one ECO net alone stayed through the rounds and are left; sign-off reported none of them on the
+stage's route.
+
+Trials
+~~~~~~
+
+Four repairs came before the patches, on copies of the routed patch (variant ``sticky_lanes_rdev``, 8 threads); the
+scripts are in ``eco/sticky_lanes/trials/``, each headed by how it was run and what it gave, and none of them is in
+the flow. Trial 5 is the first form of the patches.
 
 .. list-table::
    :header-rows: 1
@@ -272,11 +325,11 @@ checker on three tilings, reports none of them, and the release's layout passes 
        ``-end_incremental``, the ECO's other nets get guides from their wires, then ``detailed_route``
      - the router's first pass reported 890 violations by 30% of the die at 27 GB and stopped after 40%, about 10 minutes into
        the pass, with DRT-1231 (no access point) on the scan-enable pin of an untouched flop in ``u_mlse3``
-
-The 130 violations of the stage's route, as sign-off counts them, stay the best figure, and they stand in
-``signoff/pending``. What is left to try: a repair that knows these two rules, either the router with a held wire
-judged as a routed one (trial 2 shows the router's checks on kept wires do not match the checker's), or moving each
-offending line end by a few nanometres to overlap or clear its neighbour and judging the result with the checker.
+   * - 5, ``corner_fix.tcl``
+     - for each corner violation of the check, a patch rectangle on the ECO's wire from its line end to 1 nm past the
+       other shape's end, so that the two run side by side at the ordinary spacing
+     - 121 corner violations patched with 111 rectangles on 74 nets; the checker then found 35 violations involving
+       the ECO, none of them corner spacing, and no new one
 
 Whole run
 ---------

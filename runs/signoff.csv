@@ -23,7 +23,7 @@ kearsarge_rx-sticky_lanes,hold_slack_ns,0.00366
 kearsarge_rx-sticky_lanes,max_delays_ns,0.5
 kearsarge_rx-sticky_lanes,period_ns,0.94118
 kearsarge_rx-sticky_lanes,power_mw,81.0898
-kearsarge_rx-sticky_lanes,setup_slack_ns,0.007523
+kearsarge_rx-sticky_lanes,setup_slack_ns,0.007048
 kearsarge_rx-sticky_lanes,synth_cells,80654
 kearsarge_rx-sticky_lanes,timed_endpoints,47389
-kearsarge_rx-sticky_lanes,wire_length_um,374599
+kearsarge_rx-sticky_lanes,wire_length_um,374609
