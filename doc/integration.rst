@@ -373,7 +373,8 @@ the shift SDC gives both 4 ns (40% of the 10 ns cycle) from the mean arrival of 
 functional mode both controls are 0. Only shift is constrained, so a capture cycle (``scan_en`` 0 with ``scan_mode``
 1) is not timed, and the only scan simulation is the shift. The flow repairs hold in shift mode as well as in the
 functional mode. Sign-off finds hold met in both modes at every corner (+3.65 ps at FF, the worst endpoint, on
-release 1.0's layout, and +3.66 ps on the ECO layout of release 1.1; run record ECO sticky_lanes, section Sign-off).
+release 1.0's layout, and +3.66 ps on the repaired ECO layout of release 1.1; run record ECO sticky_lanes, section
+Sign-off).
 
 Power
 -----
@@ -381,8 +382,8 @@ Power
 Sign-off takes power from the final netlist with extracted parasitics at SS (0.63 V, 100 C), with the activity of the
 testbench's workload run at the signed-off periods. The parts below are from the ECO layout of the closure run before
 the Vt swaps (flow of commit 1fbc1f5, 81.054 mW in all); on the eco_vt layout (flow of commit 5454a64) the total is
-81.05 mW, and on the ECO layout of release 1.1 81.09 mW (clock 9.12, sequential 9.12, combinational 16.94, SRAMs
-45.92; run record ECO sticky_lanes, section Sign-off):
+81.05 mW, and on the ECO layout of release 1.1 81.09 mW before the repair of its route (clock 9.12, sequential
+9.12, combinational 16.94, SRAMs 45.92) and 81.09 mW after it (run record ECO sticky_lanes, section Sign-off):
 
 .. list-table::
    :header-rows: 1

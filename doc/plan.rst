@@ -893,7 +893,11 @@ section Sign-off of the eco_vt layout). Earlier routes of every wire on this des
 negative hold and put a net over the slew limit (same record, sections Scan ports and the ECO and ECO at 10 ps). The
 stage therefore routes again only the nets whose pins changed or moved, with every other net held. Where the router
 stops with DRT-1231 on a pin that the ECO did not touch, that pin's net is released as well and the route is run
-again, by script. After the route the Vt-swap pass runs again, since it moves no wire, and hold, signal slew and
+again, by script. The router does not judge corner spacing and end-of-line rules between a wire that it routes and
+a held one, so the route is then repaired in rounds: the router's checker runs over the ECO's area, each corner
+violation gets a patch rectangle on the ECO's wire that carries its line end 1 nm past the held one, so that the two
+run side by side at the ordinary spacing, and the nets of the other violations are routed again, until the checker
+finds none. After the repair the Vt-swap pass runs again, since it moves no wire, and hold, signal slew and
 clock-pin slew are checked in both modes at SS, TT and FF before the GDS is written.
 
 Release 1.1 has its own sign-off configuration, ``kearsarge_rx-sticky_lanes``, with the same limits, which judges the

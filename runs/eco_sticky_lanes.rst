@@ -4,12 +4,14 @@ ECO sticky_lanes
 Release 1.1 adds the lanes of a loss of lock to ``STICKY`` as a functional ECO on the signed-off layout of release
 1.0 (eco_vt variant). ``make eco-sticky-lanes`` runs the stage from ``eco/sticky_lanes/``: the patched RTL is
 synthesized with the release's settings, the changed registers' cones are patched into the routed database, only
-the nets whose pins changed or that a new cell covers are routed again with every other wire held, the release's
-Vt-swap pass runs again after a few setup swaps, and hold, signal slew and clock-pin slew are checked at SS, TT and
-FF in both modes before the GDS is written. The figures below come from the stage as of commit 30e9d52, run in the
-working build and again in a clean clone (section Whole run), which gave the same databases. **The ECO is not signed
-off**: sign-off's routing and drc checks fail on 130 violations between the ECO's nets and held wires (section
-Sign-off).
+the nets whose pins changed or that a new cell covers are routed again with every other wire held, the route is
+repaired where the router's checker finds corner-spacing and end-of-line violations against held wires, the
+release's Vt-swap pass runs again after a few setup swaps, and hold, signal slew and clock-pin slew are checked at
+SS, TT and FF in both modes before the GDS is written. **The ECO is signed off**: ``signoff run
+signoff/kearsarge_rx_sticky_lanes.toml --record`` on the layout of the stage of commit 376a3b0 ended SIGNOFF PASS, 29
+passed (section Sign-off). The figures of sections Patch to Route come from the stage as of commit 30e9d52, whose
+patch and route the repair stage of commit 376a3b0 starts from unchanged; those of sections Repair of the route,
+Timing and Sign-off from the stage of commit 376a3b0 in the working build.
 
 Patch
 -----
@@ -121,17 +123,18 @@ Routing only the touched nets of the release 1.0 database in place stopped in th
 Timing
 ------
 
-The route left ``u_ahb.response_data[4]`` at -5.30 ps of setup, through ``u_coef/_3493_`` and ``place3562``.
-``setup_swap.tcl`` swapped those two cells from LVT to SLVT in place (same footprint, no wire moved), and the
-release's Vt-swap pass then found no hold endpoint below its 2 ps margin:
+The repaired route left ``u_ahb.response_data[4]`` at -5.34 ps of setup, through ``u_coef/_3493_`` and
+``place3562`` (-5.30 ps before the repair). ``setup_swap.tcl`` swapped those two cells from LVT to SLVT in place
+(same footprint, no wire moved), and the release's Vt-swap pass then found no hold endpoint below its 2 ps margin:
 
 .. code-block:: text
 
-   Setup swaps: u_coef/_3493_ AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL, worst setup -5.30 -> -1.10 ps
-   Setup swaps: place3562 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL, worst setup -1.10 -> 7.52 ps
-   ECO Vt: after, 0 cells swapped, worst hold 3.66 ps, worst setup 7.52 ps, 0 endpoints below 2.0 ps
+   Setup swaps: u_coef/_3493_ AND3x1_ASAP7_75t_L -> AND3x1_ASAP7_75t_SL, worst setup -5.34 -> -1.57 ps
+   Setup swaps: place3562 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_SL, worst setup -1.57 -> 7.05 ps
+   ECO Vt: after, 0 cells swapped, worst hold 3.66 ps, worst setup 7.05 ps, 0 endpoints below 2.0 ps
 
-Both swapped cells are listed under ``[frozen]`` ``except``. The stage's corner checks (``make sticky-check``, one
+Both swapped cells are named in the sign-off configuration's comment: a Vt swap changes no item that ``[frozen]``
+keeps, and its ``except`` fails a name that matches no change (section Sign-off). The stage's corner checks (``make sticky-check``, one
 session per corner and mode, extracted wires) against the release's layout (``make sticky-check-before``):
 
 .. list-table::
@@ -143,19 +146,19 @@ session per corner and mode, extracted wires) against the release's layout (``ma
      - Register clock-pin slew before / after (ps)
    * - SS, func
      - 24.66 / 24.85
-     - 279.9 / 292.7
+     - 279.9 / 293.6
      - 39.5 / 39.5
    * - SS, shift
      - 24.66 / 24.69
-     - 279.9 / 292.7
+     - 279.9 / 293.6
      - 39.5 / 39.5
    * - TT, func
      - 12.83 / 12.74
-     - 280.8 / 285.5
+     - 280.8 / 286.2
      - 36.6 / 36.6
    * - TT, shift
      - 12.99 / 12.74
-     - 280.8 / 285.5
+     - 280.8 / 286.2
      - 36.6 / 36.6
    * - FF, func
      - 3.65 / 3.66
@@ -177,13 +180,49 @@ The sign-off configuration bounds what the ECO may change, from the synthesized 
 - ``cells_added`` at most 199: the 109 gates and 20 flops of the changed cones and the 70 isolation buffers, one for
   each net of the release that the cones read and that keeps loads of the release. Fillers are not counted.
 - ``nets_rerouted`` at most 550: the 528 nets that the ECO routes (328 touched, 200 under new cells) and the 22 output
-  nets of the removed gates.
+  nets of the removed gates. The repair came later and routes two held nets again (``u_deskew_ctrl/_032_`` and
+  ``u_ahb/_1117_``); sign-off counts 546 nets rerouted on the repaired layout, against 545 before the repair, and the
+  bound was left as derived.
 
 Sign-off
 --------
 
-``signoff run signoff/kearsarge_rx_sticky_lanes.toml -j 7 --record`` on the ECO layout (configuration of commit
-c13954d, the layout of the stage above) took 21 minutes and ended **SIGNOFF FAIL**, 26 passed:
+``signoff run signoff/kearsarge_rx_sticky_lanes.toml -j 7 --record --out build/signoff/sticky_record2`` on the
+repaired layout (the stage of commit 376a3b0 in the working build, the configuration of commit 63cc04a, an empty
+pending list), from 11:37 to 11:57, ended **SIGNOFF PASS**:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 369 s
+   PASS  slack        36 of 36 items passed, 232 s
+   PASS  frozen       7 of 7 items passed, 248 s
+   PASS  bench        20 of 20 items passed, 468 s
+   PASS  gatesim      24 of 24 items passed, 840 s
+   PASS  routing      5 of 5 items passed, 857 s
+   PASS  drc          3 of 3 items passed, 1041 s
+   PASS  mutants      2 of 2 items passed, 1176 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: bench_throughput_mbps=8000 synth_cells=80654 die_area_um2=28238 core_area_um2=27506 cell_area_um2=12626
+            wire_length_um=3.7461e+05 power_mw=81.09 period_ns=0.94118 setup_slack_ns=0.007048 hold_slack_ns=0.00366
+            timed_endpoints=47389 exceptions=24 excepted_endpoints=5176 max_delays_ns=0.5
+   SIGNOFF PASS kearsarge_rx-sticky_lanes: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its report also gives ``cells_added`` 199, ``cells_removed`` 22, ``cells_resized`` 2, ``cells_moved`` 0,
+``nets_rerouted`` 546 and ``router_violations`` 0. Every other check passed too: lock, placement, size, grid,
+structure, design, parasitics, electrical, corners, crossings, lvs, macros, coverage, power (81.09 mW, an estimate
+with the SRAM views), constrained, clocks, exceptions, sdc, ir and rtl. The drc deck ran on 60 of the die's 300
+windows, as it samples them. The mutants check notes 90.0% (main draw) and 80.0% (control draw) killed by the
+design's own bench alone, and four survivors: ``stage0_symbol[24]`` stuck at 0 into ``u_coef.switch_symbols`` (main),
+``u_deskew3.advance`` and ``u_deskew1.advance`` stuck at 1 into ``u_ffe3.tree_valid`` and ``u_mlse1.best_valid``, and
+``u_tb3.job_active`` stuck at 1 into ``u_tb3.reading`` (control); the verification plan gives release 1.0's
+survivors of these kinds.
+
+First sign-off, before the repair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/kearsarge_rx_sticky_lanes.toml -j 7 --record`` on the ECO layout before the repair
+(configuration of commit c13954d, the layout of the stage of commit 30e9d52) took 21 minutes and ended **SIGNOFF
+FAIL**, 26 passed:
 
 .. code-block:: text
 
@@ -213,8 +252,7 @@ branches), mutants (96.7% and 85.0%), power (81.09 mW, an estimate with the SRAM
   (``router_violations`` 130) and 40 deck markers of the same rules, all between a net routed by the ECO and a held
   wire, around the new cells in ``u_ahb``, ``u_coef`` and ``u_deskew_ctrl``. The scratch session held the untouched
   nets as special wires, and the router does not check these rules against special wires, so its own report was
-  clean. They stand in ``signoff/pending``. Four repairs were tried and none closed them (section Repair of the
-  route).
+  clean. The repair stage (section Repair of the route) closed them.
 
 The frozen check on the final layout, with the two swapped cells out of the ``except`` list, passed in the clone's
 run (section Whole run).

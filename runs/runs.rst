@@ -126,6 +126,15 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - n/a
      - 644 router markers, stopped (2); 156 to 119 (3) and 185 (3b) by the router's checker; DRT-1231 (4)
      - n/a
+   * - ECO sticky_lanes with the route repair (``sticky_lanes_repair``), release 1.1
+     - 376a3b0
+     - sticky_lanes variant, GDS, full sign-off with ``--record`` (PASS, 29 passed)
+     - +7.05 (sign-off)
+     - 0
+     - +3.66 at FF (sign-off), both modes
+     - n/a (repair of 79 nets: 125 patch rectangles, 9 routes of 7 nets)
+     - 0 by the router's checker after 4 rounds; 0 by sign-off
+     - 12,626 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
 ``eco_sticky_lanes.rst``, ``release_1_1.rst``. ``signoff.csv`` holds the

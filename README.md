@@ -12,33 +12,35 @@ Release 1.1 adds the lanes of a loss of lock to `STICKY` (bits 7:4 `overflow_lan
 that firmware can tell which laser channel ended a lock. It is a functional ECO on the signed-off layout of release
 1.0, as a late change reaches a block after release: the RTL change lives as patches in `eco/sticky_lanes/`, which
 make applies to a copy in the build folder, and `make eco-sticky-lanes` patches the changed cones into the 1.0 routed
-database, routes only the nets that changed or that a new cell covers with every other wire held, and checks hold and
+database, routes only the nets that changed or that a new cell covers with every other wire held, repairs that route
+where the router's checker finds corner-spacing and end-of-line violations against held wires, and checks hold and
 slew at SS, TT and FF before the GDS (run record `runs/eco_sticky_lanes.rst`). The specification gives the register
 and what firmware reads for each fault (Kearsarge-RX specification, sections Loss-of-lock status and Changes in
 release 1.1).
 
-**Release 1.1 is not signed off.** The ECO's route held every untouched wire as a special wire, and the router does
-not check corner spacing and end-of-line rules between a wire that it routes and a special wire, so 130 such
-violations on M2 to M4 remain between the ECO's nets and held wires; sign-off's routing and drc checks fail on them
-and they stand in `signoff/pending`. Four repairs of the route were tried and none closed them; their scripts are in
-`eco/sticky_lanes/trials/`, outside the flow (run record `runs/eco_sticky_lanes.rst`, sections Sign-off and Repair of
-the route). Every other check passed, the equivalence proof among them. Figures below are from the stage and sign-off
-runs of the record, on the layout that the stage of commit 30e9d52 builds; the ECO's stage scripts have not changed
-since.
+**Release 1.1 is signed off** on the layout of the stage of commit 376a3b0: `signoff run
+signoff/kearsarge_rx_sticky_lanes.toml --record` ended **SIGNOFF PASS kearsarge_rx-sticky_lanes: 29 passed** with an
+empty `signoff/pending` (run record, section Sign-off). The ECO's first route had left 130 corner-spacing and
+end-of-line violations between its nets and held wires, since the router does not judge these rules against the
+special wires that held the untouched nets. Four repairs by the router failed (`eco/sticky_lanes/trials/`, outside
+the flow); the stage's repair patches each corner violation with a 1 nm-past rectangle on the ECO's wire and routes
+the nets of the other violations again, and was clean by the router's checker after four rounds (run record, section
+Repair of the route). Figures below are from the working build at commit 376a3b0 unless a row names another run.
 
 | Target (release 1.1) | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off, `signoff/kearsarge_rx_sticky_lanes.toml` | SIGNOFF PASS | **not signed off**: FAIL on routing and drc (130 router-rule and 40 deck violations, now in `signoff/pending`); 27 checks passed | `signoff run ... --record` in the clean clone, configuration of commit 63cc04a |
-| Release run, `--release` | SIGNOFF PASS | **SIGNOFF FAIL**, 28 passed; failed only on the pending routing and drc items | `signoff run ... --release` in the clean clone at commit 514d120 (`runs/release_1_1.rst`) |
-| Setup / hold, both modes, SS/TT/FF | >= 0 | +7.5 ps / +3.66 ps (FF) | same, slack |
+| Sign-off, `signoff/kearsarge_rx_sticky_lanes.toml` | SIGNOFF PASS | **SIGNOFF PASS**, 29 passed, empty pending list | `signoff run ... --record`, configuration of commit 63cc04a, layout of 376a3b0 |
+| Release run, `--release` | SIGNOFF PASS | **SIGNOFF PASS**, 30 passed, the record's 16 figures equal | `signoff run ... --release` at commit 0e3889a (`runs/release_1_1.rst`) |
+| Setup / hold, both modes, SS/TT/FF | >= 0 | +7.05 ps / +3.66 ps (FF) | sign-off slack |
+| Routing and DRC | clean | router_violations 0; routing and drc (60 of 300 windows) passed | sign-off routing, drc |
 | Clock-pin slew at TT | <= 60 ps | 36.6 ps | `make sticky-check`, and sign-off clocks |
 | Worst signal slew | <= 320 ps | 295.4 ps (FF) | `make sticky-check` |
 | Cells added / removed / swapped | <= 199 added | 199 / 22 / 2 (to SLVT, for setup) | sign-off frozen, goals |
-| Nets routed again | <= 550 | 545 | same |
+| Nets routed again | <= 550 | 546 | same |
 | Ports, pins, outline, placement, clock tree | as 1.0 | kept, except the new flops and removed gates | sign-off frozen |
 | New STICKY fields, each lane stopped, slow, fast, all paused | bench | every run passes; each new run fails on the 1.0 RTL | sign-off bench, `make sticky-bench-released` |
-| Scan shift, 13 chains, ECO chain list; own checks on the ECO layout | no error; as release 1.0 | passed; 7 of 7 own checks (Gray 144.7/36.4 ps SS, core_clk 296.9/44.1 ps, SLVT 17.86%) | `make own-signoff-sticky` in the clean clone |
-| ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | about 31 min, synthesis to GDS (route 8.5 min) | run record, section Whole run |
+| Scan shift, 13 chains, ECO chain list; own checks on the ECO layout | no error; as release 1.0 | OWN_RESULT | `make own-signoff-sticky`, CLONE_RUN |
+| ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | about 59 min, synthesis to GDS: 21 min to the routed patch, 27 min for the repair's four rounds and its final report, 12 min for the Vt pass, final report, corner checks and GDS | run record, section Whole run |
 
 Release 1.0 stays buildable as released: `rtl/`, the constraints, `flow/` and `flow/config.mk` are unchanged, `make`
 still rebuilds its eco_vt database byte for byte, and `make signoff` signs off both releases.
@@ -115,14 +117,10 @@ Closed in the closure run, each at its cause (run record `runs/closure.rst`):
 
 Open and known weaknesses:
 
-- Release 1.1 is not signed off: 130 corner-spacing and end-of-line violations between the ECO's routed nets and
-  held wires fail sign-off's routing and drc checks (`signoff/pending`). The router checks no such rule between a wire
-  that it routes and a special wire, so its own report was clean. Four repairs were tried on copies of the layout
-  (`eco/sticky_lanes/trials/`): a scratch route keeping the nearby nets as routed nets (the router's first pass found
-  644 violations of other kinds and 2 of these, and was stopped), two reroutes of both nets of each violation found by
-  the router's checker (156 to 119 violations involving the ECO in a pass; 185 with held line ends drawn longer), and
-  the stock incremental ECO route in the whole database (stopped with DRT-1231 on an untouched scan-enable pin). What
-  is left to try is a repair that judges these two rules against held wires.
+- Release 1.1's route repair rests on the router's checker (`drt::check_drc`) over the ECO's area, in strips, and
+  leaves 13 violations of one ECO net alone that the checker reports in every round; sign-off, which runs the same
+  checker on three tilings, reports none of them. The patch rectangles are drawn from the checker's marker boxes,
+  not from a rule of their own.
 - The ECO's new-bit benches never reach a loss before the lock has waited once, so a `starved` register that is not
   cleared out of lock passes every run; `sticky_clear_event` judges the lane fields against bits 0 and 1. The
   waited-for-lanes register came after the ECO's design review and has had no reading of its own.
