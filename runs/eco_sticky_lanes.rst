@@ -379,8 +379,10 @@ still being fixed: four starts were stopped when a stage input changed, and the 
 (06:28), found the ECO's synthesis, cones, patch and route already built and ran the Vt stage, the corner checks,
 the GDS, both sign-offs and both sets of own checks. The clone was fast-forwarded twice during that run, to c13954d
 and 63cc04a, by commits that change the ECO's sign-off configuration, documents and make targets and no stage input.
-So this is not one uninterrupted ``make signoff`` from a clean checkout. On 8 threads the ECO stage took about 31
-minutes from synthesis to GDS, against about 70 minutes for the release's hold ECO, which routed every wire again:
+So this is not one uninterrupted ``make signoff`` from a clean checkout. On 8 threads the ECO stage took about 59
+minutes from synthesis to GDS, against about 70 minutes for the release's hold ECO, which routed every wire again;
+the steps up to the routed patch are from that run, the repair and the steps after it from the working build at
+commit 376a3b0:
 
 .. list-table::
    :header-rows: 1
@@ -399,26 +401,42 @@ minutes from synthesis to GDS, against about 70 minutes for the release's hold E
      - 0.3
    * - final report of the routed patch
      - 4.9
+   * - repair of the route, four rounds (``eco_repair.sh``)
+     - 20.9
+   * - final report of the repaired patch
+     - 5.6
    * - setup swaps and Vt pass
-     - 3.2
+     - 3.4
    * - final report, corner checks, GDS
-     - 6.5
+     - 8.4
 
-Results of the clone's run, the same as those of the working build:
+Results of that run (06:28 to 07:28, before the repair stage), the same as those of the working build:
 
 - ``signoff run signoff/kearsarge_rx.toml --record``: **SIGNOFF PASS kearsarge_rx: 28 passed**, figures equal to
   ``runs/signoff.csv``. ``make own-signoff``: 6 passed, 0 failed.
-- ``signoff run signoff/kearsarge_rx_sticky_lanes.toml --record``: **SIGNOFF FAIL kearsarge_rx-sticky_lanes: 27
-  passed; failed: routing, drc** (frozen passed with the corrected list). The run started before the pending rows
-  were committed, so it reads FAIL; with them it reads OPEN. Its figures equal those committed in
-  ``runs/signoff.csv``.
-- The ECO's patched, routed and final databases and its chain list are byte for byte equal to the working build's
-  (the GDS files differ in their header).
+- ``signoff run signoff/kearsarge_rx_sticky_lanes.toml --record`` on the layout before the repair: SIGNOFF FAIL, 27
+  passed; failed: routing, drc (section Sign-off, first sign-off).
+- ``make own-signoff-sticky``: 7 passed, 0 failed.
+
+After the repair stage came in, the clone was fast-forwarded to commit 376a3b0 and ``make signoff`` ran again from
+11:22 to 12:53 (fast-forwarded at 11:57 to 0e3889a, which empties the pending list and changes no stage input). It
+found release 1.0 and the ECO's synthesis, cones, patch and route built, ran the repair stage (clean by the router's
+checker after four rounds, as in the working build), the Vt stage, the corner checks and the GDS, and then both
+sign-offs and both sets of own checks, and exited 0:
+
+- ``signoff run signoff/kearsarge_rx.toml --record``: **SIGNOFF PASS kearsarge_rx: 28 passed**; ``make
+  own-signoff``: 6 passed, 0 failed.
+- ``signoff run signoff/kearsarge_rx_sticky_lanes.toml --record``: **SIGNOFF PASS kearsarge_rx-sticky_lanes: 29
+  passed**; ``runs/signoff.csv`` came out unchanged.
+- The repaired and final databases of the ECO are byte for byte equal to the working build's (``cmp``).
 - ``make own-signoff-sticky``: 7 passed, 0 failed. Gray buses 144.7 ps delay and 36.4 ps spread at SS, 77.0 and
-  19.8 ps at FF; ``core_clk`` insertion 296.9 ps and skew 44.1 ps at SS, lane clocks 130.7 to 135.0 ps and 7.0 to
-  7.8 ps; SLVT share 17.86%; utilization 58.67%; the scan shift through all 13 chains with the ECO's chain list, the
-  four-state run of the patched RTL and of the ECO netlist, and the floorplan check passed. The last start of
-  ``make signoff`` ran from 06:28 to 07:28 and ended with exit 2, from the ECO's sign-off.
+  19.8 ps at FF; ``core_clk`` insertion 296.9 ps and skew 44.1 ps at SS; SLVT share 17.86%; utilization 58.67%; the
+  scan shift through all 13 chains with the ECO's chain list (chains 8, 9 and 10 of 1,311, 1,317 and 1,307 flops),
+  the four-state run of the patched RTL and of the ECO netlist, and the floorplan check passed.
+
+The clone's release 1.0 layout and the ECO's steps up to the route came from earlier runs of make in it, so neither
+run is one uninterrupted ``make signoff`` from a fresh checkout; by the two runs' times that would take about 4 h 45
+min (3 h 15 min for release 1.0's layout and 1 h 31 min for the rest).
 
 ``make own-checks-bad-sticky`` in the working build showed each of the ECO's own checks failing on its bad input:
 the scan shift with release 1.0's chain list on the ECO netlist (errors on chains 8, 9 and 10), the four-state run of

@@ -39,7 +39,7 @@ Repair of the route). Figures below are from the working build at commit 376a3b0
 | Nets routed again | <= 550 | 546 | same |
 | Ports, pins, outline, placement, clock tree | as 1.0 | kept, except the new flops and removed gates | sign-off frozen |
 | New STICKY fields, each lane stopped, slow, fast, all paused | bench | every run passes; each new run fails on the 1.0 RTL | sign-off bench, `make sticky-bench-released` |
-| Scan shift, 13 chains, ECO chain list; own checks on the ECO layout | no error; as release 1.0 | OWN_RESULT | `make own-signoff-sticky`, CLONE_RUN |
+| Scan shift, 13 chains, ECO chain list; own checks on the ECO layout | no error; as release 1.0 | passed; 7 of 7 own checks (Gray 144.7/36.4 ps SS, core_clk 296.9/44.1 ps, SLVT 17.86%, utilization 58.67%) | `make own-signoff-sticky` within `make signoff` in the clean clone, 11:22 to 12:53 |
 | ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | about 59 min, synthesis to GDS: 21 min to the routed patch, 27 min for the repair's four rounds and its final report, 12 min for the Vt pass, final report, corner checks and GDS | run record, section Whole run |
 
 Release 1.0 stays buildable as released: `rtl/`, the constraints, `flow/` and `flow/config.mk` are unchanged, `make`
@@ -124,8 +124,11 @@ Open and known weaknesses:
 - The ECO's new-bit benches never reach a loss before the lock has waited once, so a `starved` register that is not
   cleared out of lock passes every run; `sticky_clear_event` judges the lane fields against bits 0 and 1. The
   waited-for-lanes register came after the ECO's design review and has had no reading of its own.
-- The whole `make signoff` of release 1.1 ran in the clean clone as the last of several starts, with two fast-forwards
-  that change no stage input (run record ECO sticky_lanes, section Whole run).
+- The last `make signoff` of release 1.1 ran in the clean clone from 11:22 to 12:53 at commit 376a3b0, fast-forwarded
+  during the run to 0e3889a (pending list emptied, no stage input): release 1.0 SIGNOFF PASS, 28 passed, own checks 6
+  of 6; release 1.1 SIGNOFF PASS, 29 passed, own checks 7 of 7; exit 0. The clone's release 1.0 layout and the
+  ECO's synthesis, patch and route came from earlier runs of make in that clone, so this is not one uninterrupted
+  `make signoff` from a fresh checkout (run record ECO sticky_lanes, section Whole run).
 
 - The ECO still routes every signal wire again (about 70 minutes): routing only the touched nets stopped twice with
   DRT-1231 on an untouched SE pin.
