@@ -121,6 +121,8 @@ Open and known weaknesses:
   leaves 13 violations of one ECO net alone that the checker reports in every round; sign-off, which runs the same
   checker on three tilings, reports none of them. The patch rectangles are drawn from the checker's marker boxes,
   not from a rule of their own.
+- `write_wires` in `eco/sticky_lanes/wire_io.tcl` writes a patch rectangle of a wire that `read_wires` encoded as an
+  empty one; the flow never writes wires with it (only a first form of a repair trial did).
 - The ECO's new-bit benches never reach a loss before the lock has waited once, so a `starved` register that is not
   cleared out of lock passes every run; `sticky_clear_event` judges the lane fields against bits 0 and 1. The
   waited-for-lanes register came after the ECO's design review and has had no reading of its own.
