@@ -341,8 +341,9 @@ the flow. Trial 5 is the first form of the patches.
      - its first pass, which routes nothing, reported 644 violations of other kinds (metal spacing on M1 and M2, 417;
        end-of-line keep-out, 168) and 2 corner-spacing ones, in 10.8 minutes at 25 GB; stopped in the second pass.
        An earlier form, with guides from a new global route and the kept wires taken off for it and put back by
-       ``write_wires`` and ``read_wires``, reported 36,846 (32,396 minimum-area on M2); ``write_wires`` loses the
-       patch rectangles of wires that ``read_wires`` encoded (trial 5 found it), so that form proved nothing
+       ``write_wires`` and ``read_wires``, reported 36,846 (32,396 minimum-area on M2). Its cause was not found;
+       ``write_wires`` was later seen to write the patch rectangles of wires that ``read_wires`` had encoded as empty
+       ones, and whether it did so here was not checked
    * - 3, ``repair_release.sh``, ``drc_check_both.tcl``, ``repair_release.tcl``
      - the checker's 156 violations name 187 nets (both nets of each, clock nets that the ECO did not route aside);
        their wires are taken off and a scratch session routes them again with every other net held, then the checker

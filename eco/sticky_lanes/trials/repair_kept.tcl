@@ -158,8 +158,8 @@ foreach net [$block getNets] {
 puts "ECO repair: $kept nets kept with their wires, $held held with $shapes shapes"
 
 # Guides for the kept nets, from their own wires: each shape's gcells on its layer, and a via's gcell on both its
-# layers. (A first form took the kept wires off for a new global route and put them back with wire_io.tcl, whose
-# write_wires loses patch rectangles; the router then reported 32,396 minimum-area violations on M2.)
+# layers. (A first form took the kept wires off for a new global route and put them back with wire_io.tcl; the
+# router then reported 32,396 minimum-area violations on M2, for a cause not found.)
 set grid [$block getGCellGrid]
 set grid_x [$grid getGridX]
 set grid_y [$grid getGridY]
