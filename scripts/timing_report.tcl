@@ -5,7 +5,10 @@ read_db $::env(TIMING_DB)
 read_sdc $::env(TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(TIMING_SPEF)]} {
-    read_spef $::env(TIMING_SPEF)
+    # One read for each corner: read once, the fast corner's hold came out a few ps off sign-off's
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(TIMING_SPEF)
+    }
 } else {
     estimate_parasitics -placement
 }
