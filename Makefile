@@ -156,7 +156,8 @@ ci-signoff-sticky: sticky-src
 
 ci:
 	@passed=0; failed=0; \
-	for target in ci-signoff ci-signoff-sticky ctrl-bench fourstate fourstate-bad check-logs-bad ci-flow; do \
+	for target in ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
+	           check-logs-bad ci-flow; do \
 	  echo "=== $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$target FAILED"; fi; \

@@ -135,9 +135,24 @@ read ``STICKY`` after each loss, with bit 2 and bits 31:12 required to read 0.
      - lane resets, restarts in search and a core reset after a loss, each leaving ``STICKY`` at 0
 
 ``make sticky-bench-released`` and ``make sticky-ctrl-bench-released`` build the same benches on the released RTL and
-pass only if every new run fails there. Two weaknesses are known. A loss before the lock has waited once is never
-reached, so a ``starved`` register that is not cleared out of lock would pass every run. ``sticky_clear_event``
-judges the lane fields against bits 0 and 1, so a fault that let the clear win for every bit would pass it.
+pass only if every new run fails there. These benches never reach a loss before the lock has waited once, and
+``sticky_clear_event`` judges the lane fields against bits 0 and 1, so a ``starved`` register kept out of lock, or a
+clear that wins over an event in every bit, would pass them.
+
+Two unit benches cover both. ``make sticky-unit-bench`` builds them with Icarus on the patched ``deskew_ctrl`` and
+``ahb_regs``. The ``deskew_ctrl`` bench drives the lane flags directly and compares ``sticky_set``, ``locked`` and
+``advance`` in every cycle with a reference taken from section Loss-of-lock status of the specification. Lock is lost
+in a cycle without an advance, in an advance cycle after waits, before the lock has waited (in its first cycle too),
+in a second lock after a loss that named a lane, and after a core or lane reset in mid-lock, and each lane overflows
+alone. 20,000 cycles of random traffic follow (184 locks, 169 losses, 6 of them before a wait). The ``ahb_regs``
+bench raises each of the 11 ``STICKY`` bits in exactly the core cycle in which its W1C clear takes effect, taking
+that cycle from the bridge's write strobe, and the bit must stay set. An event one cycle earlier must be cleared, and
+so must a bit cleared without an event. ``make sticky-unit-bench-bad`` applies each sed script in
+``tests/cases/sticky_unit`` to a copy of its module and passes only if every run ends with ``BENCH FAIL``. The 11
+mutants keep ``starved`` out of lock or load it in advance cycles, take ``empty_lane`` from the loss cycle alone or
+from ``starved`` alone, leave ``overflow_lane`` ungated or reversed, let the clear win in every bit or in bits 11:4,
+drop the reserved bit from the clear or the read-back, and keep ``STICKY`` through a core reset. Every one fails.
+No case has a lane reset and an overflow in the same locked cycle, whose outcome the specification does not give.
 
 ``make fourstate-netlist`` runs the four-state bench on a routed netlist. Flops without a reset that are still
 unknown when the bench starts judging get drawn values, and a second run the inverse of each, and both runs must pass

@@ -25,6 +25,7 @@ $(STICKY_SRC)/.applied: $(STICKY_PATCHES) $(STICKY_BASE_FILES) $(STICKY_DIR)/sti
 
 # Benches of the patched copy
 include $(STICKY_DIR)/bench.mk
+include $(STICKY_DIR)/unit.mk
 
 # ==============================================================================
 # ECO stage: synthesis of the patched copy with the release's settings, the changed cones, their patch into the

@@ -1,0 +1,2 @@
+# starved keeps its lanes out of lock
+s/if (rst | ~locked)$/if (rst)/

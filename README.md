@@ -123,9 +123,10 @@ Open and known weaknesses:
   not from a rule of their own.
 - `write_wires` in `eco/sticky_lanes/wire_io.tcl` writes a patch rectangle of a wire that `read_wires` encoded as an
   empty one; the flow never writes wires with it (only a first form of a repair trial did).
-- The ECO's new-bit benches never reach a loss before the lock has waited once, so a `starved` register that is not
-  cleared out of lock passes every run; `sticky_clear_event` judges the lane fields against bits 0 and 1. The
-  waited-for-lanes register came after the ECO's design review and has had no reading of its own.
+- The ECO's top-level benches never reach a loss before the lock has waited once, and `sticky_clear_event` judges
+  the lane fields against bits 0 and 1. Unit benches of the patched `deskew_ctrl` and `ahb_regs` now cover both
+  (`make sticky-unit-bench`, in CI), and each of their 11 mutants fails them (`make sticky-unit-bench-bad`); the
+  waited-for-lanes register still has had no design reading of its own, only these benches.
 - The last `make signoff` of release 1.1 ran in the clean clone from 11:22 to 12:53 at commit 376a3b0, fast-forwarded
   during the run to 0e3889a (pending list emptied, no stage input): release 1.0 SIGNOFF PASS, 28 passed, own checks 6
   of 6; release 1.1 SIGNOFF PASS, 29 passed, own checks 7 of 7; exit 0. The clone's release 1.0 layout and the
@@ -161,7 +162,7 @@ cells, 11,065.4 um2 of standard cells (11,898.5 um2 with scan flops) and 3,511.2
 
 It runs `make ci`: `signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants` (coverage
 joins CI there), `signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock,design,bench` on the patched copy of
-release 1.1, the control bench, the four-state simulation and its failing case, the flow through global placement
+release 1.1, the unit benches of release 1.1 and their mutants, the control bench, the four-state simulation and its failing case, the flow through global placement
 with its checks, and `signoff run --early` on the placed database. On clean clones of commits cdbcd82, 836b983 and
 35d65ec, with an empty HOME, it took 18.3, 17.3 and 20 minutes on 7, 8 and 8 of the machine's 15 cores (7 passed, 0
 failed each; the last beside a sign-off run); later commits change documents only. On 8 threads the
