@@ -183,4 +183,12 @@ clear, and each reset.
 The register of waited-for lanes (``starved`` in ``deskew_ctrl``), which the fix of E1 needs, came after this reading.
 A probe of the first patched RTL, in which ``empty_lane`` was taken from the cycle of the loss, ran one lane 2% slow
 at three lane spacings and found the slow lane's FIFO empty in that cycle in none of its 12 runs, so a slow lane was
-never named (the probe is not kept in the repository). That register has had no reading of its own.
+never named (the probe is not kept in the repository).
+
+We read that register afterwards, in the patched ``deskew_ctrl`` and against the flags that ``lane_deskew`` gives
+it. ``has_symbol_next`` is true exactly when a FIFO will hold a symbol in the next cycle (a symbol written now, more
+than one held, or one held and not popped), so a locked cycle without an advance always has at least one FIFO empty,
+and ``starved`` then takes exactly those lanes. It is cleared in every cycle out of lock, so each lock starts with no
+lane named, and a lane reset, which drops the lock, clears it as well. A dry loss comes after 16 locked cycles with
+the lane empty, none of them with an advance, so the dry lane is always in ``empty_lane``. The reading found no
+fault. The unit bench of ``deskew_ctrl`` (Kearsarge-RX verification, section Release 1.1) runs each of these cases.

@@ -125,8 +125,8 @@ Open and known weaknesses:
   empty one; the flow never writes wires with it (only a first form of a repair trial did).
 - The ECO's top-level benches never reach a loss before the lock has waited once, and `sticky_clear_event` judges
   the lane fields against bits 0 and 1. Unit benches of the patched `deskew_ctrl` and `ahb_regs` now cover both
-  (`make sticky-unit-bench`, in CI), and each of their 11 mutants fails them (`make sticky-unit-bench-bad`); the
-  waited-for-lanes register still has had no design reading of its own, only these benches.
+  (`make sticky-unit-bench`, in CI), and each of their 11 mutants fails them (`make sticky-unit-bench-bad`). The
+  waited-for-lanes register has had a reading of its own since (design review, last section), which found no fault.
 - The last `make signoff` of release 1.1 ran in the clean clone from 11:22 to 12:53 at commit 376a3b0, fast-forwarded
   during the run to 0e3889a (pending list emptied, no stage input): release 1.0 SIGNOFF PASS, 28 passed, own checks 6
   of 6; release 1.1 SIGNOFF PASS, 29 passed, own checks 7 of 7; exit 0. The clone's release 1.0 layout and the
