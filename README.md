@@ -162,14 +162,14 @@ cells, 11,065.4 um2 of standard cells (11,898.5 um2 with scan flops) and 3,511.2
 
 It runs `make ci`: `signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants` (coverage
 joins CI there), `signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock,design,bench` on the patched copy of
-release 1.1, the unit benches of release 1.1 and their mutants, the control bench, the four-state simulation and its failing case, the flow through global placement
-with its checks, and `signoff run --early` on the placed database. On clean clones of commits cdbcd82, 836b983 and
-35d65ec, with an empty HOME, it took 18.3, 17.3 and 20 minutes on 7, 8 and 8 of the machine's 15 cores (7 passed, 0
-failed each; the last beside a sign-off run); later commits change documents only. On 8 threads the
+release 1.1, the unit benches of release 1.1 and their mutants, the control bench, the four-state simulation and its
+failing case, the flow through global placement with its checks, and `signoff run --early` on the placed database.
+On clean clones of commits cdbcd82, 836b983 and 35d65ec, with an empty HOME, it took 18.3, 17.3 and 20 minutes on 7,
+8 and 8 of the machine's 15 cores (7 passed, 0 failed each), and on a clean clone of 0a836e3, with the unit benches,
+19 minutes on 7 cores (9 passed, 0 failed); the last two ran beside a sign-off or layout run. On 8 threads the
 closure run's stages took about 2 hours 10 minutes to the final GDS (detailed routing 1 h 08 min), the ECO about 80
 minutes, the Vt-swap stage 11 minutes, a full sign-off run 17 to 18 minutes and `make own-signoff` 6 minutes,
-outside CI. `make own-checks-bad` shows each own check
-failing on its bad input.
+outside CI. `make own-checks-bad` shows each own check failing on its bad input.
 
 ## Tools
 
