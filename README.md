@@ -118,9 +118,10 @@ Closed in the closure run, each at its cause (run record `runs/closure.rst`):
 Open and known weaknesses:
 
 - Release 1.1's route repair rests on the router's checker (`drt::check_drc`) over the ECO's area, in strips, and
-  leaves 13 violations of one ECO net alone that the checker reports in every round; sign-off, which runs the same
-  checker on three tilings, reports none of them. The patch rectangles are drawn from the checker's marker boxes,
-  not from a rule of their own.
+  leaves 13 markers of one ECO net alone that the checker reports in every round; sign-off, which runs the same
+  checker on three tilings, reports none of them, and its DRC deck ran over all three places in the release 1.1 run
+  with no judged marker (run record ECO sticky_lanes, section The stage). The patch rectangles are drawn from the
+  checker's marker boxes, not from a rule of their own.
 - `write_wires` in `eco/sticky_lanes/wire_io.tcl` writes a patch rectangle of a wire that `read_wires` encoded as an
   empty one; the flow never writes wires with it (only a first form of a repair trial did).
 - The ECO's top-level benches never reach a loss before the lock has waited once, and `sticky_clear_event` judges
