@@ -446,8 +446,52 @@ sign-offs and both sets of own checks, and exited 0:
   the four-state run of the patched RTL and of the ECO netlist, and the floorplan check passed.
 
 The clone's release 1.0 layout and the ECO's steps up to the route came from earlier runs of make in it, so neither
-run is one uninterrupted ``make signoff`` from a fresh checkout; by the two runs' times that would take about 4 h 45
-min (3 h 15 min for release 1.0's layout and 1 h 31 min for the rest).
+run is one uninterrupted ``make signoff`` from a fresh checkout.
+
+One uninterrupted run
+~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit 92da106, with an empty build folder and 8 pinned cores, ran ``make
+signoff`` once, from 13:12:12 to 18:06:37 (4 h 54 min), and exited 0. Nothing was fast-forwarded or changed in it
+during the run, and ``git status`` was clean after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From, to
+     - Minutes
+   * - release 1.0: synthesis to the eco_vt GDS
+     - 13:12 to 16:24:35
+     - 192
+   * - ECO: synthesis of the patched copy to the GDS
+     - 16:24:48 to 17:17:39
+     - 53
+   * - both sign-off runs and both sets of own checks
+     - 17:17:39 to 18:06:37
+     - 49
+
+The ECO's steps took 1.8 minutes for synthesis, 0.5 for the cones, 2.7 for the patch, 8.7 for the route, 4.9 for
+the routed patch's final report, 20.1 for the repair (141, 19, 5, 1 and 0 violations, as in the working build), 4.6
+for the repaired patch's final report, 2.5 for the setup swaps and Vt pass (the same two swaps, setup -5.34 to +7.05
+ps), and 6.8 for the final report, the corner checks and the GDS (hold 3.66 ps at FF in both modes, worst slew 295.4
+ps at FF, clock-pin slew 36.6 ps at TT).
+
+- ``signoff run signoff/kearsarge_rx.toml --record``: **SIGNOFF PASS kearsarge_rx: 28 passed**, empty pending list.
+  ``make own-signoff``: 6 passed, 0 failed (Gray buses 144.7 ps and 36.5 ps at SS, 77.0 and 19.8 ps at FF;
+  ``core_clk`` 296.9 ps insertion and 44.1 ps skew; lanes 130.7 to 135.0 ps and 7.0 to 7.8 ps; SLVT 17.88%;
+  utilization 58.60%; scan shift; four-state; floorplan).
+- ``signoff run signoff/kearsarge_rx_sticky_lanes.toml --record``: **SIGNOFF PASS kearsarge_rx-sticky_lanes: 29
+  passed**, empty pending list; ``runs/signoff.csv`` came out unchanged. ``make own-signoff-sticky``: 7 passed, 0
+  failed (Gray buses 144.7 and 36.4 ps at SS, 77.0 and 19.8 ps at FF; SLVT 17.86%; utilization 58.67%; scan shift
+  through all 13 chains with the ECO's chain list; four-state on the patched RTL and the ECO netlist; floorplan).
+- The figures of both ``report.json`` files equal those of the working build's record runs (release 1.0 after the
+  Vt stage, and the ECO's run of 11:37) in every figure but ``rtl_simulation_s``, the bench's run time.
+- Every database of the run equals the working build's byte for byte (``cmp``): base, eco and eco_vt
+  ``6_final.odb``, the ECO's synthesis netlist, and the route, repair and final databases of the ECO. The two GDS
+  files, release 1.0's and the ECO's, differ from the working build's only in the dates of their library and
+  structure headers (a SHA-256 of each file with those dates zeroed is equal; the script was a one-off and is not
+  kept).
 
 ``make own-checks-bad-sticky`` in the working build showed each of the ECO's own checks failing on its bad input:
 the scan shift with release 1.0's chain list on the ECO netlist (errors on chains 8, 9 and 10), the four-state run of

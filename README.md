@@ -25,7 +25,12 @@ end-of-line violations between its nets and held wires, since the router does no
 special wires that held the untouched nets. Four repairs by the router failed (`eco/sticky_lanes/trials/`, outside
 the flow); the stage's repair patches each corner violation with a 1 nm-past rectangle on the ECO's wire and routes
 the nets of the other violations again, and was clean by the router's checker after four rounds (run record, section
-Repair of the route). Figures below are from the working build at commit 376a3b0 unless a row names another run.
+Repair of the route). One uninterrupted `make signoff` from a fresh clone of commit 92da106 with an empty build
+folder, on 8 pinned cores, took 4 h 54 min (13:12 to 18:07), built release 1.0 and the ECO with every database byte
+for byte equal to the working build's, ended **SIGNOFF PASS** for both `kearsarge_rx` (28 passed) and
+`kearsarge_rx-sticky_lanes` (29 passed) with empty pending lists, passed the own checks on both layouts (6 and 7),
+and exited 0 (run record, section Whole run). Figures below are from the working build at commit 376a3b0 unless a
+row names another run; the fresh run's sign-off figures equal them, apart from the RTL simulation's run time.
 
 | Target (release 1.1) | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,8 +44,8 @@ Repair of the route). Figures below are from the working build at commit 376a3b0
 | Nets routed again | <= 550 | 546 | same |
 | Ports, pins, outline, placement, clock tree | as 1.0 | kept, except the new flops and removed gates | sign-off frozen |
 | New STICKY fields, each lane stopped, slow, fast, all paused | bench | every run passes; each new run fails on the 1.0 RTL | sign-off bench, `make sticky-bench-released` |
-| Scan shift, 13 chains, ECO chain list; own checks on the ECO layout | no error; as release 1.0 | passed; 7 of 7 own checks (Gray 144.7/36.4 ps SS, core_clk 296.9/44.1 ps, SLVT 17.86%, utilization 58.67%) | `make own-signoff-sticky` within `make signoff` in the clean clone, 11:22 to 12:53 |
-| ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | about 59 min, synthesis to GDS: 21 min to the routed patch, 27 min for the repair's four rounds and its final report, 12 min for the Vt pass, final report, corner checks and GDS | run record, section Whole run |
+| Scan shift, 13 chains, ECO chain list; own checks on the ECO layout | no error; as release 1.0 | passed; 7 of 7 own checks (Gray 144.7/36.4 ps SS, core_clk 296.9/44.1 ps, SLVT 17.86%, utilization 58.67%) | `make own-signoff-sticky` within the uninterrupted `make signoff` of a fresh clone of 92da106, 13:12 to 18:07 |
+| ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | 53 min, synthesis to GDS: 19 min to the routed patch and its final report, 25 min for the repair's four rounds and its final report, 9 min for the Vt pass, final report, corner checks and GDS | uninterrupted `make signoff` of 92da106 (run record, section Whole run) |
 
 Release 1.0 stays buildable as released: `rtl/`, the constraints, `flow/` and `flow/config.mk` are unchanged, `make`
 still rebuilds its eco_vt database byte for byte, and `make signoff` signs off both releases.
@@ -128,11 +133,9 @@ Open and known weaknesses:
   the lane fields against bits 0 and 1. Unit benches of the patched `deskew_ctrl` and `ahb_regs` now cover both
   (`make sticky-unit-bench`, in CI), and each of their 11 mutants fails them (`make sticky-unit-bench-bad`). The
   waited-for-lanes register has had a reading of its own since (design review, last section), which found no fault.
-- The last `make signoff` of release 1.1 ran in the clean clone from 11:22 to 12:53 at commit 376a3b0, fast-forwarded
-  during the run to 0e3889a (pending list emptied, no stage input): release 1.0 SIGNOFF PASS, 28 passed, own checks 6
-  of 6; release 1.1 SIGNOFF PASS, 29 passed, own checks 7 of 7; exit 0. The clone's release 1.0 layout and the
-  ECO's synthesis, patch and route came from earlier runs of make in that clone, so this is not one uninterrupted
-  `make signoff` from a fresh checkout (run record ECO sticky_lanes, section Whole run).
+- The uninterrupted `make signoff` ran at commit 92da106. Later commits add the unit benches (not read by sign-off's
+  bench check or any layout stage), the per-corner SPEF read of `make timing-report` (outside `make signoff`), and
+  documents; CI ran on 0a836e3 (9 passed, 0 failed).
 
 - The ECO still routes every signal wire again (about 70 minutes): routing only the touched nets stopped twice with
   DRT-1231 on an untouched SE pin.
