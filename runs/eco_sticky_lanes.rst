@@ -325,10 +325,10 @@ stage's route.
 The last round's 13 markers of one ECO net lie at three places. Eight are an 8 x 18 nm metal spacing and end-of-line
 pair on M2 at a pin of ``clksplit_net_13`` (91.287, 103.761) and of ``u_mlse0/_06983_`` (80.307, 103.761), the same
 group that the checker gives at 57 other places on nets that the ECO never touched in the same area (486 markers
-without the ECO in all). Five are a 24 x 10 nm metal spacing and end-of-line group on M5 of ``u_ahb/_1105_`` at (115.740,
-111.536), between the M5 pads of its stacked vias. We read the DRC windows of the release 1.1 run
-(``build/signoff/release_1_1/drc``, commit 0e3889a). The deck ran on clips holding all three places (windows 0 and
-1, 14, 31), and its only marker there is ``V5.M6.AUX.2`` at the M5-to-M6 via of ``u_ahb/_1105_``, a rule that sign-off
+without the ECO in all). Five are a 24 x 10 nm metal spacing and end-of-line group on M5 of ``u_ahb/_1105_`` at
+(115.740, 111.536), between the M5 pads of its stacked vias. We read the DRC windows of the release 1.1 run
+(``build/signoff/release_1_1/drc``, commit 0e3889a). The deck ran on clips holding all three places (windows 0 and 1,
+14, 31), and its only marker there is ``V5.M6.AUX.2`` at the M5-to-M6 via of ``u_ahb/_1105_``, a rule that sign-off
 does not judge since stock blocks break it too. The router's own check in sign-off (routing, rules) reports 0.
 
 Trials
