@@ -492,6 +492,9 @@ ps at FF, clock-pin slew 36.6 ps at TT).
   files, release 1.0's and the ECO's, differ from the working build's only in the dates of their library and
   structure headers (a SHA-256 of each file with those dates zeroed is equal; the script was a one-off and is not
   kept).
+- After the run the clone was fast-forwarded to df7105f (unit benches, the per-corner SPEF read of ``make
+  timing-report``, documents), and ``make eco-vt eco-sticky-lanes`` in its build folder remade only the patched copy
+  and ran no stage.
 
 ``make own-checks-bad-sticky`` in the working build showed each of the ECO's own checks failing on its bad input:
 the scan shift with release 1.0's chain list on the ECO netlist (errors on chains 8, 9 and 10), the four-state run of

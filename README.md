@@ -135,7 +135,8 @@ Open and known weaknesses:
   waited-for-lanes register has had a reading of its own since (design review, last section), which found no fault.
 - The uninterrupted `make signoff` ran at commit 92da106. Later commits add the unit benches (not read by sign-off's
   bench check or any layout stage), the per-corner SPEF read of `make timing-report` (outside `make signoff`), and
-  documents; CI ran on 0a836e3 (9 passed, 0 failed).
+  documents; CI ran on 0a836e3 (9 passed, 0 failed). With the clone fast-forwarded to df7105f after the run, `make
+  eco-vt eco-sticky-lanes` in its build folder remade only the patched copy and ran no stage.
 
 - The ECO still routes every signal wire again (about 70 minutes): routing only the touched nets stopped twice with
   DRT-1231 on an untouched SE pin.
