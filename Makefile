@@ -20,6 +20,10 @@ STAMPS = $(FLOW_WORK)/stamps
 # goes on the command line.
 DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7*
 
+# One detailed route at a time on the machine: each holds about 28 GB at its peak against 47 GB (Kearsarge-RX
+# specification, section Derivative compact, Machine time). Every recipe that routes in detail waits for this lock.
+DROUTE_LOCK = mkdir -p $(FLOW_WORK) && flock $(FLOW_WORK)/droute.lock
+
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
        VERILOG_FILES='$(VERILOG_FILES)' DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
@@ -69,7 +73,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha256
 	$(ORFS) do-5_1_grt
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(DROUTE_LOCK) $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(STAMPS)/final.sha256
 	$(ORFS) do-finish do-gds
@@ -80,7 +84,7 @@ $(STAMPS)/eco.sha256: flow/config.mk flow/eco_hold.tcl flow/grt_pre.tcl flow/fin
                       flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
 
 $(ECO_RESULTS)/6_final.gds: $(RESULTS)/6_final.gds $(STAMPS)/eco.sha256
-	$(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(DROUTE_LOCK) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco_hold.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 
 # Hold ECO by threshold-voltage swaps on clock paths, which moves no wire, as the eco_vt variant, then its final
@@ -128,6 +132,9 @@ clean-flow:
 # Release 1.1: the functional ECO sticky_lanes, and the four-state run of a routed netlist
 include eco/sticky_lanes/sticky_lanes.mk
 include eco/fourstate_netlist.mk
+
+# Release 2.0: the derivative compact
+include flow/compact/compact.mk
 
 # ==============================================================================
 # Own checks seen to fail on a bad input
@@ -260,14 +267,21 @@ own-checks-bad:
 	test $$failed -eq 0
 
 # ==============================================================================
-# Full sign-off: every stage to GDS of release 1.0 and of the ECO sticky_lanes (release 1.1), the signoff command on
-# every check of both configurations (their figures written to runs/signoff.csv), and the own checks on both
-# layouts. Every part runs, and the target fails if any fails.
+# Full sign-off of the three releases: every stage to GDS of release 1.0, of the ECO sticky_lanes (release 1.1) and
+# of the derivative compact (release 2.0), the signoff command on every check of each configuration (their figures
+# written to runs/signoff.csv), and the own checks on each layout. Every part runs, and the target fails if any
+# fails. signoff-1.x stops after the first two releases; signoff-compact builds and judges the derivative alone.
 
 SIGNOFF_CORES ?= 8
 
-.PHONY: signoff
-signoff: eco-vt eco-sticky-lanes sticky-src
+.PHONY: signoff signoff-1.x
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-1.x || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	exit $$status
+
+signoff-1.x: eco-vt eco-sticky-lanes sticky-src
 	@status=0; \
 	signoff run signoff/kearsarge_rx.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-signoff || status=1; \

@@ -61,8 +61,18 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] / $dbu * [$core dy] / $dbu)}]
 puts [format "Utilization %.2f%% (cells %.1f um2, SRAMs %.1f um2), die %.3f x %.3f um, aspect %.3f" \
     $utilization $cell_area $macro_area $width $height [expr {$width / $height}]]
-if {![near $utilization 56 1]} {
-    miss [format "utilization %.2f%%, target 56 +- 1" $utilization]
+# The release's outline is set by utilization. A derivative types its die, so its outline is checked as typed and
+# its utilization against the figure derived with it (FLOORPLAN_DIE, FLOORPLAN_UTILIZATION).
+lassign [expr {[info exists ::env(FLOORPLAN_UTILIZATION)] ? $::env(FLOORPLAN_UTILIZATION) : "56 1"}] \
+    target_utilization tolerance
+if {![near $utilization $target_utilization $tolerance]} {
+    miss [format "utilization %.2f%%, target %s +- %s" $utilization $target_utilization $tolerance]
+}
+if {[info exists ::env(FLOORPLAN_DIE)]} {
+    lassign $::env(FLOORPLAN_DIE) die_width die_height
+    if {![near $width $die_width 0.0005] || ![near $height $die_height 0.0005]} {
+        miss [format "die %.3f x %.3f um, typed %.3f x %.3f" $width $height $die_width $die_height]
+    }
 }
 if {![near [expr {$width / $height}] 1.4 0.02]} {
     miss [format "aspect %.3f, target 1.4 +- 0.02" [expr {$width / $height}]]

@@ -104,7 +104,7 @@ $(STICKY_ROUTE_RESULTS)/6_final.odb: $(STICKY_CONES)/patch.list $(FINAL_RESULTS)
 	ECO_PATCH=$(abspath $(STICKY_CONES)/patch.list) ECO_CHAINS=$(abspath $(RESULTS)/scan_chains.txt) \
 	  $(ORFS) FLOW_VARIANT=sticky_lanes_route run RUN_SCRIPT=eco/sticky_lanes/eco_patch.tcl \
 	  RUN_LOG_NAME_STEM=6_0_eco_patch
-	eco/sticky_lanes/eco_route.sh $(STICKY_ROUTE_RESULTS) $(STICKY_ROUTE_LOGS) $(STICKY_ROUTE_REPORTS) \
+	$(DROUTE_LOCK) eco/sticky_lanes/eco_route.sh $(STICKY_ROUTE_RESULTS) $(STICKY_ROUTE_LOGS) $(STICKY_ROUTE_REPORTS) \
 	  $(ORFS) FLOW_VARIANT=sticky_lanes_route
 	python3 eco/sticky_lanes/eco_wires.py $(STICKY_ROUTE_RESULTS)/5_eco_routed.def \
 	  $(STICKY_ROUTE_RESULTS)/eco_routed_nets.txt $(STICKY_ROUTE_RESULTS)/eco_wires.txt
@@ -115,7 +115,7 @@ $(STICKY_ROUTE_RESULTS)/6_final.odb: $(STICKY_CONES)/patch.list $(FINAL_RESULTS)
 # The repair of the route at the violations of corner spacing and end-of-line rules that the router's checker finds
 # between the ECO's wires and held ones, then its final report with extraction
 $(STICKY_REPAIR_RESULTS)/6_final.odb: $(STICKY_ROUTE_RESULTS)/6_final.odb $(STAMPS)/sticky_repair.sha256
-	eco/sticky_lanes/eco_repair.sh $(STICKY_ROUTE_RESULTS) $(STICKY_REPAIR_RESULTS) $(STICKY_REPAIR_LOGS) \
+	$(DROUTE_LOCK) eco/sticky_lanes/eco_repair.sh $(STICKY_ROUTE_RESULTS) $(STICKY_REPAIR_RESULTS) $(STICKY_REPAIR_LOGS) \
 	  $(STICKY_REPAIR_REPORTS) $(ORFS) FLOW_VARIANT=sticky_lanes_repair
 	$(ORFS) FLOW_VARIANT=sticky_lanes_repair do-6_report
 
