@@ -38,9 +38,11 @@ COMPACT_SETTINGS = flow/config.mk $(COMPACT_DIR)/config.mk
 $(STAMPS)/compact_floorplan.sha256: $(COMPACT_SETTINGS) $(COMPACT_DIR)/floorplan.tcl flow/scan.tcl flow/macro_place.tcl \
                                     $(COMPACT_DIR)/pin_place.tcl flow/pdn.tcl
 $(STAMPS)/compact_place.sha256: $(COMPACT_SETTINGS) flow/scan.tcl
-$(STAMPS)/compact_cts.sha256: $(COMPACT_SETTINGS) flow/resize_pre.tcl flow/cts_pre.tcl flow/cts.tcl flow/scan.tcl \
+$(STAMPS)/compact_cts.sha256: $(COMPACT_SETTINGS) $(COMPACT_DIR)/padding.tcl $(COMPACT_DIR)/cts_pre.tcl flow/resize_pre.tcl \
+                              flow/cts_pre.tcl flow/cts.tcl flow/scan.tcl \
                               flow/port_buffers.tcl flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
-$(STAMPS)/compact_grt.sha256: $(COMPACT_SETTINGS) $(COMPACT_DIR)/grt_pre.tcl $(COMPACT_DIR)/grt_post.tcl \
+$(STAMPS)/compact_grt.sha256: $(COMPACT_SETTINGS) $(COMPACT_DIR)/padding.tcl $(COMPACT_DIR)/grt_pre.tcl \
+                              $(COMPACT_DIR)/grt_post.tcl \
                               flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/compact_final.sha256: $(COMPACT_SETTINGS) flow/final_pre.tcl
 

@@ -14,6 +14,9 @@ export POST_MACRO_PLACE_TCL = flow/compact/pin_place.tcl
 # Placement: standard cells fill about 64% of the rows outside the SRAMs and their halos at the floorplan (52% in
 # the release), so the target density is set a little above that, and cells are spread evenly over the core.
 export PLACE_DENSITY = 0.70
+# Padding by cell type, wherever the legaliser runs
+export PRE_DETAIL_PLACE_TCL = flow/compact/padding.tcl
+export PRE_CTS_TCL = flow/compact/cts_pre.tcl
 
 # Global route: capacity and hold margin of the derivative
 export PRE_GLOBAL_ROUTE_TCL = flow/compact/grt_pre.tcl

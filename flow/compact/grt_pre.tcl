@@ -6,3 +6,6 @@ set_global_routing_layer_adjustment M2 0.60
 set_global_routing_layer_adjustment M3 0.60
 set_global_routing_layer_adjustment M4 0.50
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# The legaliser runs again after the hold repair
+source flow/compact/padding.tcl

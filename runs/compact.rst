@@ -1,0 +1,187 @@
+Derivative compact
+==================
+
+Release 2.0 re-implements the release 1.1 function in a 476-row die of 182.952 x 130.680 um (23,908 um2), against
+a goal of 24,000 um2 (Kearsarge-RX specification, section Derivative compact). The flow variant ``compact`` reads
+the netlist of the 1.1 synthesis and runs every stage of the release's flow with ``flow/compact/config.mk``, at 12
+pinned threads (``taskset -c 0-11``). The route was judged in three steps, each on a saved database. The figures of
+sections Step 1 and Step 2 come from the flow of commit cb1ce08 in the working build.
+
+Step 1: placement and global route
+----------------------------------
+
+The floorplan typed the die and put the pins in the released order (section Floorplan and pins of the
+specification). ``make check-floorplan-compact`` passed on the floorplan and placed databases, and
+``make check-floorplan-compact-bad`` showed each check failing on the other's outline:
+
+.. code-block:: text
+
+   Floorplan: cells 11659.8 um2 (as scan flops), macros 3511.2 um2, core 23235.4 um2, utilization 65.29%
+   Pins: 231 placed in the released order, 4 moved from their own place to keep it
+   Utilization 65.28% (cells 11656.8 um2, SRAMs 3511.2 um2), die 182.952 x 130.680 um, aspect 1.400
+   check_floorplan: all targets met
+   MISS: utilization 56.01%, target 65.3 +- 1                  (derivative's check, release floorplan)
+   MISS: die 198.828 x 142.020 um, typed 182.952 x 130.680
+   MISS: utilization 65.28%, target 56 +- 1                    (release's check, derivative floorplan)
+
+Global placement at a target density of 0.70 took 319 s. Its routability pass met its congestion target (weighted
+congestion 0.920, against 0.910 in release 1.0) and it ended with an overflow of 0.194, as in release 1.0. The
+picture (``runs/compact_placement.png``, ``make compact-picture``) shows the cells spread evenly over the core: the
+FFEs in the west half, the LMS engine in the middle, the MLSEs north and south of it and in the corridor between
+the bank rows, and the AHB bridge under the north pins, west of the coefficient SRAM.
+
+.. image:: compact_placement.png
+
+Placed timing at SS (``make compact-timing-report``, ideal clocks, placement parasitics, scan flops, clock gates, 5%
+derate and the SDC's uncertainties in) has a worst setup slack of +95.3 ps, against +88.2 ps in the release's CI
+trial, and no failing endpoint. The goal was a slack no worse than -47 ps (5% of the period).
+
+The clock tree, the port buffers and the hold repair after the tree ran as in the release. After global route the
+hold pass in both modes repaired to 14 ps:
+
+.. list-table:: Hold repair after global route (FF)
+   :header-rows: 1
+
+   * - Pass
+     - Endpoints under the margin
+     - Buffers
+   * - stock repair, functional (5 ps)
+     - 199
+     - 266
+   * - shift mode (14 ps)
+     - 2,636 (worst +4.4 ps)
+     - 2,061
+   * - functional recheck (14 ps)
+     - 4 (worst +10.8 ps)
+     - 4
+
+Worst setup slack with propagated clocks and global-route parasitics came to +10.2 ps (release 1.0: +14.3 ps), and
+the design area to 15,977 um2, 69% of the core (release 1.0: 16,185 um2, 59%).
+
+Global route had no overflow on any layer. Against release 1.0's global route, demand fell on M2 to M4 and rose on
+M5 to M7:
+
+.. list-table:: Global route, demand in tracks and share of adjusted capacity
+   :header-rows: 1
+
+   * - Layer
+     - Release 1.0
+     - ``compact``
+   * - M2
+     - 167,567 (55.96%)
+     - 146,879 (61.47%)
+   * - M3
+     - 205,815 (41.97%)
+     - 176,697 (51.29%)
+   * - M4
+     - 182,894 (35.92%)
+     - 151,082 (42.37%)
+   * - M5
+     - 57,355 (8.52%)
+     - 83,407 (13.23%)
+   * - M6
+     - 34,214 (6.56%)
+     - 58,713 (11.70%)
+   * - M7
+     - 564 (0.11%)
+     - 1,265 (0.25%)
+   * - Wire length
+     - 515,819 um
+     - 494,825 um
+
+M7 stays nearly empty. It runs north-south like M3 and M5, and the vertical demand fits on those two.
+
+The congestion map (``scripts/congestion_map.py`` on the route guides and the global-route log, demand over an even
+share of each layer's adjusted capacity in each 0.57 um gcell) shows no hot region. 99.5% of the gcells are under
+60% over M2 to M7, 17 lie between 70% and 80% and one at 86.6%. The busiest 20 um windows are in the FFE and LMS
+region west of the middle (47.3% over all layers, M2 82.3%), and M2 alone reaches 98.8% in the window at the east
+edge between the bank rows, where the decision pins and the traceback logic meet.
+
+.. image:: compact_congestion_grt.png
+
+Step 2: the first detailed-route pass
+-------------------------------------
+
+``make compact-route-pass1`` routes a copy of the global-route database in the variant ``compact_pass1`` with
+``DETAILED_ROUTE_END_ITERATION=1``. With that setting the router runs passes 0 and 1 and then stops. The two passes
+took 12.5 and 18.3 minutes at 12 threads and peaked at 28.2 GB:
+
+.. list-table:: Detailed-route violations (release 1.0: flow of commit 1fbc1f5, 8 threads)
+   :header-rows: 1
+
+   * - After pass
+     - Release 1.0
+     - ``compact``, first placement
+   * - 0
+     - 18,160
+     - 18,791
+   * - 1
+     - 1,401
+     - 1,634
+
+After pass 0 the violations had the same make-up as release 1.0's, by type and layer (M2 end-of-line keep-out 5,376
+against 5,676, M2 recheck 4,842 against 4,570, M3 recheck 3,022 against 2,812), and M5 had more (323 against 121)
+since it carries more wire. ``scripts/drc_by_unit.py`` on the report after pass 1 gives, per 1,000 placed cells,
+8.6 to 15.1 for the FFEs and MLSEs, 24.8 for the LMS engine, 14 to 23 for the traceback units, and 119.6 for
+top-level nets. The top-level group is the scan-enable tree: 488 violations (30%) lie on the leaf nets of the
+``scan_en`` buffers, which carry up to 20 SE pins each, and 463 of them sit on an SE pin of a load.
+
+We then counted the violations by the cell under each one's centre, per 1,000 cells of that type. Simple gates come
+to 0.2 to 6 (XNOR2x2 2.1, MAJx2 4.3, NAND2x1 6.2). A few types stand far out:
+
+.. list-table:: Violations after pass 1 by cell type, first placement
+   :header-rows: 1
+
+   * - Cell type
+     - Cells
+     - Violations
+     - Per 1,000 cells
+     - Place in the cell
+   * - SDFHx1
+     - 11,350
+     - 556
+     - 49
+     - both ends (CLK at the west end, QN at the east end)
+   * - AO221x1
+     - 701
+     - 282
+     - 402
+     - middle, on M2
+   * - OA211x2
+     - 3,305
+     - 197
+     - 60
+     - middle, on M2
+   * - AO32x1
+     - 575
+     - 56
+     - 97
+     - middle, on M2
+   * - AO222x2
+     - 156
+     - 18
+     - 115
+     -
+   * - OA222x2
+     - 88
+     - 16
+     - 182
+     -
+   * - OA33x2
+     - 78
+     - 11
+     - 141
+     -
+   * - AO221x2
+     - 26
+     - 12
+     - 462
+     -
+
+The cause is pin access at these cell types. The complex AND-OR and OR-AND gates bring five or six pins under a few
+M2 tracks, and abutting scan flops bring one flop's QN against the next one's CLK. Density, a layer or a channel
+is not the cause: the global route had no overflow, and no unit or region stands out once these types are set
+aside. The fix is padding by cell type (``flow/compact/padding.tcl``), which the legaliser applies wherever it runs:
+one site on each side of the seven gate types at 40 or more violations per 1,000 cells, and one site on the east
+side of every scan flop, which leaves a site between any two neighbours. The padding costs 4,929 x 2 + 11,350 sites,
+about 310 um2 or 1.3% of the core. Global placement was kept, and the flow ran again from the placement repair.
