@@ -126,8 +126,9 @@ since it carries more wire. ``scripts/drc_by_unit.py`` on the report after pass 
 top-level nets. The top-level group is the scan-enable tree: 488 violations (30%) lie on the leaf nets of the
 ``scan_en`` buffers, which carry up to 20 SE pins each, and 463 of them sit on an SE pin of a load.
 
-We then counted the violations by the cell under each one's centre, per 1,000 cells of that type. Simple gates come
-to 0.2 to 6 (XNOR2x2 2.1, MAJx2 4.3, NAND2x1 6.2). A few types stand far out:
+We then counted the violations by the cell under each one's centre, per 1,000 cells of that type (the last section of
+``scripts/drc_by_unit.py`` with the global-route DEF). Simple gates come to 2 to 6 (XNOR2x2 2.1, MAJx2 4.3, NAND2x1
+6.2), and 86 violations lie over no cell. A few types stand far out:
 
 .. list-table:: Violations after pass 1 by cell type, first placement
    :header-rows: 1
@@ -139,8 +140,8 @@ to 0.2 to 6 (XNOR2x2 2.1, MAJx2 4.3, NAND2x1 6.2). A few types stand far out:
      - Place in the cell
    * - SDFHx1
      - 11,350
-     - 556
-     - 49
+     - 550
+     - 48.5
      - both ends (CLK at the west end, QN at the east end)
    * - AO221x1
      - 701

@@ -125,6 +125,7 @@ if def_file:
     for found in re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) ", components):
         if not found[2].startswith(("TAPCELL", "FILLER", "DECAP")):
             cells[first_level(found[1])] += 1
+    placed = re.findall(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)", components)
 print("Per unit, a violation between units counted in each")
 if def_file:
     print(f"  placed cells from {def_file}, without tap, filler and decap cells")
@@ -158,3 +159,48 @@ for band in reversed(range(bands)):
     print(f"  {start:12.1f}" + "".join(f"{count:7d}" for count in grid[band]) + f"{sum(grid[band]):8d}")
 print(f"  {'total':12}" + "".join(f"{sum(grid[band][strip] for band in range(bands)):7d}" for strip in range(strips))
       + f"{len(violations):8d}")
+
+print()
+
+# By the cell under each violation's centre, with where in the cell it lies (fifths, west to east)
+if def_file:
+    lef_folder = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    sizes = {}
+    for name in os.listdir(lef_folder):
+        if name.startswith("asap7sc7p5t_") and name.endswith(".lef"):
+            text = open(os.path.join(lef_folder, name)).read()
+            for found in re.finditer(r"MACRO (\S+)\s.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+                sizes[found[1]] = (float(found[2]), float(found[3]))
+    row = 0.27
+    buckets = {}
+    population = Counter()
+    for master, x, y in placed:
+        if master not in sizes:
+            continue
+        cell_type = re.sub(r"_ASAP7_75t_\w+$", "", master)
+        if cell_type.startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        population[cell_type] += 1
+        x, y = int(x) / units, int(y) / units
+        width, height = sizes[master]
+        for column in range(int(x // 2), int((x + width) // 2) + 1):
+            for band in range(int(y // row) - 1, int((y + height) // row) + 1):
+                buckets.setdefault((column, band), []).append((x, y, width, height, cell_type))
+    under = Counter()
+    fifths = {}
+    for violation in violations:
+        x1, y1, x2, y2 = violation["box"]
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        cell_type = "(no cell)"
+        for left, bottom, width, height, name in buckets.get((int(x // 2), int(y // row)), []):
+            if left <= x <= left + width and bottom <= y <= bottom + height:
+                cell_type = name
+                fifths.setdefault(name, [0] * 5)[min(4, int(5 * (x - left) / width))] += 1
+                break
+        under[cell_type] += 1
+    print("By the cell under the violation's centre")
+    print(f"  {'cell type':24} {'count':>6} {'cells':>7} {'per 1000':>9}   fifths west to east")
+    for cell_type, count in sorted(under.items(), key=lambda item: (-item[1], item[0]))[:25]:
+        rate = f"{1000 * count / population[cell_type]:9.1f}" if population[cell_type] else f"{'-':>9}"
+        places = " ".join(f"{value:4d}" for value in fifths.get(cell_type, []))
+        print(f"  {cell_type:24} {count:6d} {population[cell_type]:7d} {rate}   {places}")
