@@ -135,6 +135,7 @@ include eco/fourstate_netlist.mk
 
 # Release 2.0: the derivative compact
 include flow/compact/compact.mk
+include flow/compact/views.mk
 
 # ==============================================================================
 # Own checks seen to fail on a bad input
@@ -164,7 +165,7 @@ ci-signoff-sticky: sticky-src
 ci:
 	@passed=0; failed=0; \
 	for target in ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
-	           check-logs-bad ci-flow; do \
+	           check-logs-bad ci-flow ci-compact-floorplan lef-pin-order-bad; do \
 	  echo "=== $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$target FAILED"; fi; \

@@ -14,13 +14,19 @@ proc near {value target tolerance} {
 
 # Settings
 set settings [dict create]
-set file [open $::env(FLOW_SETTINGS)]
-foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name $value
+proc read_settings {path} {
+    upvar #0 settings settings
+    set file [open $path]
+    foreach line [split [read $file] "\n"] {
+        if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+            read_settings $included
+        } elseif {[regexp {^\s*export\s+(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name $value
+        }
     }
+    close $file
 }
-close $file
+read_settings $::env(FLOW_SETTINGS)
 foreach {name target} {MAX_ROUTING_LAYER M7} {
     if {![dict exists $settings $name] || [dict get $settings $name] ne $target} {
         miss "$name is [expr {[dict exists $settings $name] ? [dict get $settings $name] : {unset}}], not $target"
@@ -187,6 +193,16 @@ foreach lane {0 1 2 3} {
 set core_clk_x [lindex [pin_centre [$block findBTerm core_clk]] 0]
 if {![near $core_clk_x [expr {([$die xMin] + [$die xMax]) / 2.0}] [expr {0.05 * [$die dx]}]]} {
     miss "core_clk is not in the middle of the south edge"
+}
+
+# Without a placed database (PLACED_DB=none, in CI for the derivative) the chains are left out, and said to be
+if {$::env(PLACED_DB) eq "none"} {
+    if {$failures} {
+        puts "check_floorplan: $failures misses"
+        exit 1
+    }
+    puts "check_floorplan: floorplan targets met, scan chains not checked (no placed database)"
+    exit 0
 }
 
 # Scan chains on the placed design: 13, each in one domain, chain k on its planned clock

@@ -19,9 +19,11 @@ ORFS_COMPACT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONF
                WORK_HOME=$(FLOW_WORK) VERILOG_FILES='$(STICKY_RTL)' DONT_USE_CELLS='$(DONT_USE_CELLS)' \
                FLOW_VARIANT=compact RELEASED_PINS_DB=$(abspath $(COMPACT_RELEASED_PINS))
 
-# Detailed-route passes: the first-pass trial stops after pass 0, the full route after COMPACT_ROUTE_PASSES,
-# so that a route that does not converge stops at a known time
+# Detailed-route passes. The router stops after the iteration that -droute_end_iter names, counting from 0, so the
+# first-pass trial runs passes 0 and 1 and the full route at most 16, so that a route that does not converge stops
+# at a known time. The full route writes its violations after every pass, for the record.
 COMPACT_ROUTE_PASSES = 15
+COMPACT_ROUTE_ARGS = -droute_end_iter $(COMPACT_ROUTE_PASSES) -verbose 1 -drc_report_iter_step 1
 
 .PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route-pass1 compact-route \
         compact-final
@@ -74,7 +76,7 @@ $(COMPACT_PASS1)/5_2_route.odb: $(COMPACT)/5_1_grt.odb
 
 # Step 3: the full detailed route, with its passes capped
 $(COMPACT)/5_route.odb: $(COMPACT)/5_1_grt.odb
-	$(DROUTE_LOCK) $(ORFS_COMPACT) DETAILED_ROUTE_END_ITERATION=$(COMPACT_ROUTE_PASSES) do-5_2_route
+	$(DROUTE_LOCK) $(ORFS_COMPACT) DETAILED_ROUTE_ARGS='$(COMPACT_ROUTE_ARGS)' do-5_2_route
 	$(ORFS_COMPACT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(COMPACT)/6_final.gds: $(COMPACT)/5_route.odb $(STAMPS)/compact_final.sha256
@@ -127,6 +129,19 @@ check-floorplan-compact-bad: $(COMPACT)/3_3_place_gp.odb $(RESULTS)/3_3_place_gp
 	@grep -q '^MISS: utilization .*target 56 +- 1' build/compact/floorplan_released.log \
 	  || { echo "the release's floorplan check failed, but not on utilization"; exit 1; }
 	@echo "each floorplan check failed on the other outline, as it must"
+
+# The same on the floorplans alone, for CI, which leaves out the derivative's placement and so its scan chains
+.PHONY: ci-compact-floorplan
+ci-compact-floorplan: $(COMPACT)/2_floorplan.odb $(RESULTS)/2_floorplan.odb
+	@mkdir -p build/compact
+	$(COMPACT_FLOORPLAN) FLOORPLAN_DB=$(COMPACT)/2_floorplan.odb PLACED_DB=none FLOW_SETTINGS=$(COMPACT_DIR)/config.mk \
+	  $(CHECK_FLOORPLAN)
+	@if $(COMPACT_FLOORPLAN) FLOORPLAN_DB=$(RESULTS)/2_floorplan.odb PLACED_DB=none \
+	    FLOW_SETTINGS=$(COMPACT_DIR)/config.mk $(CHECK_FLOORPLAN) > build/compact/floorplan_bad_ci.log 2>&1; then \
+	  echo "the derivative's floorplan check passed the release's outline"; exit 1; fi
+	@grep -q '^MISS: die 198.828 x 142.020' build/compact/floorplan_bad_ci.log \
+	  || { cat build/compact/floorplan_bad_ci.log; echo "the derivative's floorplan check failed, but not on the outline"; exit 1; }
+	@echo "the derivative's floorplan check failed on the release's outline, as it must"
 
 # ==============================================================================
 # Own checks on the derivative's layout, with its own chain list
