@@ -904,3 +904,112 @@ Release 1.1 has its own sign-off configuration, ``kearsarge_rx-sticky_lanes``, w
 patched RTL and its netlists. Its ``[frozen]`` table holds the ports, pins, pin order, outline, placement and clock
 tree of the 1.0 layout, apart from the new flops, the removed gates and any 1.0 cell resized or swapped on a failing
 path, which is listed by name with its reason. Logic, netlist and base layers change by design.
+
+Derivative compact (release 2.0)
+--------------------------------
+
+The modem is priced on die area, and release 1.1 leaves room: its core is 58.6% full at the end, and global route
+left M5 to M7 nearly unused. The derivative ``compact`` carries the function of release 1.1 unchanged (the released
+RTL with the ``sticky_lanes`` patch, ``FFE_TAPS`` = 6, the same synthesis settings and netlist) in a die of at most
+24,000 um2, 15% smaller, at the same 1.4:1 aspect. The outline is the one requirement that the derivative changes.
+Every other target holds as in release 1.0: timing in both modes at SS, TT and FF with the same derates and
+uncertainties, hold at FF, clock insertion and skew, the Gray buses, SLVT share, routing on M2 to M7, static IR drop,
+throughput and clock-pin slew. Releases 1.0 and 1.1 keep their outline and rebuild unchanged.
+
+Outline
+~~~~~~~
+
+The die is set from the goal, and utilization is the result. Rows are 0.27 um and sites 0.054 um, and the margin
+stays 1.08 um. With N rows the die is 0.27 N + 2.16 um high and 1.4 times that wide, rounded to whole sites. The
+largest N under 24,000 um2 is 476:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0 and 1.1
+     - ``compact``
+   * - Rows
+     - 518
+     - 476
+   * - Die (um)
+     - 198.828 x 142.020 = 28,238 um2
+     - 182.952 x 130.680 = 23,908 um2
+   * - Core (um)
+     - 196.668 x 139.860 = 27,506 um2
+     - 180.792 x 128.520 = 23,235 um2
+   * - Standard cells as scan flops, and SRAMs
+     - 11,899 + 3,511 um2 (1.0 synthesis)
+     - 11,660 + 3,511 um2 (1.1 synthesis)
+   * - Utilization at the floorplan
+     - 56.0%
+     - 65.3%
+
+Taking the die from a utilization instead does not work here. 66% of the same area needs 478 rows and gives
+24,106 um2, over the goal. ``flow/compact/floorplan.tcl`` therefore types the 476-row die, and the released
+``flow/floorplan.tcl`` with its 56% stays as it is. The floorplan check reads the typed outline and a utilization of
+65.3 +- 1% for this variant (``make check-floorplan-compact``), and 56 +- 1% for the release.
+
+The 1.1 synthesis of the patched RTL is 240 um2 smaller than the 1.0 synthesis, although it adds 20 flops and 109
+gates. Nearly all of the difference is in ``lane_mlse``, whose RTL is unchanged: it maps to 1,101 um2 a lane in the
+1.1 run against 1,163 um2 in the 1.0 run.
+
+Floorplan and pins
+~~~~~~~~~~~~~~~~~~
+
+The topology is that of section Floorplan. The banks keep their rows, orientations, 12 um channels and 1 um halos,
+flush with the north and south edges, so the corridor between the rows, which holds MLSE and traceback logic, the
+reversal buffers and ``dec_out``, shrinks from 55.9 um to 44.5 um. The coefficient SRAM stays against the west side
+of the north row, 15.9 um further west than in release 1.0 because the core is 15.9 um narrower.
+
+Chip integration keeps the ports, their edges and their order along each edge (104 west, 87 north, 9 east, 31 south).
+``flow/compact/pin_place.tcl`` gives each pin the place that the released rules give it against this die and its
+SRAMs, so the AHB bus is centred 20 um west of the coefficient SRAM and never lies over it, and the lane buses sit at
+the middle of their quarters. In the smaller die two groups would change their order on the south edge: the bridge
+now lies west of the middle, so ``hclk`` and scan chain 4 would fall west of ``core_clk``, and the first core scan
+chain's input would fall among the lane chains' pins. The script reads the order on each edge from the released
+floorplan and moves such a pin east just far enough to keep it. Four pins move: ``scan_in[5]`` by 0.6 um, and
+``hclk``, ``scan_in[4]`` and ``scan_out[4]`` by 5.8 um, which leaves ``hclk`` 5.8 um east of the bridge's centre.
+
+Placement and routing
+~~~~~~~~~~~~~~~~~~~~~
+
+Outside the SRAMs and their halos the standard cells fill about 64% of the rows at the floorplan, against 52% in the
+release. There is no spare area to hold the FFEs and the LMS engine (about 44% of the cells) sparser than the rest,
+which would push the MLSEs, where the one-cycle add-compare-select loop sits, to about 85%. The placer's target
+density is 0.70, close to the mean, so that cells are spread evenly. Cells are padded only where pin access was
+measured to fail. In the first detailed-route pass of the unpadded layout, seven complex AND-OR and OR-AND gate types
+(AO221x1, AO221x2, AO222x2, OA222x2, OA33x2, AO32x1, OA211x2) met 60 to 460 violations per 1,000 cells and the scan
+flops 49, against 2 to 6 for simple gates. The legaliser therefore keeps one site free on each side of those gates
+and one on the east side of every scan flop (``flow/compact/padding.tcl``), about 310 um2 in all.
+
+Global route gives M3 and M4 0.05 and 0.10 less of their capacity than in the release, and M5 to M7 0.10 more, to
+move the longer wires up (``flow/compact/grt_pre.tcl``). Global route cannot see the pin-access failures on M2 that
+dominated the first detailed-route pass of release 1.0 (18,462 violations), so the route is judged in three steps, each
+on a saved database: global placement and global route (no overflow, demand moved up, placed timing at SS within 5%
+of the period), a first detailed-route pass alone, whose violations are counted by unit and set against 1.0's, and
+only then the full detailed route, with its passes capped at 15.
+
+Hold is repaired in both modes after global route to 14 ps, where the release uses 10 ps. The routed 1.0 layout had
+one endpoint at -3.4 ps after its 10 ps repair, so detailed routing took up to 13.4 ps from a repaired endpoint. The
+fix after routing is then small, and uses release 1.1's tools: the Vt-swap pass on clock paths, which moves no wire,
+and the route of only the changed nets with every other wire held, never a reroute of every wire.
+
+Power grid and clocking
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/pdn.tcl`` is used unchanged. It takes the pitch of the M7 and M9 straps from the SRAM columns, and the bank
+columns keep their spacing, so the pitch stays 9.817 um and the pairs move with the banks. Static IR drop is measured
+on the derivative's layout by sign-off, not scaled from release 1.0. ``core_clk`` enters at the middle of the south
+edge as before, and its trunk to the die centre is 5.7 um shorter. The lane clock trees and the Gray buses sit at the
+west edge, which keeps its pin order and the lanes' quarters of the height.
+
+Machine time
+~~~~~~~~~~~~
+
+A detailed route of this design peaks at about 28 GB, and the machine has 47 GB, so the Makefile runs one detailed
+route at a time: every recipe that routes in detail takes a lock in the build folder. The released chain keeps its 8
+pinned threads, so that it rebuilds byte for byte, and the derivative runs at 12. Every stage is a kept make target
+whose inputs are hashed by content, so a stopped run resumes from the last finished stage. ``make signoff-compact``
+builds and signs off the derivative alone from a clean checkout (it needs only the release 1.0 floorplan for its pin
+order and the 1.1 synthesis for its netlist), ``make signoff-1.x`` the first two releases, and ``make signoff`` all three.
