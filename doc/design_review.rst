@@ -192,3 +192,77 @@ and ``starved`` then takes exactly those lanes. It is cleared in every cycle out
 lane named, and a lane reset, which drops the lock, clears it as well. A dry loss comes after 16 locked cycles with
 the lane empty, none of them with an advance, so the dry lane is always in ``empty_lane``. The reading found no
 fault. The unit bench of ``deskew_ctrl`` (Kearsarge-RX verification, section Release 1.1) runs each of these cases.
+
+Release 2.0, derivative compact
+-------------------------------
+
+The derivative changes the outline, so its plan had a review of its own. A reader given the requirements and the
+whole plan with its derivative section recomputed the outline, density, corridor, pin, route, run-time and memory
+figures. The specification has been changed for every finding (section Derivative compact).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The requirements fix 56% starting utilization at RTL freeze, and the released floorplan check holds every
+       layout to 56 +- 1%, so a derivative at about 66% fails it, while "every other target held" hid the change.
+     - serious
+     - The outline is stated as the one requirement that the derivative changes, by design, with 1.0 and 1.1
+       keeping theirs. The floorplan check reads the variant's typed die and utilization (``FLOORPLAN_DIE``,
+       ``FLOORPLAN_UTILIZATION``) and is unchanged for the release. The locked goal of 28,238 um2 still holds for
+       the derivative, beside its own goal of 24,000 um2.
+     - ``make check-floorplan-compact`` (65.28%, die 182.952 x 130.680 um) and ``make check-floorplan-compact-bad``
+       (the derivative's check fails on the 1.0 floorplan, the release's check on the derivative's), the floorplan
+       part of both in CI (``make ci-compact-floorplan``), and sign-off's goals on the derivative's die
+   * - D2
+     - On the 0.27 um row and 0.054 um site grid with the 1.08 um margin, 66% of the cell and SRAM area needs 478
+       rows and gives a die of 24,106 um2, over the goal. Changing the released script's rule would also put 1.0's
+       byte-for-byte rebuild at risk.
+     - serious
+     - ``flow/compact/floorplan.tcl`` types the die from the goal, 476 rows, the largest 1.4:1 die under 24,000 um2.
+       Utilization is the result (65.29% at the floorplan with the 1.1 synthesis). ``flow/floorplan.tcl`` is
+       unchanged.
+     - the floorplan log (die 182.952 x 130.680 um, 23,908.2 um2), ``make check-floorplan-compact``, and sign-off's
+       ``die_area_um2`` goal
+   * - D3
+     - Outside the SRAMs and halos the cells fill about 68% at the floorplan and 72% at the end, so there is no
+       spare area to keep the FFEs and the LMS engine sparse; holding them at 1.0's 55% would put the MLSEs, with
+       the one-cycle add-compare-select loop, near 85%.
+     - serious
+     - Density is spread evenly (target 0.70), and padding goes only where pin access was measured to fail: one
+       site on each side of seven complex gate types and one on the east side of the scan flops, from the first
+       detailed-route pass counted by cell type. The goal stays a goal to be proven by routing, with the fallback
+       to the smallest outline that routes clean after three well-founded misses.
+     - run record Derivative compact, sections Step 1 to Step 3 (placement picture, violations by unit and by cell
+       type)
+   * - D4
+     - Global route can't see the pin-access failures on M2 that dominate this block: in 1.0 it used 56% of M2 with
+       no overflow while detailed routing met 18,462 violations after pass 0, so the first real test would be a
+       full route of over an hour and 28 GB.
+     - serious
+     - A first-pass route (``make compact-route-pass1``, ``-droute_end_iter 1``, passes 0 and 1) on a copy of the
+       saved global-route database gates the full route, its violations counted in total, by unit and by cell type
+       against 1.0's. The full route is capped at 16 passes and writes its violations after each.
+     - run record Derivative compact, sections Step 2 and Step 3 (18,791 and 1,634 violations after passes 0 and 1
+       unpadded, 19,192 and 1,433 padded, against 1.0's 18,160 and 1,401)
+   * - D5
+     - 1.0 and the 1.1 ECO take 4 h 54 min on 8 threads, the derivative about 4 hours more, against an 8-hour
+       session, and two detailed routes side by side would need about 56 GB of the machine's 47 GB.
+     - serious
+     - One detailed route at a time (a lock in the build folder that every detailed-route recipe takes), the
+       released chain at its 8 pinned threads, the derivative at 12, every stage a kept make target with hashed
+       inputs, a sign-off target per release (``make signoff-1.x``, ``make signoff-compact``), and ``make
+       signoff-compact`` from a clean checkout for release 2.0.
+     - the derivative's measured route time and peak memory (run record Derivative compact), and the clean-checkout
+       run of ``make signoff-compact``
+
+The reader's lesser points are also in the specification: pins are placed against the SRAM places in the released
+order rather than scaled with the edge, the derivative's abstract differs in its supply straps and obstructions as
+well as its size and pin places (Kearsarge-RX integration notes), and the plan's table uses the 20 flops and 109 gates
+that the 1.1 ECO measured.

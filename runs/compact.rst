@@ -186,3 +186,63 @@ aside. The fix is padding by cell type (``flow/compact/padding.tcl``), which the
 one site on each side of the seven gate types at 40 or more violations per 1,000 cells, and one site on the east
 side of every scan flop, which leaves a site between any two neighbours. The padding costs 4,929 x 2 + 11,350 sites,
 about 310 um2 or 1.3% of the core. Global placement was kept, and the flow ran again from the placement repair.
+
+Step 3: the full detailed route, with padding
+---------------------------------------------
+
+With the padding the legaliser kept every padded cell clear of its neighbours (no padding violation in any
+``check_placement``). The clock tree, hold repair and global route ran again from the placement repair, with global
+placement kept. Global route again had no overflow (M2 61.74%, M5 13.37%, M6 12.00%, M7 0.33%), the hold pass after it
+added 2,212 buffers in shift mode and 3 in the functional mode, and the worst setup slack with global-route
+parasitics came to +6.5 ps. ``make compact-route`` then ran the full route with its passes capped at 16
+(``-droute_end_iter 15``), writing the violations after every pass.
+
+.. list-table:: Violations after each pass, by cell type after pass 1 (per 1,000 cells)
+   :header-rows: 1
+
+   * - Figure
+     - First placement (step 2)
+     - With padding
+   * - after pass 0
+     - 18,791
+     - 19,192
+   * - after pass 1
+     - 1,634
+     - 1,433
+   * - SDFHx1
+     - 550 (48.5)
+     - 410 (36.1)
+   * - AO221x1
+     - 282 (402)
+     - 238 (340)
+   * - OA211x2
+     - 197 (60)
+     - 181 (55)
+   * - AO32x1
+     - 56 (97)
+     - 68 (118)
+   * - OA33x2
+     - 11 (141)
+     - 48 (615)
+   * - top-level nets, mostly the scan-enable leaves (per 1,000 top-level cells)
+     - 694 (120)
+     - 536 (92)
+
+The padding took 12% off the violations after pass 1, and about a quarter off the scan flops, but it did not reach
+the complex gates' own violations, which lie in the middle of the cell, on the M2 tracks over its pins, where a free
+site beside the cell changes nothing. Pass 1 ended at the level that converged in release 1.0 (1,401), so the route
+went on.
+
+The route converged in five passes and stopped with no violation, 42.1 minutes of routing (44.2 minutes for the
+step) at 12 threads, with a peak of 28.8 GB by the router's count and 29.5 GB resident by the process's:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19192.    pass 0, 11.8 min
+   [INFO DRT-0199]   Number of violations = 1433.     pass 1, 17.3 min
+   [INFO DRT-0199]   Number of violations = 709.      pass 2,  8.8 min
+   [INFO DRT-0199]   Number of violations = 1.        pass 3,  4.1 min
+   [INFO DRT-0199]   Number of violations = 0.        pass 4
+   Elapsed time: 44:13.06[h:]min:sec. ... Peak memory: 29501428KB.
+
+Release 1.0's route took six passes and 63.5 minutes at 8 threads to reach zero (18,160, 1,401, 703, 25, 6, 6, 0).
