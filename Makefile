@@ -353,4 +353,4 @@ picture:
 	echo 'read_db $(TIMING_DB)' > $(FLOW_WORK)/picture.tcl
 	echo 'write_def $(FLOW_WORK)/picture.def' >> $(FLOW_WORK)/picture.tcl
 	openroad -no_init -exit $(FLOW_WORK)/picture.tcl
-	python3 scripts/layout_picture.py $(FLOW_WORK)/picture.def runs/layout.png
+	python3 scripts/layout_picture.py $(FLOW_WORK)/picture.def runs/layout_release_1_0.png

@@ -13,6 +13,20 @@ kearsarge_rx,setup_slack_ns,0.037941
 kearsarge_rx,synth_cells,82735
 kearsarge_rx,timed_endpoints,47309
 kearsarge_rx,wire_length_um,371850
+kearsarge_rx-compact,bench_throughput_mbps,8000
+kearsarge_rx-compact,cell_area_um2,12503.6
+kearsarge_rx-compact,core_area_um2,23235.4
+kearsarge_rx-compact,die_area_um2,23908.2
+kearsarge_rx-compact,excepted_endpoints,5176
+kearsarge_rx-compact,exceptions,24
+kearsarge_rx-compact,hold_slack_ns,0.002491
+kearsarge_rx-compact,max_delays_ns,0.5
+kearsarge_rx-compact,period_ns,0.94118
+kearsarge_rx-compact,power_mw,80.4592
+kearsarge_rx-compact,setup_slack_ns,0.014181
+kearsarge_rx-compact,synth_cells,80654
+kearsarge_rx-compact,timed_endpoints,47389
+kearsarge_rx-compact,wire_length_um,358189
 kearsarge_rx-sticky_lanes,bench_throughput_mbps,8000
 kearsarge_rx-sticky_lanes,cell_area_um2,12626.3
 kearsarge_rx-sticky_lanes,core_area_um2,27506

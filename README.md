@@ -60,7 +60,7 @@ from a fresh clone and an empty build folder, on 8 pinned cores, took 3 h 23 min
 byte for byte, and ended SIGNOFF PASS with the own checks passing; the clone was fast-forwarded once during the run by
 a commit that changes no stage input (section Whole run from a clean checkout of the run record).
 
-![Final layout](runs/layout.png)
+![Final layout of release 1.0](runs/layout_release_1_0.png)
 
 Final layout of the closure run: FFEs in light blue, MLSEs in dark blue, traceback in green, elastic buffers and
 deskew at the west edge, LMS engine in pink, AHB bridge and copy engine in brown, SRAMs in grey. The picture was
