@@ -425,3 +425,68 @@ The drop is computed at the workload's power, which includes the SRAM estimates,
 ideal supplies on the M9 straps of each net. The worst drops are at the SRAMs, each of which has a pair of M7 and M9
 straps over it. The limit of 3% per rail belongs to this level
 alone, because the drop of the chip grid up to the straps adds to it.
+
+Release 2.0, derivative compact
+-------------------------------
+
+The derivative has the function, ports, clocks, modes and port timing of release 1.1, so the sections above hold for
+it apart from its outline and what follows from it. ``make views-compact`` builds its views in ``build/views_compact``
+from the final database of the compact_vt variant, with the same files as ``make views``, and checks that every pin of
+its abstract keeps the edge, layer and place in the order along its edge of release 1.0's (``scripts/lef_pin_order.py``).
+Figures below come from the sign-off run and the views of that layout (run record Derivative compact).
+
+.. list-table:: What differs in the derivative's views
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 2.0
+   * - Outline (um)
+     - 198.828 x 142.020
+     - 182.952 x 130.680
+   * - West pins, M4, lane 3 ``lane_data[0]`` to lane 0 ``lane_rst_n`` (y, um)
+     - 12.012 to 130.524
+     - 10.572 to 120.588
+   * - North pins, M5, ``hresetn`` to ``hresp`` (x, um)
+     - 88.956 to 117.852
+     - 73.068 to 101.964
+   * - East pins, M4, ``dec_data[0]`` to ``dec_valid`` (y, um)
+     - 69.084 to 72.924
+     - 63.420 to 67.260
+   * - South pins, M5, ``core_clk`` and ``hclk`` (x, um)
+     - 99.420 and 103.548
+     - 91.500 and 93.468
+   * - M8 supply straps, ``VDD`` / ``VSS``, first and last (y, um)
+     - 13 each, 7.480 to 137.080 / 4.280 to 133.880
+     - 12 each, 7.480 to 126.280 / 4.280 to 123.080
+   * - M9 supply straps, ``VDD`` / ``VSS``, first and last (x, um)
+     - 20 each, 7.035 to 193.558 / 3.835 to 190.358
+     - 18 each, 10.793 to 177.682 / 7.593 to 174.482
+   * - Obstructions
+     - M1 to M7 over the whole outline but the pin shapes
+     - the same, over the smaller outline
+
+Pin pitches and the order along each edge are those of release 1.1, so a chip-level route to the block keeps its
+topology. On the south edge ``hclk`` and scan chain 4 sit 5.8 um east of the AHB bridge's centre, so that they stay
+east of ``core_clk`` as in release 1.1, and ``scan_in[5]`` sits 0.6 um east of its own place, beside the lane chains.
+The strap pitches are unchanged (10.8 um on M8, 9.817 um on M9) and the M9 pairs still stand over the SRAM columns,
+which have moved with the narrower core.
+
+.. list-table:: Sign-off figures of release 2.0 (SRAM-based figures are estimates)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power at SS, workload run
+     - 80.46 mW (estimate)
+   * - Static IR drop at SS, ``VDD`` / ``VSS``
+     - 0.83% (5.21 mV) / 1.06% (6.66 mV at ``u_tb1/u_bank0``) (estimates)
+   * - core_clk mean arrival at SS, sign-off; insertion and skew, own check
+     - 261.5 ps; 311.7 ps and 56.6 ps
+   * - Worst setup / hold slack, both modes
+     - +14.2 ps (SS) / +2.49 ps (FF)
+   * - Clock-pin slew at TT
+     - 36.3 ps
+
+Hold at FF is 2.49 ps at the block alone. As for release 1.0, a flat chip-level analysis can read it a few
+picoseconds worse, which the chip team should check with the views.

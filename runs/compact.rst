@@ -246,3 +246,104 @@ step) at 12 threads, with a peak of 28.8 GB by the router's count and 29.5 GB re
    Elapsed time: 44:13.06[h:]min:sec. ... Peak memory: 29501428KB.
 
 Release 1.0's route took six passes and 63.5 minutes at 8 threads to reach zero (18,160, 1,401, 703, 25, 6, 6, 0).
+
+Hold and slew after routing
+---------------------------
+
+The flow's final report (``make compact-final``) gave a worst setup slack of +7.09 ps and one hold miss at FF, a scan
+step in ``u_tb3`` (``symbol_count[4]`` to the SI pin of ``packed_pointers[13]``) at -1.20 ps in the report's session
+and -3.28 ps in the Vt pass's. ``make compact-vt`` runs release 1.1's Vt-swap pass on the routed database
+(``flow/compact/vt_pass.tcl``: the setup swaps, none needed, then the hold swaps of ``flow/eco_vt.tcl``), which moves
+no wire:
+
+.. code-block:: text
+
+   ECO Vt: before, worst hold -3.28 ps, worst setup 7.09 ps, 1 endpoints below 2.0 ps
+   ECO Vt: u_tb3/u_gate_packing/u_icg ICGx1_ASAP7_75t_L -> ICGx1_ASAP7_75t_SL kept, worst hold -3.28 -> -0.70 ps
+   ECO Vt: clksplit_80 BUFx16f_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_L kept, worst hold -0.70 -> 0.28 ps
+   ECO Vt: clkbuf_1_1_0_core_clk_regs BUFx16f_ASAP7_75t_SL -> BUFx16f_ASAP7_75t_L kept, worst hold 0.28 -> 2.49 ps,
+           worst setup 14.18 ps
+
+No hold buffer was needed after routing, so the incremental route of release 1.1 had nothing to route. The checks at
+each corner and mode, one session each (``make compact-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold, func / shift (ps)
+     - Worst slew (ps, limit 320)
+     - Clock-pin slew (ps)
+   * - SS
+     - 18.34 / 20.16
+     - 243.8
+     - 40.4
+   * - TT
+     - 13.26 / 9.54
+     - 242.3
+     - 36.3
+   * - FF
+     - 2.49 / 0.57
+     - 254.1
+     - 35.9
+
+Sign-off
+--------
+
+``signoff run signoff/kearsarge_rx_compact.toml -j 8 --record`` (``make signoff-compact`` in the working build, on the
+tree of commit 13ccde1) took 15 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       2 of 2 items passed, 138 s
+   PASS  slack        36 of 36 items passed, 165 s
+   PASS  ir           2 of 2 items passed, 697 s
+   PASS  drc          3 of 3 items passed, 738 s
+   PASS  goals        3 of 3 items passed, 0 s
+   figures: bench_throughput_mbps=8000 synth_cells=80654 die_area_um2=23908 core_area_um2=23235 cell_area_um2=12504
+            wire_length_um=3.5819e+05 power_mw=80.459 period_ns=0.94118 setup_slack_ns=0.014181 hold_slack_ns=0.002491
+            timed_endpoints=47389 exceptions=24 excepted_endpoints=5176 max_delays_ns=0.5
+   SIGNOFF PASS kearsarge_rx-compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - ``compact``
+   * - Die (um2)
+     - 28,238
+     - 23,908
+   * - Setup slack, SS (ps)
+     - +7.05
+     - +14.18
+   * - Hold slack, FF (ps)
+     - +3.66
+     - +2.49
+   * - Wire length (um)
+     - 371,850 (1.0)
+     - 358,189
+   * - Power at SS (mW, estimate)
+     - 81.05 (1.0)
+     - 80.46
+   * - Static IR drop VDD / VSS (estimates)
+     - 0.83% / 1.12% (1.0)
+     - 0.83% / 1.06%
+   * - core_clk skew, sign-off (ps)
+     - 44.1 (own check)
+     - 44.2
+   * - Clock-pin slew at TT (ps)
+     - 36.6
+     - 36.3
+
+The ``frozen`` check compared the ports and the pin order with the release 1.0 floorplan, whose pins release 1.1
+kept, and found no change. ``make own-signoff-compact`` on the same layout passed the Gray buses (worst 143.3 ps delay
+and 22.3 ps spread at SS, 76.4 and 12.5 ps at FF), the clock trees (core_clk 311.7 ps insertion and 56.6 ps skew at
+SS, lanes 130.3 to 139.8 ps and 6.4 to 9.6 ps), the SLVT share (18.14%), the scan shift of all 13 chains with the
+derivative's chain list, the four-state runs on the RTL and the netlist, and the floorplan check. The core_clk
+insertion is within the 350 ps limit but 11.7 ps over the plan's 300 ps goal (release 1.0: 296.9 ps).
+
+``make views-compact`` built the hand-off views from the same layout in 3 minutes. The abstract is 182.952 x 130.680
+um with 231 signal pins, supply pins on M8 and M9 only and no obstruction above M7, and ``scripts/lef_pin_order.py``
+found every pin on its release 1.0 edge and layer, in the released order (0 misses). Each supply has 30 strap shapes
+on M8 and M9, against 33 in release 1.1.

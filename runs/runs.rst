@@ -135,8 +135,26 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - n/a (repair of 79 nets: 125 patch rectangles, 9 routes of 7 nets)
      - 0 by the router's checker after 4 rounds; 0 by sign-off
      - 12,626 (sign-off cell area)
+   * - derivative compact, first placement (release 2.0)
+     - cb1ce08
+     - first-pass route (``compact_pass1``), passes 0 and 1
+     - +95.3 placed; +10.2 at global route
+     - 0
+     - +13.4 at global route (FF, after the 14 ps pass)
+     - 0 (global route)
+     - 18,791 after pass 0, 1,634 after pass 1
+     - 15,977 (flow, at global route)
+   * - derivative compact, padding by cell type (release 2.0)
+     - 13ccde1
+     - compact_vt variant, GDS, full sign-off with ``--record`` (PASS, 29 passed)
+     - +14.2 (sign-off); +6.5 at global route
+     - 0
+     - +2.49 at FF (sign-off), both modes; -3.28 before the Vt pass
+     - 0 (global route)
+     - 0 after 5 detailed-route passes (19,192 after pass 0, 1,433 after pass 1); routing and drc passed
+     - 12,504 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
-``eco_sticky_lanes.rst``, ``release_1_1.rst``. ``signoff.csv`` holds the
+``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``. ``signoff.csv`` holds the
 main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each
 later run with it.

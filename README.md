@@ -6,6 +6,75 @@ fractionally spaced FFE and two Volterra terms, and detects the symbols with a f
 A shared LMS engine adapts the equalizers, and firmware loads kernel sets over AHB-Lite. The four lanes leave as one
 8-bit bonded group per core cycle, 8 Gb/s in all. The target is ASAP7 at 1.0625 GHz with nine SRAM macros.
 
+## Releases
+
+| Release | What it is | Layout | Sign-off | Commit and run |
+|---|---|---|---|---|
+| 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**, working build; clean-checkout run and `--release` open (below) | flow of commit 13ccde1, sign-off at 98d7a61 (`runs/compact.rst`) |
+| 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
+| 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
+
+`make signoff-compact` builds and signs off release 2.0 alone, `make signoff-1.x` releases 1.0 and 1.1, and `make
+signoff` all three. The Makefile runs one detailed route at a time (a lock in the build folder), the released chain
+at its 8 pinned threads and the derivative at 12.
+
+## Release 2.0, derivative compact
+
+The derivative carries the function of release 1.1 (the released RTL with the `sticky_lanes` patch, synthesized as in
+release 1.1) in a 1.4:1 die typed from its goal: 476 rows, 182.952 x 130.680 um, 23,908 um2, 65.3% utilization at the
+floorplan (Kearsarge-RX specification, section Derivative compact). The pins keep the edges and the order of release
+1.1 and are placed by the released rules against the new SRAM places; the banks keep their rows, orientations and
+channels; the power grid takes its straps from the SRAM columns as before. The route was judged in three steps on
+saved databases (run record `runs/compact.rst`): global route without overflow, with demand moved onto M5 and M6; a
+first-pass route whose violations, counted by cell type, pointed at pin access of seven complex gate types and of
+abutting scan flops, which got padding; and the full route, which converged in five passes (19,192, 1,433, 709, 1,
+0) in 42 minutes at 12 threads with a peak of 29.5 GB. The Vt-swap pass of release 1.1 then lifted hold from -3.28
+to +2.49 ps with three swaps on clock paths, and no wire was routed again.
+
+**Release 2.0 is signed off in the working build at its die goal**: `signoff run signoff/kearsarge_rx_compact.toml
+--record` on the compact_vt layout (flow of commit 13ccde1) ended **SIGNOFF PASS kearsarge_rx-compact: 29 passed**,
+with the locked pending list (`tb/pending`, one row that lets an item be listed) and no item listed under it.
+
+| Target (release 2.0) | Limit | Measured | Run |
+|---|---|---|---|
+| Die area | <= 24,000 um2 (goal), <= 28,238 um2 (locked) | 23,908 um2 (182.952 x 130.680 um) | sign-off goals |
+| Ports and pin order | as release 1.1 | 0 changes of either | sign-off frozen (against the 1.0 floorplan) |
+| Setup, both modes, SS/TT/FF | >= 0 | +14.2 ps (func, SS) | sign-off slack |
+| Hold, both modes, SS/TT/FF | >= 0 | +2.49 ps (FF) | sign-off slack |
+| Routing and DRC | clean | 0 router violations; routing passed; drc 0 judged markers (54 of 266 windows) | sign-off routing, drc |
+| Static IR drop per rail | <= 3% | VDD 0.83%, VSS 1.06% (estimates) | sign-off ir |
+| Power at SS, workload run | none | 80.46 mW (estimate) | sign-off power |
+| Slew, capacitance | Liberty | worst slew 254.1 ps (FF) | sign-off electrical, `make compact-check` |
+| Clock-pin slew at TT | <= 60 ps | 36.3 ps | sign-off clocks |
+| core_clk insertion / skew at SS | <= 350 / 80 ps (plan goals 300 / 60) | 311.7 / 56.6 ps: limits met, insertion goal missed by 11.7 ps | `make own-signoff-compact` (clock-report) |
+| Lane clocks insertion / skew at SS | <= 350 / 80 ps | 130.3 to 139.8 / 6.4 to 9.6 ps | same |
+| Gray buses, delay / spread | <= 500 / 100 ps | SS 143.3 / 22.3 ps, FF 76.4 / 12.5 ps, worst of the eight | same (gray-report) |
+| SLVT share | <= 32% | 18.14% | same (vt-report) |
+| Utilization | 65.3% +- 1 at the floorplan (typed die) | 65.28% (68.92% final) | `make check-floorplan-compact`, vt-report |
+| Scan shift, 13 chains; four-state RTL and netlist | no error | passed | own-signoff-compact |
+| Throughput, function, coverage, mutants | as release 1.1 | 8,000 Mb/s; bench, gate-level bench, equivalence passed; coverage 99.7% / 98.0%; mutants 96.7% / 85.0% | sign-off |
+| Detailed route of the derivative | one at a time, capped at 16 passes | 42.1 min of routing at 12 threads, 29.5 GB peak | `make compact-route` (run record, section Step 3) |
+
+Open for release 2.0:
+
+- The clean-checkout run of `make signoff-compact` and the release run (`signoff run
+  signoff/kearsarge_rx_compact.toml --release`) on the release commit: see the run record, section Release.
+- The plan's goal of 300 ps core_clk insertion is missed by 11.7 ps (the requirement's limit is 350 ps).
+- Padding cut the violations after pass 1 by only 12%. The complex gates' violations lie over their own pins, which a
+  free site beside the cell does not reach (run record, section Step 3).
+- Hold after the Vt pass is +2.49 ps in the functional mode and +0.57 ps in shift mode at FF by the flow's own
+  one-corner check, within a few picoseconds of zero.
+
+Releases 1.0 and 1.1 are unchanged: no stage input of theirs differs from commit 7c20b13 (only the recipes of the
+Makefile and `eco/sticky_lanes/sticky_lanes.mk` take the route lock, and `tb/pending` is the locked list), and `make
+eco-vt eco-sticky-lanes` in the working build at commit 98d7a61 found every stage up to date and ran nothing.
+
+![Final layout of release 2.0](runs/layout.png)
+
+Final layout of the derivative (compact_vt variant, `make compact-picture` on its final database): FFEs in light
+blue, MLSEs in dark blue, traceback in green, elastic buffers and deskew at the west edge, LMS engine in pink, AHB
+bridge and copy engine in brown, SRAMs in grey.
+
 ## Release 1.1
 
 Release 1.1 adds the lanes of a loss of lock to `STICKY` (bits 7:4 `overflow_lane`, bits 11:8 `empty_lane`), so
@@ -168,7 +237,12 @@ cells, 11,065.4 um2 of standard cells (11,898.5 um2 with scan flops) and 3,511.2
 It runs `make ci`: `signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants` (coverage
 joins CI there), `signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock,design,bench` on the patched copy of
 release 1.1, the unit benches of release 1.1 and their mutants, the control bench, the four-state simulation and its
-failing case, the flow through global placement with its checks, and `signoff run --early` on the placed database.
+failing case, the flow through global placement with its checks, `signoff run --early` on the placed database, the
+derivative's floorplan with its outline and utilization check and that check's bad input (`make
+ci-compact-floorplan`, which needs release 1.1's synthesis), and the pin-order check's bad inputs (`make
+lef-pin-order-bad`). CI leaves out the derivative's placement, its scan-chain check (which needs the placed
+database), its route and its sign-off, as it leaves out those of releases 1.0 and 1.1. On a clean clone of 9af38fe
+with an empty HOME, on 3 cores beside the derivative's detailed route, it took 23.6 minutes (11 passed, 0 failed).
 On clean clones of commits cdbcd82, 836b983 and 35d65ec, with an empty HOME, it took 18.3, 17.3 and 20 minutes on 7,
 8 and 8 of the machine's 15 cores (7 passed, 0 failed each), and on a clean clone of 0a836e3, with the unit benches,
 19 minutes on 7 cores (9 passed, 0 failed); the last two ran beside a sign-off or layout run. On 8 threads the
@@ -193,7 +267,8 @@ never copied.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | ORFS settings and hooks by stage, the routed-database hold ECO and the Vt-swap ECO |
 | `eco/sticky_lanes/` | release 1.1: RTL and bench patches, the ECO stage's scripts, the patched copy's design file |
+| `flow/compact/` | release 2.0: the derivative's settings, typed outline, pin placement, padding, global-route hooks, Vt pass, make targets and views |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration, locked limits, pending list |
+| `signoff/` | sign-off configurations of the three releases and the locked limits (the locked pending list is `tb/pending`) |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table, run records, layout picture, `signoff.csv` (written by `signoff run --record`) |
