@@ -155,22 +155,29 @@ fourstate-bad:
 SIGNOFF_CI = signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 SIGNOFF_CI_STICKY = signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock,design,bench --out build/signoff/ci_sticky
 
-.PHONY: ci ci-signoff ci-signoff-sticky
+.PHONY: ci ci-signoff ci-signoff-sticky ci-sim ci-layout
 ci-signoff:
 	$(SIGNOFF_CI)
 
 ci-signoff-sticky: sticky-src
 	$(SIGNOFF_CI_STICKY)
 
-ci:
+# Two groups side by side, the sources and simulations, and the flows; the patched copy that both read is made first
+CI_SIM = ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
+         check-logs-bad lef-pin-order-bad
+CI_LAYOUT = ci-flow ci-compact-floorplan
+
+ci: sticky-src
+	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-sim ci-layout
+
+ci-sim ci-layout:
 	@passed=0; failed=0; \
-	for target in ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
-	           check-logs-bad ci-flow ci-compact-floorplan lef-pin-order-bad; do \
+	for target in $(if $(filter ci-sim,$@),$(CI_SIM),$(CI_LAYOUT)); do \
 	  echo "=== $$target"; \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "=== $$target FAILED"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$@: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
 # ==============================================================================

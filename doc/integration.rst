@@ -488,5 +488,6 @@ which have moved with the narrower core.
    * - Clock-pin slew at TT
      - 36.3 ps
 
-Hold at FF is 2.49 ps at the block alone. As for release 1.0, a flat chip-level analysis can read it a few
+The Gray pointer buses keep their routed delays and spreads within the limits at both corners, bit by bit in
+``runs/gray_buses_routed_compact.rst`` (worst 143.3 ps and 22.3 ps at SS). Hold at FF is 2.49 ps at the block alone. As for release 1.0, a flat chip-level analysis can read it a few
 picoseconds worse, which the chip team should check with the views.

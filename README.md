@@ -48,7 +48,7 @@ with the locked pending list (`tb/pending`, one row that lets an item be listed)
 | Clock-pin slew at TT | <= 60 ps | 36.3 ps | sign-off clocks |
 | core_clk insertion / skew at SS | <= 350 / 80 ps (plan goals 300 / 60) | 311.7 / 56.6 ps: limits met, insertion goal missed by 11.7 ps | `make own-signoff-compact` (clock-report) |
 | Lane clocks insertion / skew at SS | <= 350 / 80 ps | 130.3 to 139.8 / 6.4 to 9.6 ps | same |
-| Gray buses, delay / spread | <= 500 / 100 ps | SS 143.3 / 22.3 ps, FF 76.4 / 12.5 ps, worst of the eight | same (gray-report) |
+| Gray buses, delay / spread | <= 500 / 100 ps | SS 143.3 / 22.3 ps, FF 76.4 / 12.5 ps, worst of the eight | same (gray-report), `runs/gray_buses_routed_compact.rst` |
 | SLVT share | <= 32% | 18.14% | same (vt-report) |
 | Utilization | 65.3% +- 1 at the floorplan (typed die) | 65.28% (68.92% final) | `make check-floorplan-compact`, vt-report |
 | Scan shift, 13 chains; four-state RTL and netlist | no error | passed | own-signoff-compact |
@@ -215,10 +215,13 @@ Open and known weaknesses:
 - The hold margin left at sign-off is 3.65 ps; flat timing at the chip level can read a block's hold a few
   picoseconds worse than the block alone, which the chip team should check with the views.
 
-`make signoff` runs every stage to GDS of release 1.0 and of the ECO, then every `signoff` check of both
-configurations with `--record` and the project's own checks on both layouts. `make views` builds the hand-off views
-of release 1.1 from the sticky_lanes variant (`VIEWS_VARIANT=eco_vt` those of release 1.0; doc/integration.rst lists
-them), and checks that the abstract's pins equal those of release 1.0; they were built at commit 298c78f.
+`make signoff-1.x` runs every stage to GDS of release 1.0 and of the ECO, then every `signoff` check of both
+configurations with `--record` and the project's own checks on both layouts; `make signoff` runs it and then `make
+signoff-compact`. `make views` builds the hand-off views of release 1.1 from the sticky_lanes variant
+(`VIEWS_VARIANT=eco_vt` those of release 1.0; doc/integration.rst lists them), and checks that the abstract's pins
+equal those of release 1.0; they were built at commit 298c78f. `make views-compact` builds those of release 2.0 in
+`build/views_compact` and checks each pin's edge, layer and order against release 1.0's abstract; they were built
+in the working build on the tree of commit 98d7a61 (0 misses).
 
 The level is flat, so its sign-off timing is the flat timing.
 
