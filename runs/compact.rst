@@ -341,7 +341,9 @@ kept, and found no change. ``make own-signoff-compact`` on the same layout passe
 and 22.3 ps spread at SS, 76.4 and 12.5 ps at FF), the clock trees (core_clk 311.7 ps insertion and 56.6 ps skew at
 SS, lanes 130.3 to 139.8 ps and 6.4 to 9.6 ps), the SLVT share (18.14%), the scan shift of all 13 chains with the
 derivative's chain list, the four-state runs on the RTL and the netlist, and the floorplan check. The core_clk
-insertion is within the 350 ps limit but 11.7 ps over the plan's 300 ps goal (release 1.0: 296.9 ps).
+insertion is within the 350 ps limit but 11.7 ps over the plan's 300 ps goal (release 1.0: 296.9 ps). It comes from
+the tree as built, not from the Vt pass: on the routed database before the pass, ``make clock-report`` gives the same
+311.7 ps, with 64.8 ps of skew.
 
 ``make views-compact`` built the hand-off views from the same layout in 3 minutes. The abstract is 182.952 x 130.680
 um with 231 signal pins, supply pins on M8 and M9 only and no obstruction above M7, and ``scripts/lef_pin_order.py``

@@ -10,7 +10,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
-| 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**, working build; clean-checkout run and `--release` open (below) | flow of commit 13ccde1, sign-off at 98d7a61 (`runs/compact.rst`) |
+| 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
 | 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
 
@@ -33,7 +33,9 @@ to +2.49 ps with three swaps on clock paths, and no wire was routed again.
 
 **Release 2.0 is signed off in the working build at its die goal**: `signoff run signoff/kearsarge_rx_compact.toml
 --record` on the compact_vt layout (flow of commit 13ccde1) ended **SIGNOFF PASS kearsarge_rx-compact: 29 passed**,
-with the locked pending list (`tb/pending`, one row that lets an item be listed) and no item listed under it.
+with the locked pending list (`tb/pending`, one row that lets an item be listed) and no item listed under it, and
+`signoff run signoff/kearsarge_rx_compact.toml --release` on the release tree, commit 84ef389, ended **SIGNOFF PASS
+kearsarge_rx-compact: 30 passed** with every recorded figure equal (`runs/release_2_0.rst`).
 
 | Target (release 2.0) | Limit | Measured | Run |
 |---|---|---|---|
@@ -57,8 +59,7 @@ with the locked pending list (`tb/pending`, one row that lets an item be listed)
 
 Open for release 2.0:
 
-- The clean-checkout run of `make signoff-compact` and the release run (`signoff run
-  signoff/kearsarge_rx_compact.toml --release`) on the release commit: see the run record, section Release.
+- The clean-checkout run of `make signoff-compact` (run record, section Whole run).
 - The plan's goal of 300 ps core_clk insertion is missed by 11.7 ps (the requirement's limit is 350 ps).
 - Padding cut the violations after pass 1 by only 12%. The complex gates' violations lie over their own pins, which a
   free site beside the cell does not reach (run record, section Step 3).
