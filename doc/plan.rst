@@ -1007,8 +1007,8 @@ west edge, which keeps its pin order and the lanes' quarters of the height.
 Machine time
 ~~~~~~~~~~~~
 
-A detailed route of this design peaks at about 28 GB, and the machine has 47 GB, so the Makefile runs one detailed
-route at a time: every recipe that routes in detail takes a lock in the build folder. The released chain keeps its 8
+A detailed route of this design peaks at about 28 GB (29.5 GB resident for the derivative's at 12 threads, which
+took 42 minutes), and the machine has 47 GB, so the Makefile runs one detailed route at a time: every recipe that routes in detail takes a lock in the build folder. The released chain keeps its 8
 pinned threads, so that it rebuilds byte for byte, and the derivative runs at 12. Every stage is a kept make target
 whose inputs are hashed by content, so a stopped run resumes from the last finished stage. ``make signoff-compact``
 builds and signs off the derivative alone from a clean checkout (it needs only the release 1.0 floorplan for its pin
