@@ -162,13 +162,21 @@ ci-signoff:
 ci-signoff-sticky: sticky-src
 	$(SIGNOFF_CI_STICKY)
 
-# Two groups side by side, the sources and simulations, and the flows; the patched copy that both read is made first
+# Two groups side by side, the sources and simulations, and the flows; the patched copy that both read is made first.
+# They run as two shell jobs, not under make -j, whose job slots would reach the flow's own make and run its stage
+# goals out of order.
 CI_SIM = ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
          check-logs-bad lef-pin-order-bad
 CI_LAYOUT = ci-flow ci-compact-floorplan
 
 ci: sticky-src
-	@$(MAKE) --no-print-directory -j 2 --output-sync=target ci-sim ci-layout
+	@mkdir -p build/ci
+	@$(MAKE) --no-print-directory ci-sim > build/ci/sim.log 2>&1 & sim=$$!; \
+	$(MAKE) --no-print-directory ci-layout > build/ci/layout.log 2>&1; layout=$$?; \
+	wait $$sim; sim=$$?; \
+	cat build/ci/sim.log build/ci/layout.log; \
+	grep -h '^ci-sim: \|^ci-layout: ' build/ci/sim.log build/ci/layout.log; \
+	test $$sim -eq 0 && test $$layout -eq 0
 
 ci-sim ci-layout:
 	@passed=0; failed=0; \
