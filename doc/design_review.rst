@@ -259,8 +259,9 @@ figures. The specification has been changed for every finding (section Derivativ
        released chain at its 8 pinned threads, the derivative at 12, every stage a kept make target with hashed
        inputs, a sign-off target per release (``make signoff-1.x``, ``make signoff-compact``), and ``make
        signoff-compact`` from a clean checkout for release 2.0.
-     - the derivative's measured route time and peak memory (run record Derivative compact), and the clean-checkout
-       run of ``make signoff-compact``
+     - the derivative's measured route time and peak memory (42.1 minutes and 29.5 GB at 12 threads, run record
+       Derivative compact), and the clean-checkout run of ``make signoff-compact`` (2 h 10 min, 28.2 GB at its
+       peak, SIGNOFF PASS)
 
 The reader's lesser points are also in the specification: pins are placed against the SRAM places in the released
 order rather than scaled with the edge, the derivative's abstract differs in its supply straps and obstructions as

@@ -349,3 +349,49 @@ the tree as built, not from the Vt pass: on the routed database before the pass,
 um with 231 signal pins, supply pins on M8 and M9 only and no obstruction above M7, and ``scripts/lef_pin_order.py``
 found every pin on its release 1.0 edge and layer, in the released order (0 misses). Each supply has 30 strap shapes
 on M8 and M9, against 33 in release 1.1.
+
+Whole run from a clean checkout
+-------------------------------
+
+``make signoff-compact SIGNOFF_CORES=8`` ran in a fresh clone of commit 98d7a61 with an empty build folder, pinned
+to cores 0 to 11 (``taskset -c 0-11``), from 21:41:26 to 23:51:35, **2 h 10 min**, and exited 0. It built the release
+1.0 synthesis and floorplan (for the pin order), release 1.1's synthesis, every stage of the derivative, its sign-off
+and its own checks. The release run of section Release and two CI trials ran beside it on cores 12 to 14 for part of
+the time.
+
+.. list-table:: Stages of the clean-checkout run (ORFS's own figures)
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Peak memory (MB)
+   * - global placement
+     - 377
+     - 1,624
+   * - placement repair and legalisation
+     - 234
+     - 1,196
+   * - clock tree
+     - 375
+     - 1,878
+   * - global route with the hold pass
+     - 661
+     - 2,871
+   * - detailed route (16 passes at most, 5 used)
+     - 2,877
+     - 27,551
+   * - final report of ``compact``, and of ``compact_vt`` after the Vt pass
+     - 262 and 316
+     - 2,858 and 2,851
+
+``/usr/bin/time`` gave 28.2 GB as the largest resident set of the whole run, in the detailed route. The route took
+the same five passes with the same counts (19,192, 1,433, 709, 1, 0), in 45.6 minutes beside the 3-core runs against
+42.1 minutes alone. The sign-off ended **SIGNOFF PASS kearsarge_rx-compact: 29 passed** with the same figures as the
+working build's, and the clone's ``runs/signoff.csv`` came out unchanged; ``make own-signoff-compact`` passed 7 of 7.
+
+Every database of the derivative equals the working build's byte for byte (``cmp``): the synthesis netlist, the
+floorplan, placement, clock-tree, routed and final databases of ``compact`` and the final database and netlist of
+``compact_vt``. The GDS are equal with their header dates set aside, and the SPEF files differ only in their
+``*DATE`` line. The one exception is the global-route database, ``5_1_grt.odb``, which is 32 bytes longer in the
+clone from the middle of the file on; the routed database made from it is equal, so the difference lies in data that
+detailed routing does not read. We did not trace it further.

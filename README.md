@@ -57,9 +57,13 @@ kearsarge_rx-compact: 30 passed** with every recorded figure equal (`runs/releas
 | Throughput, function, coverage, mutants | as release 1.1 | 8,000 Mb/s; bench, gate-level bench, equivalence passed; coverage 99.7% / 98.0%; mutants 96.7% / 85.0% | sign-off |
 | Detailed route of the derivative | one at a time, capped at 16 passes | 42.1 min of routing at 12 threads, 29.5 GB peak | `make compact-route` (run record, section Step 3) |
 
-Open for release 2.0:
+One whole `make signoff-compact` in a fresh clone of commit 98d7a61 with an empty build folder took 2 h 10 min on 12
+pinned cores, ended **SIGNOFF PASS kearsarge_rx-compact: 29 passed** and 7 of 7 own checks, and exited 0. Every
+database of the derivative came out byte for byte equal to the working build's but the global-route database, which
+is 32 bytes longer, with an equal routed database after it (run record, section Whole run from a clean checkout).
 
-- The clean-checkout run of `make signoff-compact` (run record, section Whole run).
+Open and known weaknesses of release 2.0:
+
 - The plan's goal of 300 ps core_clk insertion is missed by 11.7 ps (the requirement's limit is 350 ps).
 - Padding cut the violations after pass 1 by only 12%. The complex gates' violations lie over their own pins, which a
   free site beside the cell does not reach (run record, section Step 3).
