@@ -250,8 +250,10 @@ derivative's floorplan with its outline and utilization check and that check's b
 ci-compact-floorplan`, which needs release 1.1's synthesis), and the pin-order check's bad inputs (`make
 lef-pin-order-bad`). CI leaves out the derivative's placement, its scan-chain check (which needs the placed
 database), its route and its sign-off, as it leaves out those of releases 1.0 and 1.1. The simulations and the flows
-run as two groups side by side. On a clean clone of 70635df with an empty HOME, on 3 cores beside a detailed route,
-it took 22.5 minutes (ci-sim 9 passed, ci-layout 2 passed, 0 failed).
+run as two groups side by side, as shell jobs. On a clean clone of dad724a with an empty HOME and the machine's 15
+cores it took 19.2 minutes (ci-sim 9 passed, ci-layout 2 passed, 0 failed). A first form that ran the groups under
+`make -j 2` failed once: the job slots reached the flow's own make, which ran a placement step before the one it
+reads.
 On clean clones of commits cdbcd82, 836b983 and 35d65ec, with an empty HOME, it took 18.3, 17.3 and 20 minutes on 7,
 8 and 8 of the machine's 15 cores (7 passed, 0 failed each), and on a clean clone of 0a836e3, with the unit benches,
 19 minutes on 7 cores (9 passed, 0 failed); the last two ran beside a sign-off or layout run. On 8 threads the
