@@ -137,6 +137,9 @@ include eco/fourstate_netlist.mk
 include flow/compact/compact.mk
 include flow/compact/views.mk
 
+# Release 2.1: the derivative compact with a spare-cell fabric
+include flow/compact_spare/compact_spare.mk
+
 # ==============================================================================
 # Own checks seen to fail on a bad input
 
@@ -283,10 +286,11 @@ own-checks-bad:
 	test $$failed -eq 0
 
 # ==============================================================================
-# Full sign-off of the three releases: every stage to GDS of release 1.0, of the ECO sticky_lanes (release 1.1) and
-# of the derivative compact (release 2.0), the signoff command on every check of each configuration (their figures
-# written to runs/signoff.csv), and the own checks on each layout. Every part runs, and the target fails if any
-# fails. signoff-1.x stops after the first two releases; signoff-compact builds and judges the derivative alone.
+# Full sign-off of the four releases: every stage to GDS of release 1.0, of the ECO sticky_lanes (release 1.1), of
+# the derivative compact (release 2.0) and of its spare-cell fabric (release 2.1), the signoff command on every check
+# of each configuration (their figures written to runs/signoff.csv), and the own checks on each layout. Every part
+# runs, and the target fails if any fails. signoff-1.x stops after the first two releases; signoff-compact and
+# signoff-compact-spare build and judge one derivative each.
 
 SIGNOFF_CORES ?= 8
 
@@ -295,6 +299,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-1.x || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-compact-spare || status=1; \
 	exit $$status
 
 signoff-1.x: eco-vt eco-sticky-lanes sticky-src

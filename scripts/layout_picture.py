@@ -35,6 +35,7 @@ pixels = [[(255, 255, 255)] * width_px for _ in range(height_px)]
 components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
 placed = re.finditer(r"- (\S+) (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components)
 macros = []
+spares = []
 for found in placed:
     name, master = found[1].replace("\\", ""), found[2]
     x, y = int(found[3]) / units, int(found[4]) / units
@@ -46,9 +47,12 @@ for found in placed:
         continue
     if master.startswith(("TAPCELL", "FILLER", "DECAP")):
         continue
-    colour = next((value for prefix, value in colours.items() if name.startswith(prefix)), other)
     column = min(width_px - 1, int((x - die[0]) * scale))
     row = min(height_px - 1, int((die[3] - y) * scale))
+    if name.startswith("spare_"):
+        spares.append((row, column))
+        continue
+    colour = next((value for prefix, value in colours.items() if name.startswith(prefix)), other)
     pixels[row][column] = colour
 
 for x, y, macro_width, macro_height in macros:
@@ -56,6 +60,13 @@ for x, y, macro_width, macro_height in macros:
         for column in range(int((x - die[0]) * scale), int((x + macro_width - die[0]) * scale)):
             if 0 <= row < height_px and 0 <= column < width_px:
                 pixels[row][column] = sram
+
+# Spare cells in red, each a 3 x 3 pixel mark
+for row, column in spares:
+    for mark_row in range(row - 1, row + 2):
+        for mark_column in range(column - 1, column + 2):
+            if 0 <= mark_row < height_px and 0 <= mark_column < width_px:
+                pixels[mark_row][mark_column] = (220, 0, 0)
 
 # Die outline
 for column in range(width_px):
