@@ -7,6 +7,6 @@ include flow/compact/config.mk
 # After global placement: the spare clusters, then the scan chains, which take the spare flops
 export POST_GLOBAL_PLACE_TCL = flow/compact_spare/place_post.tcl
 
-# Hold repaired after global routing with a larger margin, for the 5 ps that the layout keeps for a later metal-only
-# change
+# Hold after global routing: release 2.0's pass, then the scan-enable branches with 8 ps more, toward the 5 ps that
+# the layout keeps for a later metal-only change
 export POST_GLOBAL_ROUTE_TCL = flow/compact_spare/grt_post.tcl
