@@ -124,7 +124,8 @@ spare-slack: spare-cost
 # ==============================================================================
 # Own checks on release 2.1's layout, with its own chain list. The four-state run and the Gray buses judge the
 # function alone, so the four-state netlist leaves the spare cells out (the Gray buses' paths meet none); the chains,
-# the SLVT share, the utilization and the clock sinks count them.
+# the SLVT share, the utilization and the clock sinks count them. The spare check's bad cases run here on the final
+# database, since CI stops before the derivative's placement.
 
 SPARE_OWN = OWN_DB=$(SPARE_VT)/6_final.odb OWN_SPEF=$(SPARE_VT)/6_final.spef \
             OWN_CHAINS=$(SPARE_VT)/scan_chains.txt OWN_WORK=build/own_checks_compact_spare
@@ -140,7 +141,7 @@ check-floorplan-compact-spare: $(SPARE)/3_3_place_gp.odb
 own-signoff-compact-spare:
 	@passed=0; failed=0; \
 	for target in gray-report clock-report vt-report scan-sim sticky-fourstate fourstate-netlist \
-	              check-floorplan-compact-spare spare-check; do \
+	              check-floorplan-compact-spare spare-check spare-check-bad; do \
 	  echo "=== $$target (compact_spare)"; \
 	  edit=; if [ $$target = fourstate-netlist ]; then edit=$(SPARE_DIR)/without_spares.tcl; fi; \
 	  if EDIT=$$edit $(MAKE) --no-print-directory $$target $(SPARE_OWN) FOURSTATE_DB=$(SPARE_VT)/6_final.odb \
