@@ -64,6 +64,23 @@ foreach inst [$block getInsts] {
         miss "[$inst getName] is still a plain flop at the floorplan"
     }
 }
+# A fabric of spare cells, added after global placement, counts at the floorplan (SPARES_DB, the placed design)
+if {[info exists ::env(SPARES_DB)]} {
+    set spares_db [odb::dbDatabase_create]
+    odb::read_db $spares_db $::env(SPARES_DB)
+    set spare_area 0.0
+    foreach inst [[[$spares_db getChip] getBlock] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            set master [$inst getMaster]
+            set spare_area [expr {$spare_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+        }
+    }
+    if {$spare_area == 0} {
+        miss "no spare cells in $::env(SPARES_DB)"
+    }
+    puts [format "Spare cells %.1f um2 from %s" $spare_area $::env(SPARES_DB)]
+    set cell_area [expr {$cell_area + $spare_area}]
+}
 set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] / $dbu * [$core dy] / $dbu)}]
 puts [format "Utilization %.2f%% (cells %.1f um2, SRAMs %.1f um2), die %.3f x %.3f um, aspect %.3f" \
     $utilization $cell_area $macro_area $width $height [expr {$width / $height}]]

@@ -129,19 +129,30 @@ spare-slack: spare-cost
 
 SPARE_OWN = OWN_DB=$(SPARE_VT)/6_final.odb OWN_SPEF=$(SPARE_VT)/6_final.spef \
             OWN_CHAINS=$(SPARE_VT)/scan_chains.txt OWN_WORK=build/own_checks_compact_spare
-# Utilization at the floorplan with the fabric: release 2.0's floorplan with the spare cells and the port buffers
-# that global placement adds (Kearsarge-RX specification, section Spare cells)
-SPARE_FLOORPLAN = FLOORPLAN_DIE="182.952 130.680" FLOORPLAN_UTILIZATION="66.0 1"
+# Utilization at the floorplan with the fabric: release 2.0's floorplan and the spare cells (Kearsarge-RX
+# specification, section Spare cells)
+SPARE_FLOORPLAN = FLOORPLAN_DIE="182.952 130.680" FLOORPLAN_UTILIZATION="66.2 1"
 
-.PHONY: check-floorplan-compact-spare own-signoff-compact-spare
+.PHONY: check-floorplan-compact-spare check-floorplan-compact-spare-bad own-signoff-compact-spare
 check-floorplan-compact-spare: $(SPARE)/3_3_place_gp.odb
-	$(SPARE_FLOORPLAN) FLOORPLAN_DB=$(SPARE)/3_3_place_gp.odb PLACED_DB=$< FLOW_SETTINGS=$(SPARE_DIR)/config.mk \
-	  $(CHECK_FLOORPLAN)
+	$(SPARE_FLOORPLAN) FLOORPLAN_DB=$(SPARE)/2_floorplan.odb SPARES_DB=$< PLACED_DB=$< \
+	  FLOW_SETTINGS=$(SPARE_DIR)/config.mk $(CHECK_FLOORPLAN)
+
+# The check must fail on a design without the fabric, release 2.0's floorplan
+check-floorplan-compact-spare-bad: $(SPARE)/3_3_place_gp.odb $(COMPACT)/2_floorplan.odb
+	@mkdir -p build/compact_spare
+	@if $(SPARE_FLOORPLAN) FLOORPLAN_DB=$(SPARE)/2_floorplan.odb SPARES_DB=$(COMPACT)/2_floorplan.odb PLACED_DB=$< \
+	    FLOW_SETTINGS=$(SPARE_DIR)/config.mk $(CHECK_FLOORPLAN) > build/compact_spare/floorplan_bad.log 2>&1; then \
+	  echo "the floorplan check passed a design without spare cells"; exit 1; fi
+	@grep '^MISS' build/compact_spare/floorplan_bad.log
+	@grep -q '^MISS: no spare cells' build/compact_spare/floorplan_bad.log \
+	  || { echo "the floorplan check failed, but not on the missing spare cells"; exit 1; }
+	@echo "the floorplan check failed on a design without spare cells, as it must"
 
 own-signoff-compact-spare:
 	@passed=0; failed=0; \
 	for target in gray-report clock-report vt-report scan-sim sticky-fourstate fourstate-netlist \
-	              check-floorplan-compact-spare spare-check spare-check-bad; do \
+	              check-floorplan-compact-spare check-floorplan-compact-spare-bad spare-check spare-check-bad; do \
 	  echo "=== $$target (compact_spare)"; \
 	  edit=; if [ $$target = fourstate-netlist ]; then edit=$(SPARE_DIR)/without_spares.tcl; fi; \
 	  if EDIT=$$edit $(MAKE) --no-print-directory $$target $(SPARE_OWN) FOURSTATE_DB=$(SPARE_VT)/6_final.odb \
