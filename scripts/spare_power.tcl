@@ -11,7 +11,7 @@ if {[llength $flops] == 0} {
 # D is tied and QN shifts only in scan, so the flops' internal power is their clock pins'
 foreach flop $flops {
     set name [get_full_name $flop]
-    set_power_activity -pins [get_pins $name/D $name/QN $name/SI] -activity 0
+    set_power_activity -pins [get_pins [list $name/D $name/QN $name/SI]] -activity 0
 }
 sta::redirect_string_begin
 report_power -instances $flops -digits 6
@@ -35,7 +35,7 @@ if {$rows != [llength $flops]} {
 set voltage 0.63
 set pin_ff 0.0
 foreach flop $flops {
-    set pin_ff [expr {$pin_ff + [get_property [get_lib_pins -of_objects [get_pins [get_full_name $flop]/CLK]] capacitance]}]
+    set pin_ff [expr {$pin_ff + [get_property [lindex [get_lib_pins */[get_property $flop ref_name]/CLK] 0] capacitance]}]
 }
 set period [get_property [get_clocks core_clk] period]
 set switching [expr {$pin_ff * 1e-15 * $voltage * $voltage / ($period * 1e-12)}]

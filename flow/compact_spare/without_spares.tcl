@@ -4,6 +4,18 @@
 # nets.
 set block [ord::get_db_block]
 set removed 0
+
+# odb keeps dont_touch cells and nets from any change
+foreach net [$block getNets] {
+    if {[string match spare_*_tie_* [$net getName]]} {
+        $net setDoNotTouch 0
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
 foreach inst [$block getInsts] {
     if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
         continue
@@ -27,14 +39,12 @@ foreach inst [$block getInsts] {
 }
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
-        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
         incr removed
     }
 }
 foreach net [$block getNets] {
     if {[string match spare_*_tie_* [$net getName]]} {
-        $net setDoNotTouch 0
         odb::dbNet_destroy $net
     }
 }
