@@ -267,3 +267,68 @@ The reader's lesser points are also in the specification: pins are placed agains
 order rather than scaled with the edge, the derivative's abstract differs in its supply straps and obstructions as
 well as its size and pin places (Kearsarge-RX integration notes), and the plan's table uses the 20 flops and 109 gates
 that the 1.1 ECO measured.
+
+Release 2.1, spare cells
+------------------------
+
+The fabric of spare cells had a review of its own. A reader given the requirements and the whole plan with its
+spare-cell section swept grid offsets against release 2.0's macro places and looked up the spare cells' sizes and
+delays in the kit's LEF and SS Liberty. The specification has been changed for every finding (section Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - No 16.2 um grid meets the distance rule. The bank channels are 10 um wide inside their halos, a grid with a
+       column in both leaves the east end of the corridor 17.5 um or more from a cluster, and offsets that give
+       about 75 clusters leave the lane 0 and lane 2 channels empty, with a point 38.1 um from a cluster.
+     - serious
+     - After the grid, clusters are added off the grid at the row point farthest from any cluster until every point
+       of every row's centre line is within 16.2 um of a cluster's centre, checked exactly by intervals, and the
+       cells and area are counted after that. The grid is set so that a cluster centres on each point: four were
+       added, one under the coefficient SRAM and three at the east end of the corridor.
+     - the spare check on the routed layout (``make spare-check``: 89 complete clusters, largest distance 16.200 um),
+       and its bad case with a cluster removed, which leaves 103 cells beyond reach, up to 29.7 um away
+   * - F2
+     - A spare costs tens of picoseconds, not a few. A gate 16.2 um from its net adds about 2.8 fF of wire on each
+       side, so an xp5 gate at SS adds about 35 ps more than one placed beside the path, against +14.2 ps of setup
+       in release 2.0.
+     - serious
+     - The cluster uses x1 gates, the cost is measured for each type at SS (``make spare-cost``: 16.7 to 27.3 ps,
+       NAND2x1 the worst) and stated in the specification, and ``make spare-slack`` lists by unit the routed
+       endpoints with less setup slack than 27.3 ps, where a change needs new base layers.
+     - ``make spare-slack`` on the routed layout (no endpoint under 27.3 ps, worst setup +51.2 ps), in the README
+   * - F3
+     - A metal-only change can't repair hold the way every layout here has. Releases 1.0 and 2.0 closed their last
+       FF hold misses by Vt swaps on clock cells, which change the implant masks, so a later change would meet its
+       first picosecond of shift-mode hold with only the cluster's own cells.
+     - serious
+     - Each cluster holds a BUFx2 as a hold delay, and release 2.1 signs off with a goal of at least 5 ps of hold
+       slack in both modes at every corner. The margin is raised where the routed release 2.0 layout showed it
+       short: a second shift-mode repair after global route on the scan-enable branches, and the Vt-swap pass to
+       6 ps, instead of a higher margin on 11,380 endpoints.
+     - sign-off's ``hold_slack_ns`` goal (+6.4 ps at FF in both modes), and the FF hold per mode in the run record
+       (+6.39 ps functional, +3.10 ps in shift mode by the flow's own check with ``scan_en`` free, listed as open)
+   * - F4
+     - Clocking spare flops by majority can leave a domain without any. Each elastic buffer's lane-clock flops sit
+       beside the deskew FIFO's core_clk flops, so a grid cluster there takes ``core_clk``, and a change on a lane's
+       write side would have to move a core flop between chains and clocks. ``hclk`` is exposed the same way.
+     - serious
+     - Grid clusters take ``core_clk``, each lane clock gets a cluster at its elastic buffer's flop centroid, and
+       ``hclk`` two in the AHB bridge. The spare flops are stitched into the chains of their own clocks.
+     - the spare check's clusters per clock (``core_clk`` 83, each lane clock 1, ``hclk`` 2; it fails a clock
+       without spare flops), and the chain list of the routed layout, with the spare flops in chains 0 to 12 by
+       clock (213 flops on each lane chain, 146 on chain 4)
+
+The reader's lesser points are also in the specification: the xp5 gate types are on the kit's don't-use list, so
+the cluster uses x1 types; the spares are fixed with the derivative's flop padding kept inside the cluster, since
+they are placed before the legaliser's padding would act; the cluster has 18 cells with the BUFx2; the check of tied
+inputs leaves out a spare flop's clock, scan enable and scan input; and the spare check takes a list of the spares in
+use (``tests/cases/spares_in_use_empty.txt`` for release 2.1), so that it can judge a later change's layout.
+

@@ -491,3 +491,72 @@ which have moved with the narrower core.
 The Gray pointer buses keep their routed delays and spreads within the limits at both corners, bit by bit in
 ``runs/gray_buses_routed_compact.rst`` (worst 143.3 ps and 22.3 ps at SS). Hold at FF is 2.49 ps at the block alone. As for release 1.0, a flat chip-level analysis can read it a few
 picoseconds worse, which the chip team should check with the views.
+
+Release 2.1, spare cells
+------------------------
+
+Release 2.1 replaces release 2.0 as the database for tape-out of the compact die. It is release 2.0 with a fabric of
+89 spare clusters, so that a fix after tape-out can be made in the metal layers alone. Its function, ports, pins,
+pin order, outline, SRAM places, power grid, clocks, modes and port timing are those of release 2.0, so the section
+above holds for it. ``make views-compact-spare`` builds its views in ``build/views_compact_spare`` from the final
+database of the compact_spare_vt variant, checks the abstract's pins against release 1.1's by edge, layer and order
+(``scripts/lef_pin_order.py``) and against release 2.0's by shape (``scripts/lef_pins_compare.py``). What differs
+from release 2.0 in the views is the cell count, the netlist and the obstructions under the new cells, which the
+abstract covers with the same M1 to M7 obstruction over the outline.
+
+.. list-table:: The spare-cell fabric
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Clusters
+     - 89: 79 on a 16.2 um grid, one at each elastic buffer, two in the AHB bridge, four added where the grid
+       leaves a cell farther than 16.2 um
+   * - Cells of a cluster
+     - 2 ``SDFHx1``, 2 ``NAND2x1``, 2 ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``,
+       ``XNOR2x1``, 2 ``INVx2``, ``BUFx4``, ``BUFx2``, ``TIELOx1``, ``TIEHIx1``, all LVT
+   * - Cells, flops, area
+     - 1,602 cells, 178 flops, 203.7 um2
+   * - Names
+     - ``spare_<column>_<row>_<cell>_<n>``, the cluster's first site and lower row from the core's corner
+   * - Largest distance from a standard cell to a cluster's centre
+     - 16.200 um
+   * - Spares in use
+     - none (``tests/cases/spares_in_use_empty.txt``)
+
+Spare gates have every input on the cluster's TIEHI or TIELO net and no net on their output, and they are
+``dont_touch``. A later change takes a gate into use by cutting its inputs from the tie net in metal, wiring them to
+its cone, and listing the gate in the spare check's in-use file. The setup cost of a spare 16.2 um from its net is up
+to 27.3 ps at SS (Kearsarge-RX specification, section Spare cells), so the endpoints listed in the README as tighter
+than that need new base layers for any change on their paths. Hold is kept at 5 ps or more in both modes at every
+corner so that a metal-only change can spend it: sign-off reads +6.4 ps at FF in both modes.
+
+The spare flops have D on the TIELO net, their clock on an ungated branch of their domain's tree and their scan
+input and output in a chain of the same clock, so a flop taken into use is already in a chain. They add these sinks
+and change the chain lengths. The chains keep their pins, and a chain of even length now delivers its data true
+where it was inverted (column At ``scan_out``):
+
+.. list-table:: Clock sinks and chains of release 2.1
+   :header-rows: 1
+
+   * - Clock
+     - Spare flops
+     - Chains and lengths
+     - At ``scan_out``
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 2 each
+     - 0 to 3: 213 each (211 in release 2.0)
+     - inverted, as before
+   * - ``hclk``
+     - 4
+     - 4: 146 (142)
+     - true, as before
+   * - ``core_clk``
+     - 166
+     - 5 to 11: 1,328 each, 12: 1,326 (1,307 each)
+     - true (inverted in release 2.0)
+
+The chains hold 11,620 flops (11,442 in release 2.0), and the chain list is
+``build/flow/results/asap7/kearsarge_rx/compact_spare_vt/scan_chains.txt``. The spare flops' clock pins cost
+212.8 uW at SS (clock-pin internal power 173.6 uW, 82.1 fF of clock pins switched at 34.6 uW, leakage 4.5 uW) (an estimate from the Liberty tables, ``scripts/spare_power.tcl``), for the life of the part.
+

@@ -1012,4 +1012,181 @@ took 42 minutes), and the machine has 47 GB, so the Makefile runs one detailed r
 pinned threads, so that it rebuilds byte for byte, and the derivative runs at 12. Every stage is a kept make target
 whose inputs are hashed by content, so a stopped run resumes from the last finished stage. ``make signoff-compact``
 builds and signs off the derivative alone from a clean checkout (it needs only the release 1.0 floorplan for its pin
-order and the 1.1 synthesis for its netlist), ``make signoff-1.x`` the first two releases, and ``make signoff`` all three.
+order and the 1.1 synthesis for its netlist), ``make signoff-1.x`` the first two releases, and ``make signoff`` every release.
+
+Spare cells (release 2.1)
+-------------------------
+
+Release 2.0 is the layout that would go to a mask set, and it has no spare cells, so any fix after tape-out would
+need every mask again. Release 2.1 is release 2.0 with a fabric of spare cells designed in, so that a later change
+can be made in the metal layers alone. It keeps the function of release 1.1 and the outline, pins, pin order, SRAM
+places and power grid of release 2.0, and it is judged against the same locked limits and the die goal of
+24,000 um2. The flow variant ``compact_spare`` starts from release 2.0's floorplan database and changes none of
+release 2.0's files. The change that will use the fabric is not known yet, so the fabric is generic.
+
+Clusters
+~~~~~~~~
+
+Each cluster holds 18 LVT cells of x1 drive or more, chosen for the edits that a metal-only change most often needs:
+a gate in a cone, an enable, an inversion, a bit of state, a new buffer and a hold delay. The xp sizes are on the
+kit's don't-use list for their pin access, and an x1 gate also holds its delay on the longer wire that a spare brings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Area (um2)
+   * - ``SDFHx1`` (scan flop)
+     - 2
+     - 0.729
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 + 2
+     - 0.350
+   * - ``AOI22x1``, ``OAI22x1``, ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - 0.525
+   * - ``AO22x1`` (a 2:1 multiplexer with one inverter), ``XNOR2x1``
+     - 1 each
+     - 0.306
+   * - ``INVx2``, ``BUFx4``, ``BUFx2`` (the hold delay)
+     - 2 + 1 + 1
+     - 0.292
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 0.087
+   * - Cluster
+     - 18
+     - 2.289
+
+A cluster fills two adjacent rows over 81 sites (4.37 um). Each row starts with a flop and one free site, the flop
+padding of the derivative, which the cluster keeps itself because it is fixed before the legaliser runs. The lower
+row then holds the two NAND2, the two NOR2, AOI22, OAI22, the two inverters and TIEHI, the upper row AOI21, OAI21,
+AO22, XNOR2, BUFx4, BUFx2 and TIELO. A cell steps east past a tap cell in its way. Cells are named
+``spare_<column>_<row>_<cell>_<n>``, where the column and row are the cluster's first site and lower row counted
+from the core's corner, and ``<n>`` numbers the cells of one type (``spare_1010_149_NAND2x1_1``).
+
+Every input of a spare gate is tied through the cluster's own tie cells, the inputs of NAND2, AOI22, AOI21 and AO22
+high and the rest low, and every gate output is left without a net. Gates and tie cells are ``dont_touch``, so that
+repair and buffer removal leave them, and the tie nets are ``dont_touch`` so that they are never buffered. The flops
+have D on the cluster's TIELO net and their clock on the port's net, an ungated branch. They are not ``dont_touch``,
+since the tree builder then stops, and it balances them as sinks. Their scan enable is that of the nearest
+functional flop on the same clock, and the chain stitching takes them into a chain of their own domain by location,
+so that a flop taken into use is already testable and the chains need no metal change.
+
+Places
+~~~~~~
+
+The fabric is built after global placement and before the chains are stitched (``flow/compact_spare/spares.tcl``).
+Clusters stand on a grid of 16.2 um, 60 rows by 300 sites, wherever a grid point lies on a standard-cell row outside
+the SRAMs and their halos. The first point is 8.127 um (x) and 8.1 um (y) from the core's corner, so that a cluster
+centres exactly on each point and a pair of rows meets at it. These 79 clusters take ``core_clk``.
+
+Each elastic buffer then gets a cluster at the centroid of its lane-clock flops, clocked by its lane clock, and the
+AHB bridge gets two on ``hclk`` at the centroids of the west and east halves of its hclk flops. Every domain so has
+spare flops of its own, and a later change never has to move a flop between chains or clocks. Where a square of the
+grid cuts an elastic buffer, the grid clusters would all be on ``core_clk``, whose deskew FIFOs lie beside it.
+
+A square grid covers every point within its pitch (Manhattan) only at the exact grid points: the centre of each
+square is exactly 16.2 um from its four corners, and the bank channels and the halos leave some points with no grid
+cluster near. Clusters are therefore added off the grid, each at the point of a row's centre line farthest from any
+cluster, until every such point is within 16.2 um of a cluster's centre. A cell's centre lies on its row's centre
+line, so the rule then holds for every cell that the flow places later. The points of one row within reach of a
+cluster form one interval, so the rule is checked exactly and not on samples. Four clusters were added, 89 in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+   * - Clusters
+     - 89 (79 on the grid, 4 on the lane clocks, 2 on ``hclk``, 4 added off the grid)
+   * - Clusters by clock
+     - ``core_clk`` 83, ``lane_clk0`` to ``lane_clk3`` 1 each, ``hclk`` 2
+   * - Cells, flops
+     - 1,602 cells, 178 flops
+   * - Area
+     - 203.7 um2, 1.6% of the 12,504 um2 of standard cells in release 2.0's final layout
+   * - Utilization at the floorplan
+     - 66.16% (release 2.0: 65.28%)
+   * - Largest distance from a cell to a cluster
+     - 16.200 um
+
+The fabric is fixed once placed. The legaliser then moved the other cells 19,376 um in all (release 2.0:
+18,768 um), 3.6 um at most, as in release 2.0.
+
+Setup cost of a spare
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare gate 16.2 um from the net that it joins adds 16.2 um of wire on its input and on its output, 2.81 fF and
+0.52 kohm each at the platform's estimate. ``make spare-cost`` (``scripts/spare_cost.tcl``) times each gate type at
+SS in LVT between a BUFx2 that drives its input and one NAND2x1 input that its output drives, beside the path and
+16.2 um away from it, with the wire's Elmore delay added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Beside (ps)
+     - 16.2 um away (ps)
+     - Cost (ps)
+   * - ``NAND2x1``
+     - 39.2
+     - 64.0
+     - 27.3
+   * - ``NOR2x1``, ``OAI22x1``, ``AOI21x1``
+     - 37.6 to 38.2
+     - 60.5 to 61.0
+     - 25.3 to 25.4
+   * - ``OAI21x1``, ``AO22x1``, ``XNOR2x1``
+     - 39.0 to 47.8
+     - 62.6 to 71.7
+     - 26.1 to 26.3
+   * - ``AOI22x1``
+     - 36.5
+     - 56.9
+     - 22.9
+   * - ``INVx2``, ``BUFx2``, ``BUFx4``
+     - 32.8 to 51.5
+     - 50.2 to 65.9
+     - 16.7 to 20.0
+
+A spare therefore costs up to 27.3 ps of setup at SS more than the same gate placed beside the path. An endpoint of
+the routed layout with less setup slack than that can't take a spare on its path, and a change there needs new base
+layers. ``make spare-slack`` lists them by unit.
+
+Hold margin
+~~~~~~~~~~~
+
+A later metal-only change can't swap threshold voltage, since LVT and SLVT differ in their implant masks, and every
+routed layout here has closed its last hold misses at FF by Vt swaps on clock cells (release 2.0 from -3.28 to
++2.49 ps). Its hold repairs must then come from the spare buffers, so release 2.1 keeps at least 5 ps of hold slack
+in both modes at every corner, a goal of its sign-off configuration.
+
+The margin is raised where it is cheapest. In release 2.0's routed layout before its Vt-swap pass, only 3
+functional and 23 shift endpoints at FF were under 6 ps, and 13 of the shift ones were SE pins in ``u_mlse2``, which
+had lost up to 14 ps to their routed scan-enable branches. A higher margin for every endpoint buys little against
+its cost: a repair to 22 ps had 11,380 endpoints to mend and had placed 2,096 buffers (1.9% of the area) when it
+was stopped. Release 2.1 therefore repairs to release 2.0's 14 ps after global route, then repairs shift mode again
+with the scan enable arriving 8 ps early, so that its branches get 22 ps, and its Vt-swap pass after routing takes
+the few other endpoints to 6 ps (``flow/compact_spare/grt_post.tcl``, ``flow/compact_spare/vt_pass.tcl``).
+
+Checks and machine time
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The project's spare check (``make spare-check``, ``scripts/spare_check.tcl``) reads the final database and reports
+the clusters per clock, the cells by type, the area and the largest distance from a standard cell to a complete
+cluster. It fails on an incomplete cluster, a spare gate input that is not on its cluster's tie cell, a spare gate
+output on a net, a spare flop whose D is not tied or whose clock, scan enable, scan input or scan output is open or
+behind a clock gate, a clock with no spare flop, and a broken distance rule. It takes a list of the spares that a
+later change has taken into use, which are then left out of the tie and open-output tests and out of the distance
+rule. The list is empty for release 2.1. The own checks that judge only the function leave the spare cells out (the
+four-state netlist, ``flow/compact_spare/without_spares.tcl``), and those that judge the layout count them (chains,
+SLVT share, utilization, clock sinks).
+
+Release 2.1 has its own sign-off configuration, ``signoff/kearsarge_rx_compact_spare.toml`` (name
+``kearsarge_rx-compact_spare``), with the locked limits, the goals ``die_area_um2`` at most 24,000 and
+``hold_slack_ns`` at least 0.005, and ``[frozen]`` keeping ``ports`` and ``pin_order`` against the release 1.0
+floorplan. Its detailed route took 58 minutes at 12 threads and peaked at 28.5 GB, and ``make signoff-compact-spare``
+builds and signs it off alone from a clean checkout. ``make signoff`` runs all four releases, one detailed route at a
+time.

@@ -153,8 +153,36 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - 0 (global route)
      - 0 after 5 detailed-route passes (19,192 after pass 0, 1,433 after pass 1); routing and drc passed
      - 12,504 (sign-off cell area)
+   * - spare cells, hold margin 22 ps after global route (release 2.1)
+     - 806415a
+     - global route, hold pass stopped after 2,096 buffers (11,380 endpoints under the margin)
+     - +95.3 placed; +50.9 after the tree
+     - 0
+     - not reached
+     - not reached
+     - not reached
+     - 15,977 (flow, after the tree)
+   * - spare cells, scan-enable hold pass (release 2.1)
+     - 2603139
+     - first-pass route (``compact_spare_pass1``), passes 0 and 1
+     - +95.3 placed; +27.2 at global route
+     - 0
+     - +13.41 at global route (FF, functional mode)
+     - 0 (global route)
+     - 19,356 after pass 0, 1,558 after pass 1
+     - 16,184 (flow, at global route)
+   * - spare cells, clean checkout (release 2.1)
+     - 2603139, then 5211af9 from the Vt-swap pass on
+     - compact_spare_vt variant, GDS, full sign-off with ``--record`` (PASS, 29 passed, second run)
+     - +51.2 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off), both modes; +0.86 before the Vt pass
+     - 0 (global route)
+     - 0 after 7 detailed-route passes (19,356, 1,558, 861, 6, 1, 1, 0); routing and drc passed
+     - 12,737 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
-``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``. ``signoff.csv`` holds the
+``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``, ``release_2_0.rst``, ``compact_spare.rst``,
+``release_2_1.rst``. ``signoff.csv`` holds the
 main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each
 later run with it.

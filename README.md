@@ -10,13 +10,114 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
+| 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` on the release commit (`runs/release_2_1.rst`) | clean-checkout run of `make signoff-compact-spare`, stages of 2603139, Vt-swap pass on from 5211af9 (`runs/compact_spare.rst`) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
 | 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
 
-`make signoff-compact` builds and signs off release 2.0 alone, `make signoff-1.x` releases 1.0 and 1.1, and `make
-signoff` all three. The Makefile runs one detailed route at a time (a lock in the build folder), the released chain
-at its 8 pinned threads and the derivative at 12.
+`make signoff-compact-spare` builds and signs off release 2.1 alone, `make signoff-compact` release 2.0, `make
+signoff-1.x` releases 1.0 and 1.1, and `make signoff` all four, one after another: about 4 h 54 min for the first
+two, 2 h 10 min for release 2.0 and 2 h 56 min for release 2.1 from clean checkouts on this machine, about 10 hours
+in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
+detailed route at a time (a lock in the build folder), the released chain at its 8 pinned threads and the
+derivatives at 12.
+
+## Release 2.1, spare cells
+
+Release 2.1 is release 2.0 with a fabric of spare cells, so that a fix after tape-out can be made in the metal layers
+alone (Kearsarge-RX specification, section Spare cells). It keeps the function of release 1.1 and release 2.0's
+outline, pins, pin order, SRAM places and power grid: the flow variant `compact_spare` starts from release 2.0's
+floorplan database and changes none of release 2.0's files. After global placement, `flow/compact_spare/spares.tcl`
+places 89 clusters of 18 LVT cells (2 SDFHx1, 2 NAND2x1, 2 NOR2x1, AOI22x1, OAI22x1, AOI21x1, OAI21x1, AO22x1,
+XNOR2x1, 2 INVx2, BUFx4, BUFx2, TIELOx1, TIEHIx1): 79 on a 16.2 um grid on `core_clk`, one at each elastic buffer on
+its lane clock, two in the AHB bridge on `hclk`, and four added off the grid where the grid left cells farther than
+16.2 um. Gate inputs are tied through the cluster's own tie cells and outputs are open; the flops have D tied low,
+an ungated branch of their clock, and a place in a chain of their own domain. The route was judged in release 2.0's
+three steps on saved databases (run record `runs/compact_spare.rst`).
+
+**Release 2.1 is signed off from a clean checkout**: in a fresh clone with an empty build folder, `make
+signoff-compact-spare` ran `signoff run signoff/kearsarge_rx_compact_spare.toml --record` on the compact_spare_vt
+layout, which ended **SIGNOFF PASS kearsarge_rx-compact_spare: 29 passed** with the locked pending list and no item
+listed under it, among them the goals `die_area_um2` (23,908 um2) and `hold_slack_ns` (+6.4 ps against 5 ps). The
+first invocation of that run ended in SIGNOFF FAIL (grid and ir: the spare gates' supply pins were on no net) and a
+failed four-state own check; both were fixed in the post-route stage and the own-check script, and the second
+invocation resumed from the Vt-swap pass (section Whole run below). Figures below come from that run.
+
+| Target (release 2.1) | Limit | Measured | Run |
+|---|---|---|---|
+| Die area | <= 24,000 um2 (goal) | 23,908 um2, release 2.0's outline | sign-off goals |
+| Hold, both modes, SS/TT/FF | >= 5 ps (goal) | +6.4 ps (FF, both modes) | sign-off slack and goals |
+| Setup, both modes, SS/TT/FF | >= 0 | +51.2 ps (func, SS) | sign-off slack |
+| Ports and pin order | as release 1.1 | 0 changes of either | sign-off frozen (against the 1.0 floorplan) |
+| Routing and DRC | clean | 0 router violations; routing passed; drc 0 judged markers (54 of 266 windows) | sign-off routing, drc |
+| Static IR drop per rail | <= 3% | VDD 0.97%, VSS 1.13% (estimates) | sign-off ir |
+| Power at SS, workload run | none | 81.02 mW (estimate) | sign-off power |
+| Slew, capacitance | Liberty | worst slew 262.1 ps (FF), no violation | sign-off electrical, `make compact-spare-check` |
+| Clock-pin slew at TT | <= 60 ps | 39.2 ps | `make compact-spare-check`, sign-off clocks |
+| core_clk insertion / skew at SS | <= 350 / 80 ps (plan goals 300 / 60) | 307.9 / 60.2 ps (10,631 sinks): limits met, goals missed by 7.9 and 0.2 ps | `make own-signoff-compact-spare` (clock-report) |
+| Lane clocks insertion / skew at SS | <= 350 / 80 ps | 129.5 to 137.8 / 7.3 to 9.3 ps (213 sinks each) | same |
+| Gray buses, delay / spread | <= 500 / 100 ps | SS 145.9 / 23.5 ps, FF 78.0 / 12.4 ps, worst of the eight | same (gray-report) |
+| SLVT share | <= 32% | 17.76% | same (vt-report) |
+| Utilization | 66.2% +- 1 at the floorplan with the fabric (typed die) | 66.16% | `make check-floorplan-compact-spare` |
+| Scan shift, 13 chains with the spare flops; four-state RTL and netlist | no error | in the run record, section Whole run from a clean checkout | own-signoff-compact-spare |
+| Spare check | every cluster complete, tied, open; distance <= 16.2 um | 89 complete clusters; largest distance 16.200 um; 10 bad cases fail on their own miss | `make spare-check`, `make spare-check-bad` |
+| Throughput, function, coverage, mutants | as release 1.1 | 8,000 Mb/s; bench, gate-level bench, equivalence passed; coverage 99.7% / 98.0%; mutants 96.7% / 85.0% | sign-off |
+| Detailed route | one at a time, capped at 16 passes | 19,356, 1,558, 861, 6, 1, 1, 0 in 58.0 min at 12 threads, 28.5 GB peak | clean-checkout run (run record, section Step 3) |
+
+| Fabric (release 2.1) | Value | Run |
+|---|---|---|
+| Clusters | 89: 79 on the grid, 4 lane, 2 hclk, 4 added off the grid | spare check |
+| Clusters by clock | `core_clk` 83, `lane_clk0` to `lane_clk3` 1 each, `hclk` 2 | spare check |
+| Cells, flops, area | 1,602 cells, 178 flops, 203.73 um2 | spare check |
+| Clock sinks added | `core_clk` 166, each lane clock 2, `hclk` 4 | chain list |
+| Chains | 0 to 3: 213 flops; 4: 146; 5 to 11: 1,328; 12: 1,326 (release 2.0: 211, 142, 1,307) | chain list, scan-sim |
+| Clock power of the spare flops at SS | 212.8 uW: clock-pin internal power 173.6 uW, clock-pin load 82.1 fF switched at 34.6 uW, leakage 4.5 uW (estimate, core_clk period for all) | `scripts/spare_power.tcl` |
+| Setup cost of one spare gate 16.2 um from its net, SS | up to 27.3 ps (NAND2x1; 16.7 to 26.3 ps for the other types) | `make spare-cost` |
+| Routed endpoints with less setup slack than 27.3 ps, by unit | 0 in every unit (worst setup +51.2 ps) | `make spare-slack` on the clean-checkout layout |
+
+Hold is raised where it was short, not everywhere: release 2.0's 14 ps repair after global route, a second
+shift-mode repair on the scan-enable branches with the enable 8 ps early, and the Vt-swap pass to 6 ps after
+routing, which made 14 swaps on clock cells and took hold from +0.86 to +6.39 ps. A 22 ps margin on every endpoint
+was tried first and stopped at 2,096 buffers with 11,380 endpoints to repair. Against release 2.0 the hold repairs
+after the tree and after global route placed 3,258 buffers (3,826).
+
+The clean-checkout run (fresh clone, empty build folder but for a link to the machine's route lock, 12 pinned
+threads) began at 02:26 on commit 2603139 and took 2 h 56 min for its first invocation of `make
+signoff-compact-spare`, with a peak of 29.2 GB resident in the detailed route. Its placement, tree and global-route
+databases are byte-identical to the working build's. The clone was fast-forwarded during its route to 34cf1a0 (own
+checks and documents only), and after the first invocation to 5211af9, which changes the post-route stage's inputs;
+the second invocation reran the Vt-swap pass, the final report, the corner checks, the GDS, the sign-off and the own
+checks (run record, section Whole run from a clean checkout).
+
+Releases 1.0, 1.1 and 2.0 are unchanged: between commit 898d942 (the release 2.0 landing) and this one no file under
+`rtl/`, `constraints/`, `eco/`, `tb/`, `model/`, `flow/compact/` and no `flow/*.tcl` or `flow/config.mk` changed, the
+Makefile only gained the release 2.1 includes and the `signoff` target's call of `signoff-compact-spare`, and `make
+eco-vt eco-sticky-lanes compact-vt` in the working build at commit 34cf1a0 found every stage up to date and ran
+nothing. `signoff lock` passes (0 of 167 locked files changed).
+
+Open and known weaknesses of release 2.1:
+
+- The placement hook leaves the supply pins of the `dont_touch` spare gates and tie cells on no net (odb refuses to
+  connect a `dont_touch` instance, and `global_connect` skipped them without a word); the post-route stage connects
+  them (`flow/compact_spare/spare_supplies.tcl`). Connecting them in `spares.tcl` itself would change the placement
+  stage's input and needs a whole new run.
+- The flow's own one-corner check reads +3.10 ps of hold at FF in shift mode with `scan_en` left free (the SI pin of
+  `u_ffe3/volterra_product1[15]`), while sign-off, which holds `scan_en` at 1 in shift mode, reads +6.4 ps; the
+  Vt-swap pass, with both corners in one session, read +6.39 ps. The 5 ps goal is met by sign-off's measure only.
+- core_clk insertion (307.9 ps) and skew (60.2 ps) miss the plan's goals of 300 and 60 ps; the limits are 350 and
+  80 ps.
+- The largest distance from a cell to a cluster is exactly 16.200 um: the rule holds with no margin.
+- Core chains 5 to 12 now have an even length and deliver their data true at `scan_out`, where release 2.0's
+  inverted it (integration notes, section Release 2.1).
+- The spare check's bad cases run in the release's own checks, not in CI, since CI stops before the derivative's
+  placement (about 8 more minutes on a 19-minute CI).
+
+![Final layout of release 2.1](runs/layout.png)
+
+Final layout of release 2.1 (`make compact-spare-picture` on the final database of the compact_spare variant of the
+clean-checkout run, before the Vt-swap pass, which moves no cell): spare cells in red, FFEs in light blue, MLSEs in
+dark blue, traceback in green, elastic buffers and deskew at the west edge, LMS engine in pink, AHB bridge and copy
+engine in brown, SRAMs in grey.
 
 ## Release 2.0, derivative compact
 
@@ -74,7 +175,7 @@ Releases 1.0 and 1.1 are unchanged: no stage input of theirs differs from commit
 Makefile and `eco/sticky_lanes/sticky_lanes.mk` take the route lock, and `tb/pending` is the locked list), and `make
 eco-vt eco-sticky-lanes` in the working build at commit 98d7a61 found every stage up to date and ran nothing.
 
-![Final layout of release 2.0](runs/layout.png)
+![Final layout of release 2.0](runs/layout_release_2_0.png)
 
 Final layout of the derivative (compact_vt variant, `make compact-picture` on its final database): FFEs in light
 blue, MLSEs in dark blue, traceback in green, elastic buffers and deskew at the west edge, LMS engine in pink, AHB
