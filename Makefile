@@ -140,6 +140,7 @@ include flow/compact/views.mk
 # Release 2.1: the derivative compact with a spare-cell fabric
 include flow/compact_spare/compact_spare.mk
 include flow/compact_spare/spare_check.mk
+include flow/compact_spare/views.mk
 
 # ==============================================================================
 # Own checks seen to fail on a bad input
