@@ -300,4 +300,27 @@ failed on ODB-0372 where its script removed the spare cells with ``dont_touch`` 
 The clone was then fast-forwarded to 5211af9, which connects the spare cells' supply pins in the post-route stage
 and lifts ``dont_touch`` in the four-state script, and ``make signoff-compact-spare`` was invoked again. It reran only
 the stage whose inputs changed: the Vt-swap pass (the same 14 swaps and +6.39 ps), the final report, the corner
-checks (the same figures), the GDS, the sign-off (SIGNOFF PASS, 29 passed) and the own checks.
+checks (the same figures), the GDS, the sign-off (SIGNOFF PASS, 29 passed) and the own checks, from 05:25 to 06:31
+(1 h 6 min), and exited 0 with 11.2 GB at its peak. The own checks all passed:
+
+.. code-block:: text
+
+   core_clk_registers 10631   core_clk_insertion_ps 307.9   core_clk_skew_ps 60.2
+   lane_clk0_registers 213    lane insertion 129.5 to 137.8 ps, skew 7.3 to 9.3 ps
+   slvt_share_pct 17.76
+   SCAN PASS                  (13 chains, scan_chain0_errors to scan_chain12_errors 0)
+   FOURSTATE PASS             (RTL, and the netlist with 1602 spare cells left out, drawn and inverse)
+   Utilization 66.16% (cells 11860.5 um2, SRAMs 3511.2 um2), die 182.952 x 130.680 um, aspect 1.400
+   SPARE: 89 clusters, 89 complete, 1602 cells, 178 flops, 0 in use
+   SPARE: area 203.73 um2
+   SPARE: largest distance 16.200 um, from u_mlse3/_08600_ (147.85, 48.73 um) to cluster spare_2510_149
+   spare_bad_incomplete ... spares_in_use_bad: each failed on its own miss, as it must
+   10 passed, 0 failed
+
+The Gray buses are 145.9 ps and 23.5 ps at worst at SS (``write2``) and 78.0 ps and 12.4 ps at FF. The views
+(``make views-compact-spare``, in the clone with release 1.1's and release 2.0's abstracts copied from the working
+build, since the clone had built neither) passed their checks: 231 signal pins in release 1.1's edges and order,
+0 misses, and 233 pins equal to release 2.0's in shape.
+
+The two invocations took 4 h 2 min of machine time in all. A whole run of ``make signoff-compact-spare`` with the
+fixed files, in one invocation, was not made.

@@ -17,7 +17,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 `make signoff-compact-spare` builds and signs off release 2.1 alone, `make signoff-compact` release 2.0, `make
 signoff-1.x` releases 1.0 and 1.1, and `make signoff` all four, one after another: about 4 h 54 min for the first
-two, 2 h 10 min for release 2.0 and 2 h 56 min for release 2.1 from clean checkouts on this machine, about 10 hours
+two, 2 h 10 min for release 2.0 and about 3 hours for release 2.1 from clean checkouts on this machine, about 10 hours
 in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
 detailed route at a time (a lock in the build folder), the released chain at its 8 pinned threads and the
 derivatives at 12.
@@ -59,7 +59,7 @@ invocation resumed from the Vt-swap pass (section Whole run below). Figures belo
 | Gray buses, delay / spread | <= 500 / 100 ps | SS 145.9 / 23.5 ps, FF 78.0 / 12.4 ps, worst of the eight | same (gray-report) |
 | SLVT share | <= 32% | 17.76% | same (vt-report) |
 | Utilization | 66.2% +- 1 at the floorplan with the fabric (typed die) | 66.16% | `make check-floorplan-compact-spare` |
-| Scan shift, 13 chains with the spare flops; four-state RTL and netlist | no error | in the run record, section Whole run from a clean checkout | own-signoff-compact-spare |
+| Scan shift, 13 chains with the spare flops; four-state RTL and netlist (spares left out) | no error | passed; 10 of 10 own checks | `make own-signoff-compact-spare` in the clean-checkout run |
 | Spare check | every cluster complete, tied, open; distance <= 16.2 um | 89 complete clusters; largest distance 16.200 um; 10 bad cases fail on their own miss | `make spare-check`, `make spare-check-bad` |
 | Throughput, function, coverage, mutants | as release 1.1 | 8,000 Mb/s; bench, gate-level bench, equivalence passed; coverage 99.7% / 98.0%; mutants 96.7% / 85.0% | sign-off |
 | Detailed route | one at a time, capped at 16 passes | 19,356, 1,558, 861, 6, 1, 1, 0 in 58.0 min at 12 threads, 28.5 GB peak | clean-checkout run (run record, section Step 3) |
@@ -87,7 +87,8 @@ signoff-compact-spare`, with a peak of 29.2 GB resident in the detailed route. I
 databases are byte-identical to the working build's. The clone was fast-forwarded during its route to 34cf1a0 (own
 checks and documents only), and after the first invocation to 5211af9, which changes the post-route stage's inputs;
 the second invocation reran the Vt-swap pass, the final report, the corner checks, the GDS, the sign-off and the own
-checks (run record, section Whole run from a clean checkout).
+checks, in 1 h 6 min (05:25 to 06:31), exit 0, with SIGNOFF PASS and 10 of 10 own checks. The two invocations took
+4 h 2 min of machine time in all.
 
 Releases 1.0, 1.1 and 2.0 are unchanged: between commit 898d942 (the release 2.0 landing) and this one no file under
 `rtl/`, `constraints/`, `eco/`, `tb/`, `model/`, `flow/compact/` and no `flow/*.tcl` or `flow/config.mk` changed, the
@@ -111,6 +112,11 @@ Open and known weaknesses of release 2.1:
   inverted it (integration notes, section Release 2.1).
 - The spare check's bad cases run in the release's own checks, not in CI, since CI stops before the derivative's
   placement (about 8 more minutes on a 19-minute CI).
+- No single uninterrupted `make signoff-compact-spare` with the final files was run: the first invocation failed
+  (grid, ir, four-state) and the second resumed from the Vt-swap pass after the fixes.
+- `make views-compact-spare` needs release 1.1's abstract, which a clean checkout builds only through the whole 1.1
+  ECO chain; in the clean-checkout run it was given the abstracts of releases 1.1 and 2.0 from the working build
+  (LEF pin order 0 misses, pins equal to release 2.0's).
 
 ![Final layout of release 2.1](runs/layout.png)
 
