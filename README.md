@@ -10,7 +10,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
-| 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` on the release commit (`runs/release_2_1.rst`) | clean-checkout run of `make signoff-compact-spare`, stages of 2603139, Vt-swap pass on from 5211af9 (`runs/compact_spare.rst`) |
+| 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at 848ac45 (`runs/release_2_1.rst`) | clean-checkout run of `make signoff-compact-spare`, stages of 2603139, Vt-swap pass on from 5211af9 (`runs/compact_spare.rst`) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
 | 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
@@ -38,7 +38,9 @@ three steps on saved databases (run record `runs/compact_spare.rst`).
 **Release 2.1 is signed off from a clean checkout**: in a fresh clone with an empty build folder, `make
 signoff-compact-spare` ran `signoff run signoff/kearsarge_rx_compact_spare.toml --record` on the compact_spare_vt
 layout, which ended **SIGNOFF PASS kearsarge_rx-compact_spare: 29 passed** with the locked pending list and no item
-listed under it, among them the goals `die_area_um2` (23,908 um2) and `hold_slack_ns` (+6.4 ps against 5 ps). The
+listed under it, among them the goals `die_area_um2` (23,908 um2) and `hold_slack_ns` (+6.4 ps against 5 ps), and
+`signoff run signoff/kearsarge_rx_compact_spare.toml --release` on the release tree, commit 848ac45, ended **SIGNOFF
+PASS kearsarge_rx-compact_spare: 30 passed** with the record's 16 figures equal (`runs/release_2_1.rst`). The
 first invocation of that run ended in SIGNOFF FAIL (grid and ir: the spare gates' supply pins were on no net) and a
 failed four-state own check; both were fixed in the post-route stage and the own-check script, and the second
 invocation resumed from the Vt-swap pass (section Whole run below). Figures below come from that run.
