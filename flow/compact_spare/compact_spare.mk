@@ -38,7 +38,7 @@ $(STAMPS)/spare_cts.sha256: $(SPARE_SETTINGS) $(COMPACT_DIR)/padding.tcl $(COMPA
 $(STAMPS)/spare_grt.sha256: $(SPARE_SETTINGS) $(COMPACT_DIR)/padding.tcl $(COMPACT_DIR)/grt_pre.tcl $(SPARE_DIR)/grt_post.tcl \
                             flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/spare_final.sha256: $(SPARE_SETTINGS) flow/final_pre.tcl
-$(STAMPS)/spare_vt.sha256: $(SPARE_SETTINGS) $(SPARE_DIR)/vt_pass.tcl $(SPARE_DIR)/spare_supplies.tcl flow/eco_vt.tcl \
+$(STAMPS)/spare_vt.sha256: $(SPARE_SETTINGS) $(SPARE_DIR)/vt_pass.tcl flow/eco_vt.tcl \
                            eco/sticky_lanes/setup_swap.tcl \
                            flow/shift_hold.tcl flow/final_pre.tcl constraints/func.sdc constraints/shift.sdc
 

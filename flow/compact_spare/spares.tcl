@@ -27,6 +27,21 @@ proc spare::setup {} {
     variable fixed_at
     variable width
     variable clusters {}
+    variable supplies [dict create]
+
+    # The supply nets, which the cells' supply pins join here: odb connects no pin of a dont_touch instance, and
+    # global_connect passes over those instances without a word
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            dict lappend supplies [$net getSigType] $net
+        }
+    }
+    foreach type {POWER GROUND} {
+        if {![dict exists $supplies $type] || [llength [dict get $supplies $type]] != 1} {
+            utl::error FLW 944 "Spares: expected one $type net, found\
+                [expr {[dict exists $supplies $type] ? [llength [dict get $supplies $type]] : 0}]"
+        }
+    }
 
     set core [$block getCoreArea]
     set core_x [$core xMin]
@@ -218,6 +233,7 @@ proc spare::create {cx cy clock kind} {
     variable fixed_at
     variable width
     variable clusters
+    variable supplies
 
     lassign [spare::legal_place $cx $cy] row places centre_x
     set x0 [lindex [lindex $places 0] 0]
@@ -241,6 +257,12 @@ proc spare::create {cx cy clock kind} {
         $inst setOrient [expr {$orient eq "MX" ? "MX" : "R0"}]
         $inst setLocation $x [expr {$core_y + $index * $row_height}]
         $inst setPlacementStatus FIRM
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type in {POWER GROUND}} {
+                $iterm connect [dict get $supplies $type]
+            }
+        }
         dict lappend made $tie $inst
         set sites [expr {[$master getWidth] / $site_width}]
         if {$type eq "SDFHx1"} {

@@ -1,8 +1,7 @@
 # Release 1.1's Vt-swap pass, as release 2.0 runs it (flow/compact/vt_pass.tcl: the setup swaps of
 # eco/sticky_lanes/setup_swap.tcl, then the hold swaps of flow/eco_vt.tcl), on release 2.1's routed final database
 # and its extracted parasitics, with a hold margin of 6 ps in place of 2 ps: release 2.1 keeps at least 5 ps in
-# both modes at every corner. The spare cells' supply pins are connected first (flow/compact_spare/spare_supplies.tcl).
-# It writes 6_1_fill.odb of the compact_spare_vt variant.
+# both modes at every corner. It writes 6_1_fill.odb of the compact_spare_vt variant.
 set in [open flow/eco_vt.tcl]
 set script [read $in]
 close $in
@@ -17,5 +16,5 @@ set hook "source flow/shift_hold.tcl\n"
 if {[string first $hook $script] < 0} {
     error "flow/eco_vt.tcl no longer sources flow/shift_hold.tcl, where the setup swaps go in"
 }
-set script [string map [list $hook "${hook}source flow/compact_spare/spare_supplies.tcl\nsource eco/sticky_lanes/setup_swap.tcl\nsetup_swap_pass 5.0\n"] $script]
+set script [string map [list $hook "${hook}source eco/sticky_lanes/setup_swap.tcl\nsetup_swap_pass 5.0\n"] $script]
 eval $script
