@@ -171,7 +171,7 @@ ci-signoff-sticky: sticky-src
 # They run as two shell jobs, not under make -j, whose job slots would reach the flow's own make and run its stage
 # goals out of order.
 CI_SIM = ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
-         check-logs-bad lef-pin-order-bad
+         check-logs-bad lef-pin-order-bad spare-check-fixture
 CI_LAYOUT = ci-flow ci-compact-floorplan
 
 ci: sticky-src

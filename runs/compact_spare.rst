@@ -224,9 +224,28 @@ corner and one mode a session, ``scan_en`` free in shift mode) then read:
 
 The shift-mode figure at FF is below the goal by this check's measure. Its three endpoints under 5 ps (+3.10 ps at
 the SI pin of ``u_ffe3/volterra_product1[15]``, +4.10 ps at a spare flop's SI, +4.89 ps) are scan steps that read
-+6.39 ps or more in the functional mode. With ``scan_en`` left free, the check times clock gates in shift mode
-without their held enable, where sign-off holds ``scan_en`` at 1. Sign-off reads +6.4 ps at FF in both modes
-(section Sign-off). The difference was not traced further.
++6.39 ps or more in the functional mode. Sign-off reads +6.4 ps at FF in both modes (section Sign-off).
+
+The difference was traced on the final database of the clean-checkout build (OpenSTA sessions at FF in shift mode
+with the flow's extracted parasitics, one corner a session; the scripts were scratch scripts and are not kept):
+
+- The three endpoints are the heads of chains 6, 7 and 8, whose paths start at the ports ``scan_in[6]``,
+  ``scan_in[7]`` and ``scan_in[8]``. From registers alone (``report_checks -from [all_registers -clock_pins]``),
+  the worst hold in shift mode at FF is +6.39 ps at ``u_mlse0/reference[9].metric_carry[4]/SI``, the endpoint and
+  figure that sign-off reports.
+- A core scan input's budget counts from a register clock pin at the mean ``core_clk`` arrival, which the shift
+  SDC's helper picks while the SDC is read. In the check's session ``scan_en`` is still held at 1 then (the check
+  frees it after reading the SDC), and with the stock clock-gate view an ICG whose SE is held at 1 passes no edge in
+  OpenSTA, so the gated registers drop out of the mean and the helper picks an earlier pin,
+  ``spare_2510_389_SDFHx1_0/CLK`` at 147.6 ps. Sign-off, which times the gated registers in shift mode, picks
+  ``u_coef/h0[8]$_DFFE_PP_/CLK`` for the same ports.
+- On sign-off's reference the three paths have +11.5, +12.5 and +13.3 ps of hold at FF in shift mode (its
+  ``timing/shift/FF`` slack table). Holding ``scan_en`` at 1 in the check's session instead leaves +4.10 ps, on the
+  same reference pin and for the same reason.
+
+So the figure below 5 ps is the check's port budget, not a register path; no register path in either mode is under
++6.39 ps at FF. The check (``eco/sticky_lanes/eco_check.tcl``) is a stage input of release 1.1 and is left as it
+is.
 
 Release 2.0 needed 3 swaps to reach +2.49 ps from -3.28 ps. In release 2.1 the hold repairs placed 568 fewer buffers,
 and the worst hold went from +13.41 ps after global route (functional mode, global-route parasitics) to +0.86 ps

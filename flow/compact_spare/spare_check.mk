@@ -58,3 +58,18 @@ spare-check-bad-in-use:
 	  || { grep '^MISS\|^Error' $(SPARE_CHECK_WORK)/spares_in_use_bad.log; \
 	       echo "spares_in_use_bad failed, but not on the missing spare"; exit 1; }
 	@echo "spares_in_use_bad failed on a spare in use that does not exist, as it must"
+
+# The fabric of a small placed block (tests/cases/spare_fixture.tcl), its spare check and every bad case: seconds,
+# so that spares.tcl and the spare check run in CI, which stops before the derivative's placement
+SPARE_FIXTURE = build/spare_fixture
+
+.PHONY: spare-check-fixture
+$(SPARE_FIXTURE)/fabric.odb: tests/cases/spare_fixture.tcl $(SPARE_DIR)/spares.tcl
+	@mkdir -p $(SPARE_FIXTURE)
+	OUT=$@.tmp FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit tests/cases/spare_fixture.tcl > $(SPARE_FIXTURE)/fabric.log 2>&1 \
+	  || { tail -20 $(SPARE_FIXTURE)/fabric.log; exit 1; }
+	@grep '^Spares:\|^Fixture:' $(SPARE_FIXTURE)/fabric.log
+	mv $@.tmp $@
+
+spare-check-fixture: $(SPARE_FIXTURE)/fabric.odb
+	$(MAKE) --no-print-directory spare-check spare-check-bad SPARE_CHECK_DB=$< SPARE_CHECK_WORK=$(SPARE_FIXTURE)/check
