@@ -314,7 +314,8 @@ delays in the kit's LEF and SS Liberty. The specification has been changed for e
        short: a second shift-mode repair after global route on the scan-enable branches, and the Vt-swap pass to
        6 ps, instead of a higher margin on 11,380 endpoints.
      - sign-off's ``hold_slack_ns`` goal (+6.4 ps at FF in both modes), and the FF hold per mode in the run record
-       (+6.39 ps functional, +3.10 ps in shift mode by the flow's own check with ``scan_en`` free, listed as open)
+       (+6.39 ps functional; +3.09 ps in shift mode by the flow's own check with ``scan_en`` free, on three chain
+       heads timed from scan inputs, traced there to the check's port budget; no register path under +6.39 ps)
    * - F4
      - Clocking spare flops by majority can leave a domain without any. Each elastic buffer's lane-clock flops sit
        beside the deskew FIFO's core_clk flops, so a grid cluster there takes ``core_clk``, and a change on a lane's

@@ -6,7 +6,10 @@ The flow variant ``compact_spare`` starts from release 2.0's floorplan database 
 ``flow/compact_spare/config.mk`` at 12 pinned threads. The route was judged in release 2.0's three steps, each on a
 saved database. Steps 1 and 2 ran in the working build at commit 2603139 (placement and the tree at 806415a, whose
 stage inputs are the same). The clean-checkout run of ``make signoff-compact-spare`` at 2603139 built databases that
-are byte-identical to the working build's through global route (section Whole run from a clean checkout).
+are byte-identical to the working build's through global route (section Whole run from a clean checkout). The
+released layout comes from a later run, one uninterrupted ``make signoff-compact-spare`` in a fresh clone of
+43362a6, in which ``spares.tcl`` also connects the spare cells' supply pins (section Whole run with the final
+files).
 
 Step 1: placement and global route
 ----------------------------------
@@ -166,31 +169,41 @@ the counts of step 2 exactly, and it converged in seven passes:
 
    * - Pass
      - Release 2.0
-     - Release 2.1
+     - Release 2.1, run at 2603139
+     - Release 2.1, run at 43362a6 (released)
    * - 0
      - 19,192
+     - 19,356
      - 19,356
    * - 1
      - 1,433
      - 1,558
+     - 1,563
    * - 2
      - 709
      - 861
+     - 879
    * - 3
      - 1
+     - 6
      - 6
    * - 4
      - 0
      - 1
+     - 1
    * - 5
      -
+     - 1
      - 1
    * - 6
      -
      - 0
+     - 0
 
 Routing took 58.0 minutes at 12 threads (release 2.0: 42.1), the first minute of it on 3 cores before the run was
-given the route's 12, and peaked at 28.5 GB in the router (29.2 GB resident for the stage).
+given the route's 12, and peaked at 28.5 GB in the router (29.2 GB resident for the stage). In the run at 43362a6,
+whose placement differs only in the spare cells' supply pins, the route took 59.2 minutes at 12 threads and peaked
+at 28.2 GB in the router (28.9 GB resident).
 
 Hold and slew after routing
 ---------------------------
@@ -226,13 +239,15 @@ The shift-mode figure at FF is below the goal by this check's measure. Its three
 the SI pin of ``u_ffe3/volterra_product1[15]``, +4.10 ps at a spare flop's SI, +4.89 ps) are scan steps that read
 +6.39 ps or more in the functional mode. Sign-off reads +6.4 ps at FF in both modes (section Sign-off).
 
-The difference was traced on the final database of the clean-checkout build (OpenSTA sessions at FF in shift mode
-with the flow's extracted parasitics, one corner a session; the scripts were scratch scripts and are not kept):
+The difference was traced on the final database of the clean-checkout build, and the register-path and port
+figures below were read again on the released database of the run at 43362a6 (+3.09 ps there in place of +3.10 ps;
+the core_clk figures equal). The sessions were OpenSTA at FF in shift mode with the flow's extracted parasitics, one corner a
+session; their scripts were scratch scripts and are not kept:
 
 - The three endpoints are the heads of chains 6, 7 and 8, whose paths start at the ports ``scan_in[6]``,
   ``scan_in[7]`` and ``scan_in[8]``. From registers alone (``report_checks -from [all_registers -clock_pins]``),
   the worst hold in shift mode at FF is +6.39 ps at ``u_mlse0/reference[9].metric_carry[4]/SI``, the endpoint and
-  figure that sign-off reports.
+  figure that sign-off reports (``hclk`` +12.7 ps, lane clocks +12.0 ps or more, on the released database).
 - A core scan input's budget counts from a register clock pin at the mean ``core_clk`` arrival, which the shift
   SDC's helper picks while the SDC is read. In the check's session ``scan_en`` is still held at 1 then (the check
   frees it after reading the SDC), and with the stock clock-gate view an ICG whose SE is held at 1 passes no edge in
@@ -270,10 +285,13 @@ compact_spare_vt layout. Its first run failed:
 The 2,848 pins are the supply pins of the 1,424 spare gates and tie cells. ``spares.tcl`` sets ``dont_touch`` on
 them, odb refuses to connect a pin of a ``dont_touch`` instance (as it had refused the tie nets, ODB-0369), and
 ``global_connect`` skipped them without a message. Their rails abut the rows' as for any cell, so the GDS was whole,
-but the database did not say so. The post-route stage now connects them before the Vt-swap pass
-(``flow/compact_spare/spare_supplies.tcl``, ``Spares: 2848 supply pins connected``), and the run was made again from
-that stage. Connecting them in ``spares.tcl`` instead changes the placement stage's input and needs a whole run;
-it was left for that. The second run:
+but the database did not say so. The post-route stage was then made to connect them before the Vt-swap pass
+(``Spares: 2848 supply pins connected``), and the run was made again from that stage. The fix at the cause came
+after: since commit 43362a6, ``spares.tcl`` connects each spare cell's supply pins to the block's one power and one
+ground net as it creates the cell, before it sets ``dont_touch``, and the post-route connection is gone. On release
+2.0's placement that gave 3,204 supply pins on their nets and none open (the flops' pins too, which
+``global_connect`` had reached). The released layout was built so, in one run (section Whole run with the final
+files). The second run of the sign-off above:
 
 .. code-block:: text
 
@@ -341,5 +359,97 @@ The Gray buses are 145.9 ps and 23.5 ps at worst at SS (``write2``) and 78.0 ps 
 build, since the clone had built neither) passed their checks: 231 signal pins in release 1.1's edges and order,
 0 misses, and 233 pins equal to release 2.0's in shape.
 
-The two invocations took 4 h 2 min of machine time in all. A whole run of ``make signoff-compact-spare`` with the
-fixed files, in one invocation, was not made.
+The two invocations took 4 h 2 min of machine time in all.
+
+Whole run with the final files
+------------------------------
+
+Commit 43362a6 moved the supply-pin connection into ``spares.tcl`` (section Sign-off), which changes the placement
+stage's input. ``make signoff-compact-spare`` then ran once, uninterrupted, in a fresh clone of 43362a6 with an
+empty build folder (but for the link to the route lock), on cores 0 to 11 at 12 pinned threads, under ``/usr/bin/time
+-v``, while the machine's other three cores ran a CI trial and the hold trace of section Hold and slew after
+routing. Nothing was fast-forwarded during it.
+
+.. list-table:: Stages of the run, 07:26:10 to 10:27:41
+   :header-rows: 1
+
+   * - Stages
+     - Until
+     - Minutes
+   * - release 1.1 synthesis, release 1.0 synthesis and floorplan (frozen-port reference), release 2.0 floorplan
+     - 07:35
+     - 9
+   * - placement with the fabric (89 clusters, 1,602 cells, 178 flops) and scan stitching
+     - 07:49
+     - 14
+   * - tree and hold repair (1,775 and 56 hold buffers, as before)
+     - 07:57
+     - 7
+   * - global route with hold repair (127, 1,299 and 1 hold buffers; no overflow; wire 506,837 um, as before)
+     - 08:16
+     - 20
+   * - detailed route, 7 passes
+     - 09:18
+     - 62
+   * - fill, final report and GDS of the routed layout
+     - 09:25
+     - 7
+   * - Vt-swap pass, final report, corner checks, GDS
+     - 09:54
+     - 29
+   * - ``signoff run signoff/kearsarge_rx_compact_spare.toml -j 8 --record``
+     - 10:12
+     - 19
+   * - own checks (``make own-signoff-compact-spare``)
+     - 10:27
+     - 15
+
+It exited 0 after 3 h 1 min 30 s of wall time, with a peak of 28.9 GB resident (the detailed route). The route
+gave 19,356, 1,563, 879, 6, 1, 1 and 0 violations (step 3). The Vt-swap pass made the same 14 swaps, from +0.86 to
++6.39 ps, with setup +51.20 ps and no setup swap, and the corner checks read the figures of section Hold and slew
+after routing but for the FF shift-mode figure, +3.09 ps (+3.10 ps before). Sign-off:
+
+.. code-block:: text
+
+   PASS  grid         7 of 7 items passed, 63 s
+   PASS  frozen       2 of 2 items passed, 150 s
+   PASS  slack        36 of 36 items passed, 233 s
+   PASS  lvs          7 of 7 items passed, 319 s
+   PASS  ir           2 of 2 items passed, 913 s
+   PASS  routing      5 of 5 items passed, 940 s
+   PASS  drc          3 of 3 items passed, 980 s
+   PASS  mutants      2 of 2 items passed, 1122 s
+   PASS  goals        4 of 4 items passed, 0 s
+   figures: bench_throughput_mbps=8000 synth_cells=80654 die_area_um2=23908 core_area_um2=23235 cell_area_um2=12737
+            wire_length_um=3.6476e+05 power_mw=81.02 period_ns=0.94118 setup_slack_ns=0.051199 hold_slack_ns=0.006388
+            timed_endpoints=47745 exceptions=24 excepted_endpoints=5176 max_delays_ns=0.5
+   SIGNOFF PASS kearsarge_rx-compact_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+(the other 20 checks passed as well; the excerpt keeps those named in this record). Nothing was listed under the
+pending list. Hold is +6.4 ps at FF, +9.5 ps at SS and +10.7 ps at TT in both modes, setup +51.2 ps at SS; static IR
+drop 0.97% on VDD and 1.13% on VSS, power at SS on the workload 81.02 mW (both estimates: the SRAM views are typical
+only); coverage 99.7% of lines and 98.0% of branches, mutants 96.7% and 85.0%. ``runs/signoff.csv`` took the run's
+figures (power 81.0196 mW, wire 364,761 um; 81.0194 mW and 364,758 um before). The own checks:
+
+.. code-block:: text
+
+   core_clk_registers 10631   core_clk_insertion_ps 307.9   core_clk_skew_ps 60.2
+   lane_clk0..3_registers 213 lane insertion 129.5 to 137.8 ps, skew 7.3 to 9.3 ps
+   gray worst             SS 145.9 / 23.5 ps (write2), FF 78.0 / 12.4 ps (write2)
+   slvt_share_pct 17.76
+   SCAN PASS                  (13 chains)
+   FOURSTATE PASS             (RTL, and the netlist with 1602 spare cells left out)
+   Utilization 66.16% (cells 11860.5 um2, SRAMs 3511.2 um2), die 182.952 x 130.680 um, aspect 1.400
+   SPARE: 89 clusters, 89 complete, 1602 cells, 178 flops, 0 in use
+   SPARE: clusters by clock: core_clk 83, lane_clk0 1, lane_clk1 1, lane_clk2 1, lane_clk3 1, hclk 2
+   SPARE: area 203.73 um2
+   SPARE: largest distance 16.200 um, from u_mlse3/_08600_ (147.85, 48.73 um) to cluster spare_2510_149
+   spare_bad_incomplete ... spares_in_use_bad: each failed on its own miss, as it must
+   10 passed, 0 failed
+
+After the run, in the same clone: ``make spare-slack`` found 0 endpoints with less than 27.3 ps of setup slack at
+SS; ``scripts/spare_power.tcl`` gave 212.8 uW for the spare flops' clock power at SS (internal 173.6 uW, 82.1 fF of
+clock pins switched at 34.6 uW, leakage 4.51 uW; an estimate); ``make compact-spare-picture`` on the routed database
+gave a picture byte-identical to ``runs/layout.png``; and ``make views-compact-spare``, with release 1.1's and
+release 2.0's abstracts copied from the working build and named old (``make -o``) so that their chains were not
+rebuilt, passed its checks: 231 signal pins against release 1.1's, 0 misses, and 233 pins equal to release 2.0's.

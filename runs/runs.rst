@@ -180,6 +180,16 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - 0 (global route)
      - 0 after 7 detailed-route passes (19,356, 1,558, 861, 6, 1, 1, 0); routing and drc passed
      - 12,737 (sign-off cell area)
+   * - spare cells, supply pins connected in ``spares.tcl``, one uninterrupted clean-checkout run (release 2.1)
+     - 43362a6
+     - compact_spare_vt variant, GDS, full sign-off with ``--record`` (PASS, 29 passed), own checks 10 of 10; 3 h 1 min
+       30 s, 28.9 GB peak
+     - +51.2 (sign-off)
+     - 0
+     - +6.4 at FF (sign-off), both modes; +0.86 before the Vt pass
+     - 0 (global route)
+     - 0 after 7 detailed-route passes (19,356, 1,563, 879, 6, 1, 1, 0); routing and drc passed
+     - 12,737 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
 ``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``, ``release_2_0.rst``, ``compact_spare.rst``,

@@ -36,11 +36,11 @@ kearsarge_rx-compact_spare,exceptions,24
 kearsarge_rx-compact_spare,hold_slack_ns,0.006388
 kearsarge_rx-compact_spare,max_delays_ns,0.5
 kearsarge_rx-compact_spare,period_ns,0.94118
-kearsarge_rx-compact_spare,power_mw,81.0194
+kearsarge_rx-compact_spare,power_mw,81.0196
 kearsarge_rx-compact_spare,setup_slack_ns,0.051199
 kearsarge_rx-compact_spare,synth_cells,80654
 kearsarge_rx-compact_spare,timed_endpoints,47745
-kearsarge_rx-compact_spare,wire_length_um,364758
+kearsarge_rx-compact_spare,wire_length_um,364761
 kearsarge_rx-sticky_lanes,bench_throughput_mbps,8000
 kearsarge_rx-sticky_lanes,cell_area_um2,12626.3
 kearsarge_rx-sticky_lanes,core_area_um2,27506

@@ -10,14 +10,14 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
-| 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at 848ac45 (`runs/release_2_1.rst`) | clean-checkout run of `make signoff-compact-spare`, stages of 2603139, Vt-swap pass on from 5211af9 (`runs/compact_spare.rst`) |
+| 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
 | 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
 
 `make signoff-compact-spare` builds and signs off release 2.1 alone, `make signoff-compact` release 2.0, `make
 signoff-1.x` releases 1.0 and 1.1, and `make signoff` all four, one after another: about 4 h 54 min for the first
-two, 2 h 10 min for release 2.0 and about 3 hours for release 2.1 from clean checkouts on this machine, about 10 hours
+two, 2 h 10 min for release 2.0 and 3 h 2 min for release 2.1 from clean checkouts on this machine, about 10 hours
 in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
 detailed route at a time (a lock in the build folder), the released chain at its 8 pinned threads and the
 derivatives at 12.
@@ -35,15 +35,17 @@ its lane clock, two in the AHB bridge on `hclk`, and four added off the grid whe
 an ungated branch of their clock, and a place in a chain of their own domain. The route was judged in release 2.0's
 three steps on saved databases (run record `runs/compact_spare.rst`).
 
-**Release 2.1 is signed off from a clean checkout**: in a fresh clone with an empty build folder, `make
-signoff-compact-spare` ran `signoff run signoff/kearsarge_rx_compact_spare.toml --record` on the compact_spare_vt
-layout, which ended **SIGNOFF PASS kearsarge_rx-compact_spare: 29 passed** with the locked pending list and no item
-listed under it, among them the goals `die_area_um2` (23,908 um2) and `hold_slack_ns` (+6.4 ps against 5 ps), and
-`signoff run signoff/kearsarge_rx_compact_spare.toml --release` on the release tree, commit 848ac45, ended **SIGNOFF
-PASS kearsarge_rx-compact_spare: 30 passed** with the record's 16 figures equal (`runs/release_2_1.rst`). The
-first invocation of that run ended in SIGNOFF FAIL (grid and ir: the spare gates' supply pins were on no net) and a
-failed four-state own check; both were fixed in the post-route stage and the own-check script, and the second
-invocation resumed from the Vt-swap pass (section Whole run below). Figures below come from that run.
+**Release 2.1 is signed off from a clean checkout in one run**: in a fresh clone of commit 43362a6 with an empty
+build folder, one uninterrupted `make signoff-compact-spare` (07:26 to 10:28, 3 h 1 min 30 s on 12 pinned cores,
+exit 0, peak 28.9 GB resident in the detailed route) built the layout, ran `signoff run
+signoff/kearsarge_rx_compact_spare.toml --record` on the compact_spare_vt layout, which ended **SIGNOFF PASS
+kearsarge_rx-compact_spare: 29 passed** with the locked pending list and no item listed under it, among them the
+goals `die_area_um2` (23,908 um2) and `hold_slack_ns` (+6.4 ps against 5 ps), and passed its 10 own checks, the spare
+check among them. The `--release` run on the release tree is recorded in `runs/release_2_1.rst`. Figures below come
+from that run unless the row names another. An earlier clean-checkout run at 2603139 needed two invocations: its
+first ended in SIGNOFF FAIL (grid and ir: the spare gates' supply pins were on no net, since odb connects no pin of a
+`dont_touch` cell) and a failed four-state own check; `spares.tcl` now connects those pins as it makes the cells
+(run record, section Sign-off).
 
 | Target (release 2.1) | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,8 +65,10 @@ invocation resumed from the Vt-swap pass (section Whole run below). Figures belo
 | Utilization | 66.2% +- 1 at the floorplan with the fabric (typed die) | 66.16% | `make check-floorplan-compact-spare` |
 | Scan shift, 13 chains with the spare flops; four-state RTL and netlist (spares left out) | no error | passed; 10 of 10 own checks | `make own-signoff-compact-spare` in the clean-checkout run |
 | Spare check | every cluster complete, tied, open; distance <= 16.2 um | 89 complete clusters; largest distance 16.200 um; 10 bad cases fail on their own miss | `make spare-check`, `make spare-check-bad` |
+| Spare check in CI | the bad cases in CI | `spares.tcl` on a small placed block (11 clusters, 198 cells), its spare check and the 10 bad cases, 9 s | `make spare-check-fixture`, in `make ci` |
 | Throughput, function, coverage, mutants | as release 1.1 | 8,000 Mb/s; bench, gate-level bench, equivalence passed; coverage 99.7% / 98.0%; mutants 96.7% / 85.0% | sign-off |
-| Detailed route | one at a time, capped at 16 passes | 19,356, 1,558, 861, 6, 1, 1, 0 in 58.0 min at 12 threads, 28.5 GB peak | clean-checkout run (run record, section Step 3) |
+| Detailed route | one at a time, capped at 16 passes | 19,356, 1,563, 879, 6, 1, 1, 0 in 59.2 min at 12 threads, 28.2 GB router peak | clean-checkout run (run record, section Step 3) |
+| `make signoff-compact-spare`, clean checkout | one uninterrupted run | 3 h 1 min 30 s, exit 0, peak 28.9 GB resident | run record, section Whole run with the final files |
 
 | Fabric (release 2.1) | Value | Run |
 |---|---|---|
@@ -83,47 +87,44 @@ routing, which made 14 swaps on clock cells and took hold from +0.86 to +6.39 ps
 was tried first and stopped at 2,096 buffers with 11,380 endpoints to repair. Against release 2.0 the hold repairs
 after the tree and after global route placed 3,258 buffers (3,826).
 
-The clean-checkout run (fresh clone, empty build folder but for a link to the machine's route lock, 12 pinned
-threads) began at 02:26 on commit 2603139 and took 2 h 56 min for its first invocation of `make
-signoff-compact-spare`, with a peak of 29.2 GB resident in the detailed route. Its placement, tree and global-route
-databases are byte-identical to the working build's. The clone was fast-forwarded during its route to 34cf1a0 (own
-checks and documents only), and after the first invocation to 5211af9, which changes the post-route stage's inputs;
-the second invocation reran the Vt-swap pass, the final report, the corner checks, the GDS, the sign-off and the own
-checks, in 1 h 6 min (05:25 to 06:31), exit 0, with SIGNOFF PASS and 10 of 10 own checks. The two invocations took
-4 h 2 min of machine time in all.
+The released run's placement, tree and global route gave the hold-buffer counts, the wire length and the timing of
+the earlier run at 2603139 (whose databases through global route were byte-identical to the working build's); its
+databases differ from that run's by the spare cells' supply-pin connections, and its route by 5 and 18 violations
+after the first two passes.
 
-Releases 1.0, 1.1 and 2.0 are unchanged: between commit 898d942 (the release 2.0 landing) and this one no file under
-`rtl/`, `constraints/`, `eco/`, `tb/`, `model/`, `flow/compact/` and no `flow/*.tcl` or `flow/config.mk` changed, the
-Makefile only gained the release 2.1 includes and the `signoff` target's call of `signoff-compact-spare`, and `make
-eco-vt eco-sticky-lanes compact-vt` in the working build at commit 34cf1a0 found every stage up to date and ran
-nothing. `signoff lock` passes (0 of 167 locked files changed).
+Releases 1.0, 1.1 and 2.0 are unchanged: between commit 898d942 (the release 2.0 landing) and commit 22eb1e2 no
+file under `rtl/`, `constraints/`, `eco/`, `tb/`, `model/`, `flow/compact/` and no `flow/*.tcl` or `flow/config.mk`
+changed (`git diff --stat` empty), the Makefile only gained the release 2.1 includes, the `signoff` target's call of
+`signoff-compact-spare` and the CI target `spare-check-fixture`, and `make eco-vt eco-sticky-lanes compact-vt` in
+the working build at 22eb1e2 found every stage up to date and ran nothing. `signoff lock` passes (0 of 167 locked
+files changed).
 
 Open and known weaknesses of release 2.1:
 
-- The placement hook leaves the supply pins of the `dont_touch` spare gates and tie cells on no net (odb refuses to
-  connect a `dont_touch` instance, and `global_connect` skipped them without a word); the post-route stage connects
-  them (`flow/compact_spare/spare_supplies.tcl`). Connecting them in `spares.tcl` itself would change the placement
-  stage's input and needs a whole new run.
-- The flow's own one-corner check reads +3.10 ps of hold at FF in shift mode with `scan_en` left free (the SI pin of
-  `u_ffe3/volterra_product1[15]`), while sign-off, which holds `scan_en` at 1 in shift mode, reads +6.4 ps; the
-  Vt-swap pass, with both corners in one session, read +6.39 ps. The 5 ps goal is met by sign-off's measure only.
+- The flow's own one-corner check (`make compact-spare-check`, `scan_en` free in shift mode) reads +3.09 ps of hold
+  at FF in shift mode, while sign-off reads +6.4 ps. Traced (run record, section Hold and slew after routing): the
+  three endpoints under 5 ps are the heads of chains 6 to 8, timed from `scan_in[6]` to `scan_in[8]`, whose budget
+  counts from a clock pin that the shift SDC's helper picks at the mean `core_clk` arrival. In the check's session
+  the helper runs while `scan_en` is still held at 1, where the stock ICG view passes no edge, so it picks an earlier
+  pin than sign-off does; on sign-off's pin those paths have +11.5 to +13.3 ps. No register path is under +6.39 ps
+  at FF in either mode. The check is a stage input of release 1.1 and was left as it is.
 - core_clk insertion (307.9 ps) and skew (60.2 ps) miss the plan's goals of 300 and 60 ps; the limits are 350 and
   80 ps.
-- The largest distance from a cell to a cluster is exactly 16.200 um: the rule holds with no margin.
+- The largest distance from a cell to a cluster is exactly 16.200 um: the rule holds with no margin (a cell centred
+  between four grid points is 8.1 + 8.1 um from each).
 - Core chains 5 to 12 now have an even length and deliver their data true at `scan_out`, where release 2.0's
   inverted it (integration notes, section Release 2.1).
-- The spare check's bad cases run in the release's own checks, not in CI, since CI stops before the derivative's
-  placement (about 8 more minutes on a 19-minute CI).
-- No single uninterrupted `make signoff-compact-spare` with the final files was run: the first invocation failed
-  (grid, ir, four-state) and the second resumed from the Vt-swap pass after the fixes.
-- `make views-compact-spare` needs release 1.1's abstract, which a clean checkout builds only through the whole 1.1
-  ECO chain; in the clean-checkout run it was given the abstracts of releases 1.1 and 2.0 from the working build
-  (LEF pin order 0 misses, pins equal to release 2.0's).
+- CI runs the spare check and its bad cases on a small placed block, not on the release's layout; on the layout they
+  run in the release's own checks.
+- `make views-compact-spare` checks the pins against release 1.1's and release 2.0's abstracts, so in a clean
+  checkout it first builds those releases' chains (about 7 hours); in the clean-checkout run the two abstracts were
+  copied from the working build and named old (`make -o`).
 
 ![Final layout of release 2.1](runs/layout.png)
 
 Final layout of release 2.1 (`make compact-spare-picture` on the final database of the compact_spare variant of the
-clean-checkout run, before the Vt-swap pass, which moves no cell): spare cells in red, FFEs in light blue, MLSEs in
+clean-checkout run at 2603139, before the Vt-swap pass, which moves no cell; the run at 43362a6 gave a byte-identical
+picture): spare cells in red, FFEs in light blue, MLSEs in
 dark blue, traceback in green, elastic buffers and deskew at the west edge, LMS engine in pink, AHB bridge and copy
 engine in brown, SRAMs in grey.
 
