@@ -10,7 +10,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
-| 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
+| 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at b907423 (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
 | 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
@@ -41,7 +41,9 @@ exit 0, peak 28.9 GB resident in the detailed route) built the layout, ran `sign
 signoff/kearsarge_rx_compact_spare.toml --record` on the compact_spare_vt layout, which ended **SIGNOFF PASS
 kearsarge_rx-compact_spare: 29 passed** with the locked pending list and no item listed under it, among them the
 goals `die_area_um2` (23,908 um2) and `hold_slack_ns` (+6.4 ps against 5 ps), and passed its 10 own checks, the spare
-check among them. The `--release` run on the release tree is recorded in `runs/release_2_1.rst`. Figures below come
+check among them. `signoff run signoff/kearsarge_rx_compact_spare.toml --release` on the release tree, commit
+b907423, in the same clone, ended **SIGNOFF PASS kearsarge_rx-compact_spare: 30 passed** with the record's 16
+figures equal (10:37 to 10:57, `runs/release_2_1.rst`). Figures below come
 from that run unless the row names another. An earlier clean-checkout run at 2603139 needed two invocations: its
 first ended in SIGNOFF FAIL (grid and ir: the spare gates' supply pins were on no net, since odb connects no pin of a
 `dont_touch` cell) and a failed four-state own check; `spares.tcl` now connects those pins as it makes the cells
