@@ -1068,7 +1068,9 @@ from the core's corner, and ``<n>`` numbers the cells of one type (``spare_1010_
 
 Every input of a spare gate is tied through the cluster's own tie cells, the inputs of NAND2, AOI22, AOI21 and AO22
 high and the rest low, and every gate output is left without a net. Gates and tie cells are ``dont_touch``, so that
-repair and buffer removal leave them, and the tie nets are ``dont_touch`` so that they are never buffered. The flops
+repair and buffer removal leave them, and the tie nets are ``dont_touch`` so that they are never buffered. Each
+cell's supply pins join the block's power and ground nets as the cell is made, before ``dont_touch`` is set: the
+database then refuses any connection to the cell, and ``global_connect`` passes over it without a message. The flops
 have D on the cluster's TIELO net and their clock on the port's net, an ungated branch. They are not ``dont_touch``,
 since the tree builder then stops, and it balances them as sinks. Their scan enable is that of the nearest
 functional flop on the same clock, and the chain stitching takes them into a chain of their own domain by location,
