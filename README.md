@@ -359,8 +359,11 @@ joins CI there), `signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock
 release 1.1, the unit benches of release 1.1 and their mutants, the control bench, the four-state simulation and its
 failing case, the flow through global placement with its checks, `signoff run --early` on the placed database, the
 derivative's floorplan with its outline and utilization check and that check's bad input (`make
-ci-compact-floorplan`, which needs release 1.1's synthesis), and the pin-order check's bad inputs (`make
-lef-pin-order-bad`). CI leaves out the derivative's placement, its scan-chain check (which needs the placed
+ci-compact-floorplan`, which needs release 1.1's synthesis), the pin-order check's bad inputs (`make
+lef-pin-order-bad`), and release 2.1's spare fabric, spare check and its ten bad cases on a small placed block (`make
+spare-check-fixture`, 9 s). On a clean clone of 32a7703 with an empty HOME and 8 of the machine's cores it took
+24.7 minutes (ci-sim 10 passed, ci-layout 2 passed, 0 failed); on a clean clone of 22eb1e2 on 3 cores, beside a
+layout run, 23.4 minutes with the same counts. CI leaves out the derivative's placement, its scan-chain check (which needs the placed
 database), its route and its sign-off, as it leaves out those of releases 1.0 and 1.1. The simulations and the flows
 run as two groups side by side, as shell jobs. On a clean clone of dad724a with an empty HOME and the machine's 15
 cores it took 19.2 minutes (ci-sim 9 passed, ci-layout 2 passed, 0 failed). A first form that ran the groups under
