@@ -142,6 +142,9 @@ include flow/compact_spare/compact_spare.mk
 include flow/compact_spare/spare_check.mk
 include flow/compact_spare/views.mk
 
+# Release 2.2: the metal-only ECO marker_guard on release 2.1
+include eco/marker_guard/marker_guard.mk
+
 # ==============================================================================
 # Own checks seen to fail on a bad input
 
