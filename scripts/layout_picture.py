@@ -8,6 +8,13 @@ import zlib
 def_file, png_file = sys.argv[1], sys.argv[2]
 width_px = 700
 
+# Spares in use, from an ECO's list (optional third argument)
+in_use = set()
+if len(sys.argv) > 3:
+    for line in open(sys.argv[3]):
+        if line.strip() and not line.startswith("#"):
+            in_use.add(line.split()[0])
+
 # Unit colours, by the first level of the instance name
 colours = {
     "u_eb": (230, 159, 0), "u_deskew": (240, 228, 66), "u_ffe": (86, 180, 233), "u_mlse": (0, 114, 178),
@@ -50,7 +57,7 @@ for found in placed:
     column = min(width_px - 1, int((x - die[0]) * scale))
     row = min(height_px - 1, int((die[3] - y) * scale))
     if name.startswith("spare_"):
-        spares.append((row, column))
+        spares.append((row, column, name in in_use))
         continue
     colour = next((value for prefix, value in colours.items() if name.startswith(prefix)), other)
     pixels[row][column] = colour
@@ -61,12 +68,16 @@ for x, y, macro_width, macro_height in macros:
             if 0 <= row < height_px and 0 <= column < width_px:
                 pixels[row][column] = sram
 
-# Spare cells in red, each a 3 x 3 pixel mark
-for row, column in spares:
-    for mark_row in range(row - 1, row + 2):
-        for mark_column in range(column - 1, column + 2):
-            if 0 <= mark_row < height_px and 0 <= mark_column < width_px:
-                pixels[mark_row][mark_column] = (220, 0, 0)
+# Spare cells in red, each a 3 x 3 pixel mark, and those in use in blue, 5 x 5, on top
+for used in (False, True):
+    for row, column, in_list in spares:
+        if in_list != used:
+            continue
+        reach = 2 if used else 1
+        for mark_row in range(row - reach, row + reach + 1):
+            for mark_column in range(column - reach, column + reach + 1):
+                if 0 <= mark_row < height_px and 0 <= mark_column < width_px:
+                    pixels[mark_row][mark_column] = (0, 60, 220) if used else (220, 0, 0)
 
 # Die outline
 for column in range(width_px):
@@ -86,4 +97,4 @@ with open(png_file, "wb") as image:
     image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width_px, height_px, 8, 2, 0, 0, 0)))
     image.write(chunk(b"IDAT", zlib.compress(raw, 9)))
     image.write(chunk(b"IEND", b""))
-print(f"layout picture: {png_file}, {len(macros)} SRAMs")
+print(f"layout picture: {png_file}, {len(macros)} SRAMs, {sum(1 for spare in spares if spare[2])} spares in use")

@@ -111,3 +111,171 @@ $(MARKER_REPAIR)/6_final.odb: $(MARKER_ROUTE)/6_final.odb $(STAMPS)/marker_repai
 	$(DROUTE_LOCK) eco/sticky_lanes/eco_repair.sh $(MARKER_ROUTE) $(MARKER_REPAIR) $(MARKER_REPAIR_LOGS) \
 	  $(MARKER_REPAIR_REPORTS) $(ORFS_MARKER) FLOW_VARIANT=marker_guard_repair
 	$(ORFS_MARKER) FLOW_VARIANT=marker_guard_repair do-6_report
+
+# Hold repair by spare buffers: the endpoints under the margin at SS, TT and FF in both modes on the repaired route,
+# the buffers taken into use in front of them, and the route of their nets, as in the ECO's own route. With no
+# endpoint under the margin the repaired route is carried over as it is.
+MARKER_HOLD = $(FLOW_WORK)/results/asap7/kearsarge_rx/marker_guard_hold
+MARKER_HOLD_LOGS = $(FLOW_WORK)/logs/asap7/kearsarge_rx/marker_guard_hold
+MARKER_HOLD_REPORTS = $(FLOW_WORK)/reports/asap7/kearsarge_rx/marker_guard_hold
+MARKER_HOLD_WORK = $(MARKER_WORK)/hold
+# Release 2.1's hold goal, 5 ps, and half a picosecond for the parasitics of the repair's own wires
+MARKER_HOLD_MARGIN_PS = 5.5
+# What one spare buffer adds at FF with its wires, taken low so that a chain is long enough
+MARKER_HOLD_STAGE_PS = 8
+
+.PHONY: marker-hold marker-final marker-check
+marker-hold: $(MARKER_HOLD)/6_1_fill.odb
+marker-final: $(MARKER_RESULTS)/6_final.gds
+
+$(STAMPS)/marker_hold.sha256: $(MARKER_DIR)/hold_endpoints.tcl $(MARKER_DIR)/hold_fix.tcl $(MARKER_DIR)/marker_guard.mk \
+                              constraints/func.sdc constraints/shift.sdc
+$(STAMPS)/marker_final.sha256: $(SPARE_SETTINGS) flow/final_pre.tcl eco/sticky_lanes/eco_check.tcl
+
+$(MARKER_HOLD)/6_1_fill.odb: $(MARKER_REPAIR)/6_final.odb $(STAMPS)/marker_hold.sha256 $(STAMPS)/marker_route.sha256
+	@mkdir -p $(MARKER_HOLD) $(MARKER_HOLD_WORK)
+	@rm -f $(MARKER_HOLD_WORK)/*.list $(MARKER_HOLD_WORK)/*.log
+	@for corner in SS TT FF; do for mode in func shift; do echo $$corner $$mode; done; done | \
+	  xargs -P 3 -L 1 sh -c 'CORNER=$$0 MODE=$$1 FLOW_HOME=$(FLOW_HOME) DB=$(MARKER_REPAIR)/6_final.odb \
+	    SPEF=$(MARKER_REPAIR)/6_final.spef HOLD_MARGIN_PS=$(MARKER_HOLD_MARGIN_PS) \
+	    HOLD_LIST=$(MARKER_HOLD_WORK)/$$0_$$1.list openroad -no_init -exit $(MARKER_DIR)/hold_endpoints.tcl \
+	    > $(MARKER_HOLD_WORK)/$$0_$$1.log 2>&1 || { echo "hold endpoints at $$0 $$1 failed"; exit 255; }'
+	@grep -h '^HOLD' $(MARKER_HOLD_WORK)/*.log
+	MARKER_HOLD_DB=$(abspath $(MARKER_REPAIR)/6_final.odb) SPARES_IN_USE=$(abspath $(MARKER_ROUTE)/spares_in_use.txt) \
+	  HOLD_LISTS="$(abspath $(wildcard $(MARKER_HOLD_WORK)/*.list))" HOLD_MARGIN_PS=$(MARKER_HOLD_MARGIN_PS) \
+	  HOLD_STAGE_PS=$(MARKER_HOLD_STAGE_PS) $(ORFS_MARKER) FLOW_VARIANT=marker_guard_hold run \
+	  RUN_SCRIPT=$(MARKER_DIR)/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix
+	cp $(MARKER_REPAIR)/6_1_fill.sdc $(MARKER_HOLD)/5_eco_placed.sdc
+	cp $(MARKER_ROUTE)/scan_chains.txt $(MARKER_HOLD)/
+	if [ -s $(MARKER_HOLD)/eco_nets.txt ]; then \
+	  $(DROUTE_LOCK) eco/sticky_lanes/eco_route.sh $(MARKER_HOLD) $(MARKER_HOLD_LOGS) $(MARKER_HOLD_REPORTS) \
+	    $(ORFS_MARKER) FLOW_VARIANT=marker_guard_hold || exit 1; \
+	  python3 eco/sticky_lanes/eco_wires.py $(MARKER_HOLD)/5_eco_routed.def $(MARKER_HOLD)/eco_routed_nets.txt \
+	    $(MARKER_HOLD)/eco_wires.txt || exit 1; \
+	  $(ORFS_MARKER) FLOW_VARIANT=marker_guard_hold run RUN_SCRIPT=eco/sticky_lanes/eco_finish.tcl \
+	    RUN_LOG_NAME_STEM=6_0_eco_finish || exit 1; \
+	  cp $(MARKER_HOLD)/5_eco_placed.sdc $(MARKER_HOLD)/6_1_fill.sdc; \
+	else \
+	  cp $(MARKER_REPAIR)/6_1_fill.odb $(MARKER_REPAIR)/6_1_fill.sdc $(MARKER_HOLD)/; \
+	fi
+
+# The repair rounds of the hold route, where there was one, then the final report, the checks at every corner in
+# both modes and GDS. Sign-off, the own checks and the views read this variant.
+$(MARKER_RESULTS)/6_final.gds: $(MARKER_HOLD)/6_1_fill.odb $(STAMPS)/marker_final.sha256 $(STAMPS)/marker_repair.sha256
+	@mkdir -p $(MARKER_RESULTS)
+	if [ -s $(MARKER_HOLD)/eco_nets.txt ]; then \
+	  $(DROUTE_LOCK) eco/sticky_lanes/eco_repair.sh $(MARKER_HOLD) $(MARKER_RESULTS) \
+	    $(FLOW_WORK)/logs/asap7/kearsarge_rx/marker_guard $(FLOW_WORK)/reports/asap7/kearsarge_rx/marker_guard \
+	    $(ORFS_MARKER) FLOW_VARIANT=marker_guard || exit 1; \
+	else \
+	  cp $(MARKER_HOLD)/6_1_fill.odb $(MARKER_HOLD)/6_1_fill.sdc $(MARKER_RESULTS)/; \
+	fi
+	cp $(MARKER_HOLD)/spares_in_use.txt $(MARKER_HOLD)/scan_chains.txt $(MARKER_RESULTS)/
+	$(ORFS_MARKER) FLOW_VARIANT=marker_guard do-6_report
+	$(MAKE) --no-print-directory marker-check
+	$(ORFS_MARKER) FLOW_VARIANT=marker_guard do-gds
+
+# Hold, signal slew and clock-pin slew at SS, TT and FF in both modes, one session each, as release 1.1's
+marker-check:
+	$(MAKE) --no-print-directory sticky-check STICKY_CHECK_DB=$(MARKER_RESULTS)/6_final.odb \
+	  STICKY_CHECK_SPEF=$(MARKER_RESULTS)/6_final.spef STICKY_CHECK_WORK=$(MARKER_WORK)/check
+
+# ==============================================================================
+# Guard netlist against the specification's rule, from random counts, pops and resets, and on a mutant that must
+# fail. Icarus with the platform's cell models, whose names end in _R.
+MARKER_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v \
+                     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+                     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v \
+                     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MARKER_GUARD_SIM = guard_sim() { \
+  sed 's/_ASAP7_75t_L/_ASAP7_75t_R/g' $$1 > $$2/guard.v; \
+  iverilog -g2012 -o $$2/bench.vvp -s guard_netlist_tb $(MARKER_DIR)/guard_netlist_tb.v $$2/guard.v \
+    $(MARKER_CELL_MODELS) > $$2/build.log 2>&1 || { echo "guard bench did not build ($$2/build.log)"; return 2; }; \
+  timeout 60 vvp -n $$2/bench.vvp > $$2/run.log 2>&1; \
+  case "$$(grep '^BENCH ' $$2/run.log | tail -1)" in \
+    "BENCH PASS") return 0;; "BENCH FAIL"*) return 1;; *) echo "guard bench: no verdict ($$2/run.log)"; return 2;; \
+  esac; }
+
+.PHONY: marker-guard-bench marker-guard-bench-bad
+marker-guard-bench: marker-guard-netlist
+	@mkdir -p $(MARKER_WORK)/guard_bench
+	@$(MARKER_GUARD_SIM); guard_sim $(MARKER_DIR)/guard_netlist.v $(MARKER_WORK)/guard_bench; status=$$?; \
+	grep '^FAIL\|^BENCH' $(MARKER_WORK)/guard_bench/run.log | head -5; exit $$status
+
+# The second carry taken uninverted into the sum of bit 1
+marker-guard-bench-bad:
+	@mkdir -p $(MARKER_WORK)/guard_bench_bad
+	@sed 's/\.B(carry1_n), \.Y(sum1_n)/.B(carry1), .Y(sum1_n)/' $(MARKER_DIR)/guard_netlist.v \
+	  > $(MARKER_WORK)/guard_bench_bad/mutant.v
+	@if cmp -s $(MARKER_DIR)/guard_netlist.v $(MARKER_WORK)/guard_bench_bad/mutant.v; then \
+	  echo "the mutant does not change the guard netlist"; exit 1; fi
+	@$(MARKER_GUARD_SIM); guard_sim $(MARKER_WORK)/guard_bench_bad/mutant.v $(MARKER_WORK)/guard_bench_bad; \
+	case $$? in \
+	  1) grep -m 1 '^FAIL' $(MARKER_WORK)/guard_bench_bad/run.log; \
+	     echo "the guard bench failed on the mutant, as it must";; \
+	  0) echo "the guard bench passed a mutant"; exit 1;; \
+	  *) exit 1;; \
+	esac
+
+# ==============================================================================
+# Own checks on release 2.2's layout, with its chain list and the spares in use. The four-state netlist leaves out
+# only the free spares; the chains, the SLVT share, the utilization and the clock sinks count every spare.
+
+MARKER_OWN = OWN_DB=$(MARKER_RESULTS)/6_final.odb OWN_SPEF=$(MARKER_RESULTS)/6_final.spef \
+             OWN_CHAINS=$(MARKER_RESULTS)/scan_chains.txt OWN_WORK=build/own_checks_marker_guard
+
+.PHONY: marker-fourstate check-floorplan-marker-guard own-signoff-marker-guard own-checks-bad-marker-guard
+# No control output unknown after reset in the patched RTL, with four-state values
+marker-fourstate: $(MARKER_SRC)/.applied
+	mkdir -p $(MARKER_WORK)/fourstate_rtl
+	iverilog -g2012 -o $(MARKER_WORK)/fourstate_rtl/fourstate.vvp -s fourstate_tb $(MARKER_SRC)/tb/fourstate_tb.v \
+	  $(MARKER_RTL) $(MARKER_SRC)/tb/models/*.v
+	vvp -n $(MARKER_WORK)/fourstate_rtl/fourstate.vvp > $(MARKER_WORK)/fourstate_rtl/fourstate.log 2>&1 || true
+	@cat $(MARKER_WORK)/fourstate_rtl/fourstate.log
+	@grep -q '^FOURSTATE PASS' $(MARKER_WORK)/fourstate_rtl/fourstate.log
+
+# Utilization and chains of release 2.1's floorplan check, on release 2.2's final layout, whose cells are 2.1's
+check-floorplan-marker-guard: $(MARKER_RESULTS)/6_final.gds
+	$(SPARE_FLOORPLAN) FLOORPLAN_DB=$(SPARE)/2_floorplan.odb SPARES_DB=$(MARKER_RESULTS)/6_final.odb \
+	  PLACED_DB=$(SPARE)/3_3_place_gp.odb FLOW_SETTINGS=$(SPARE_DIR)/config.mk $(CHECK_FLOORPLAN)
+
+MARKER_OWN_CHECKS = gray-report clock-report vt-report scan-sim marker-fourstate marker-fourstate-netlist \
+                    check-floorplan-marker-guard marker-spare-check mask-list
+MARKER_OWN_BAD = marker-spare-check-bad marker-fourstate-netlist-bad mask-list-bad marker-guard-bench-bad \
+                 marker-bench-released marker-unit-bench-released
+
+own-signoff-marker-guard:
+	@passed=0; failed=0; \
+	for target in $(MARKER_OWN_CHECKS) $(MARKER_OWN_BAD); do \
+	  echo "=== $$target (marker_guard)"; \
+	  if $(MAKE) --no-print-directory $$target $(MARKER_OWN); then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$target FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ==============================================================================
+# Release 2.2 from a clean checkout: release 2.1's stages, the ECO, its sign-off (figures written to
+# runs/signoff.csv) and its own checks. Every part runs, and the target fails if any fails.
+
+.PHONY: signoff-marker-guard
+signoff-marker-guard: marker-final marker-src
+	@status=0; \
+	signoff run signoff/kearsarge_rx_marker_guard.toml -j $(SIGNOFF_CORES) --record || status=1; \
+	$(MAKE) --no-print-directory own-signoff-marker-guard || status=1; \
+	exit $$status
+
+include $(MARKER_DIR)/views.mk
+
+# The layout picture, spare cells in red and those in use in blue
+.PHONY: marker-picture
+marker-picture: $(MARKER_RESULTS)/6_final.gds
+	@mkdir -p $(MARKER_WORK)
+	echo 'read_db $(MARKER_RESULTS)/6_final.odb' > $(MARKER_WORK)/picture.tcl
+	echo 'write_def $(MARKER_WORK)/picture.def' >> $(MARKER_WORK)/picture.tcl
+	openroad -no_init -exit $(MARKER_WORK)/picture.tcl
+	python3 scripts/layout_picture.py $(MARKER_WORK)/picture.def $(MARKER_WORK)/layout.png $(MARKER_RESULTS)/spares_in_use.txt
+
+# Main bench and the unit bench of lane_deskew
+include $(MARKER_DIR)/bench.mk
+include $(MARKER_DIR)/unit.mk
