@@ -162,19 +162,24 @@ fourstate-bad:
 
 SIGNOFF_CI = signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 SIGNOFF_CI_STICKY = signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock,design,bench --out build/signoff/ci_sticky
+SIGNOFF_CI_MARKER = signoff run signoff/kearsarge_rx_marker_guard.toml --only lock,design,bench --out build/signoff/ci_marker
 
-.PHONY: ci ci-signoff ci-signoff-sticky ci-sim ci-layout
+.PHONY: ci ci-signoff ci-signoff-sticky ci-signoff-marker ci-sim ci-layout
 ci-signoff:
 	$(SIGNOFF_CI)
 
 ci-signoff-sticky: sticky-src
 	$(SIGNOFF_CI_STICKY)
 
+ci-signoff-marker: marker-src
+	$(SIGNOFF_CI_MARKER)
+
 # Two groups side by side, the sources and simulations, and the flows; the patched copy that both read is made first.
 # They run as two shell jobs, not under make -j, whose job slots would reach the flow's own make and run its stage
 # goals out of order.
 CI_SIM = ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
-         check-logs-bad lef-pin-order-bad spare-check-fixture
+         check-logs-bad lef-pin-order-bad spare-check-fixture ci-signoff-marker marker-unit-bench marker-unit-bench-bad \
+         marker-unit-bench-released marker-guard-bench marker-guard-bench-bad marker-spare-check-fixture mask-list-fixture
 CI_LAYOUT = ci-flow ci-compact-floorplan
 
 ci: sticky-src
@@ -291,11 +296,12 @@ own-checks-bad:
 	test $$failed -eq 0
 
 # ==============================================================================
-# Full sign-off of the four releases: every stage to GDS of release 1.0, of the ECO sticky_lanes (release 1.1), of
-# the derivative compact (release 2.0) and of its spare-cell fabric (release 2.1), the signoff command on every check
-# of each configuration (their figures written to runs/signoff.csv), and the own checks on each layout. Every part
-# runs, and the target fails if any fails. signoff-1.x stops after the first two releases; signoff-compact and
-# signoff-compact-spare build and judge one derivative each.
+# Full sign-off of the five releases: every stage to GDS of release 1.0, of the ECO sticky_lanes (release 1.1), of
+# the derivative compact (release 2.0), of its spare-cell fabric (release 2.1) and of the metal-only ECO marker_guard
+# (release 2.2), the signoff command on every check of each configuration (their figures written to
+# runs/signoff.csv), and the own checks on each layout. Every part runs, and the target fails if any fails.
+# signoff-1.x stops after the first two releases; signoff-compact, signoff-compact-spare and signoff-marker-guard
+# build and judge one derivative release each.
 
 SIGNOFF_CORES ?= 8
 
@@ -305,6 +311,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-1.x || status=1; \
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	$(MAKE) --no-print-directory signoff-compact-spare || status=1; \
+	$(MAKE) --no-print-directory signoff-marker-guard || status=1; \
 	exit $$status
 
 signoff-1.x: eco-vt eco-sticky-lanes sticky-src

@@ -48,9 +48,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# Set before the route (ECO record, section Bounds): the 120 nets that the patch touches (72 new, 16 scan-output nets
-# of the used flops, 20 tie nets, 12 nets of release 2.1 that the guard reads), 24 for hold repair (up to eight spare
-# buffers or inverter pairs, three nets each) and 120 for the nets that the repair rounds release
+# Set before the route (run record ECO marker_guard, section Bounds): the 120 nets that the patch touches (72 new, 16
+# scan-output nets of the used flops, 20 tie nets, 12 nets of release 2.1 that the guard reads), 24 for hold repair
+# (up to eight spare buffers or inverter pairs, three nets each) and 120 for the nets that the repair rounds release
 [[goal]]
 figure = "nets_rerouted"
 max = 264

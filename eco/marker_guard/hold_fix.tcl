@@ -17,9 +17,16 @@ proc note {text} {
     puts $::record $text
 }
 
-# Worst slack of each endpoint over the corners and modes
+# Worst slack of each endpoint over the corners and modes, from one list a corner and mode
+set lists [split [string trim $::env(HOLD_LISTS)]]
+if {[llength $lists] != 6} {
+    error "expected six hold lists (SS, TT and FF in both modes), got [llength $lists]: $lists"
+}
 set worst [dict create]
-foreach list [split $::env(HOLD_LISTS)] {
+foreach list $lists {
+    if {![file exists $list]} {
+        error "hold list $list was not written"
+    }
     set in [open $list]
     while {[gets $in line] >= 0} {
         if {[llength $line] != 5} {

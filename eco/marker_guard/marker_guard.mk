@@ -128,8 +128,11 @@ MARKER_HOLD_STAGE_PS = 8
 marker-hold: $(MARKER_HOLD)/6_1_fill.odb
 marker-final: $(MARKER_RESULTS)/6_final.gds
 
-$(STAMPS)/marker_hold.sha256: $(MARKER_DIR)/hold_endpoints.tcl $(MARKER_DIR)/hold_fix.tcl $(MARKER_DIR)/marker_guard.mk \
-                              constraints/func.sdc constraints/shift.sdc
+$(STAMPS)/marker_hold.sha256: $(MARKER_DIR)/hold_endpoints.tcl $(MARKER_DIR)/hold_fix.tcl constraints/func.sdc \
+                              constraints/shift.sdc FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo 'margin $(MARKER_HOLD_MARGIN_PS) stage $(MARKER_HOLD_STAGE_PS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 $(STAMPS)/marker_final.sha256: $(SPARE_SETTINGS) flow/final_pre.tcl eco/sticky_lanes/eco_check.tcl
 
 $(MARKER_HOLD)/6_1_fill.odb: $(MARKER_REPAIR)/6_final.odb $(STAMPS)/marker_hold.sha256 $(STAMPS)/marker_route.sha256
@@ -142,7 +145,8 @@ $(MARKER_HOLD)/6_1_fill.odb: $(MARKER_REPAIR)/6_final.odb $(STAMPS)/marker_hold.
 	    > $(MARKER_HOLD_WORK)/$$0_$$1.log 2>&1 || { echo "hold endpoints at $$0 $$1 failed"; exit 255; }'
 	@grep -h '^HOLD' $(MARKER_HOLD_WORK)/*.log
 	MARKER_HOLD_DB=$(abspath $(MARKER_REPAIR)/6_final.odb) SPARES_IN_USE=$(abspath $(MARKER_ROUTE)/spares_in_use.txt) \
-	  HOLD_LISTS="$(abspath $(wildcard $(MARKER_HOLD_WORK)/*.list))" HOLD_MARGIN_PS=$(MARKER_HOLD_MARGIN_PS) \
+	  HOLD_LISTS="$(foreach corner,SS TT FF,$(foreach mode,func shift,$(abspath $(MARKER_HOLD_WORK))/$(corner)_$(mode).list))" \
+	  HOLD_MARGIN_PS=$(MARKER_HOLD_MARGIN_PS) \
 	  HOLD_STAGE_PS=$(MARKER_HOLD_STAGE_PS) $(ORFS_MARKER) FLOW_VARIANT=marker_guard_hold run \
 	  RUN_SCRIPT=$(MARKER_DIR)/hold_fix.tcl RUN_LOG_NAME_STEM=6_0_hold_fix
 	cp $(MARKER_REPAIR)/6_1_fill.sdc $(MARKER_HOLD)/5_eco_placed.sdc
@@ -259,13 +263,11 @@ own-signoff-marker-guard:
 # runs/signoff.csv) and its own checks. Every part runs, and the target fails if any fails.
 
 .PHONY: signoff-marker-guard
-signoff-marker-guard: marker-final marker-src
+signoff-marker-guard: marker-synth marker-final marker-src
 	@status=0; \
 	signoff run signoff/kearsarge_rx_marker_guard.toml -j $(SIGNOFF_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory own-signoff-marker-guard || status=1; \
 	exit $$status
-
-include $(MARKER_DIR)/views.mk
 
 # The layout picture, spare cells in red and those in use in blue
 .PHONY: marker-picture
@@ -276,6 +278,9 @@ marker-picture: $(MARKER_RESULTS)/6_final.gds
 	openroad -no_init -exit $(MARKER_WORK)/picture.tcl
 	python3 scripts/layout_picture.py $(MARKER_WORK)/picture.def $(MARKER_WORK)/layout.png $(MARKER_RESULTS)/spares_in_use.txt
 
-# Main bench and the unit bench of lane_deskew
+# Benches, the spare check and four-state netlist, the mask list and the views
 include $(MARKER_DIR)/bench.mk
 include $(MARKER_DIR)/unit.mk
+include $(MARKER_DIR)/spare_check.mk
+include $(MARKER_DIR)/mask_list.mk
+include $(MARKER_DIR)/views.mk

@@ -1,0 +1,214 @@
+ECO marker_guard
+================
+
+Release 2.2 lets a lane's marker detector match only once its history holds 15 symbols popped since its last reset,
+so that a marker beginning with level-0 symbols can't lock early after a core or lane reset. It is a metal-only ECO on
+release 2.1's signed-off final database (``compact_spare_vt``): the guard of each lane is made of spare cells of the
+fabric, which keep their masters and places, and only the touched nets are routed, every other wire held.
+``make marker-final`` runs the stage from ``eco/marker_guard/``. The figures below come from the stage at commit
+fee47cd (patch, route and repair) and at the commit after it (hold stage and final report) in the working build,
+whose release 2.1 databases are those of the clean-checkout run of release 2.1 (run record Spare cells, section Whole
+run with the final files).
+
+Join point
+----------
+
+The match register's next state has a set term, in which the pop term (``~pop`` into the OR4 ``_1832_``) meets the
+32-bit compare, and a hold term gated by the clear term (the OR3 ``_1834_`` of the lane's reset, ``locked`` and
+``flush``). The guard can join either. The two forms differ in the state with ``matched`` high and the count below
+15, and equivalence compares each register's next state, so the point was chosen first and the RTL patch written in
+that form. ``make marker-join-point`` read the setup slack at SS on release 2.1's routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Match register D (ps)
+     - Pop term, ``_1832_/A`` (ps)
+     - Clear term, worst load of ``_1834_`` (ps)
+   * - 0
+     - 382.6
+     - 558.7
+     - 532.6
+   * - 1
+     - 347.4
+     - 549.0
+     - 533.3
+   * - 2
+     - 360.2
+     - 495.9
+     - 522.8
+   * - 3
+     - 278.7
+     - 465.2
+     - 462.3
+
+The worst pop term has 465.2 ps against 462.3 ps for the clear term, so the guard joins at the pop term and the RTL
+patch gates the set term (``pop & history_full & (history_next == marker)``). Either point has room for the two or
+three spare gates and their wires, about 60 to 80 ps at SS.
+
+Guard netlist
+-------------
+
+``guard_netlist.py`` writes the guard of one lane in the fabric's types, chosen so that one lane fits in two
+clusters and no tie net changes polarity: where a NOR2 or an OR2 is needed beyond the two clusters' NOR2 cells, an
+AOI21, AOI22 or AO22 takes it with its second inputs left on the cluster's high tie.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - A lane
+     - In all
+   * - SDFHx1 (the count)
+     - 4
+     - 16
+   * - NOR2x1
+     - 4
+     - 16
+   * - NAND2x1
+     - 3
+     - 12
+   * - INVx2
+     - 3
+     - 12
+   * - XNOR2x1
+     - 2
+     - 8
+   * - AO22x1
+     - 2
+     - 8
+   * - AOI21x1
+     - 2
+     - 8
+   * - AOI22x1
+     - 2
+     - 8
+
+``make marker-guard-bench`` runs the netlist against the rule for 20,000 cycles of random pops and resets (BENCH
+PASS), and ``make marker-guard-bench-bad`` fails on a mutant with one carry taken uninverted (first miss in cycle 1).
+Sign-off's ``equiv`` on the patched database, before the route, proved it against the resynthesis (6 of 6 items),
+and ``frozen`` passed 6 of 6 (ports, pins, pin order, outline, clock tree, base layers).
+
+Patch
+-----
+
+The match logic of all four lanes sits together near the AHB bridge, at x = 30 to 40 um and y = 114 to 121 um, so
+the four guards draw on the same clusters. ``guard_patch.tcl`` takes, cell by cell and lane by lane in turn, the free
+spare of each type nearest the centroid of the pins that the cell connects, then repeats the choice with every other
+cell placed until nothing moves (24, 19, 2, 1 and 0 cells moved in five passes). Only core_clk flops are offered to
+the count. 88 spares are in use, from 11 clusters (710_389, 710_449, 1010_449, 410_449, 1010_389, 410_389, 110_389,
+58_427, 110_449, 410_329, 110_329), the farthest 17.1 um from the centroid of its pins. The used flops keep their
+clock, scan enable, scan input and scan output, and their scan-output nets feed the guard, so the 13 chains keep their
+order and length.
+
+The patch touched 120 nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nets
+     - Count
+   * - New, the guard's own
+     - 72
+   * - Scan-output nets of the used flops, which the guard taps
+     - 16
+   * - Tie nets of the used clusters
+     - 20
+   * - Reset nets of the lanes (``eb_read_rst`` and a buffered copy)
+     - 4
+   * - Pop-term nets, which lose the ``_1832_/A`` load
+     - 4
+   * - Enable nets of the history clock gates, which the count reads
+     - 4
+
+Bounds
+------
+
+The ``nets_rerouted`` ceiling of the sign-off configuration was set at 264 before the route: the 120 touched nets,
+24 for hold repair (up to eight spare buffers or inverter pairs, three nets each) and 120 for nets that the repair
+rounds release. ``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved`` are held at 0.
+
+Route
+-----
+
+``eco/sticky_lanes/eco_route.sh``, release 1.1's scratch-session route, routed the 120 nets with 85,395 nets held
+as special wires (1,454,319 shapes). Global route gave 1,959 um, and the detailed route ended clean in the first try,
+with 193, 8, 1 and 0 violations in its passes. No pin stopped the router (DRT-1231) and no held net was released. The
+stage, with its final report, took 14 min 23 s and 8.4 GB.
+
+Repair of the route
+-------------------
+
+The router's checker over the ECO's area (4.6 to 60.0 um by 17.5 to 126.7 um) found violations between the ECO's
+wires and held ones, which the repair rounds cleared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Corner spacing
+     - Other
+     - Nets routed again
+   * - 1
+     - 20
+     - 3
+     - 1
+   * - 2
+     - 3
+     - 3
+     - 2
+   * - 3
+     - 4
+     - 0
+     - 0
+   * - 4
+     - 0
+     - 0
+     - 0
+
+18 nets were routed again over the rounds, 17 of them the ECO's own and one held net of release 2.1
+(``u_deskew1/_0993_``). The checker's other findings in the area, 286 between held wires and 4 of one net against
+itself, are release 2.1's and are judged by sign-off's routing and DRC checks. The repair with its final report took
+25 min 15 s and 15.4 GB.
+
+Hold
+----
+
+``hold_endpoints.tcl`` listed the endpoints under 5.5 ps at SS, TT and FF in both modes on the repaired layout. No
+endpoint timed from a register was under the margin at any corner, so ``hold_fix.tcl`` took no spare buffer and the
+repaired layout went on as it was. At FF in shift mode three endpoints read under the margin on paths from the scan
+inputs, 3.09, 4.10 and 4.89 ps, the chain heads of release 2.1, whose budgets this session reads short (run record
+Spare cells, section Hold and slew after routing). They are left to sign-off.
+
+Corner checks
+-------------
+
+``make marker-check`` on the final layout, one session a corner and mode, with ``scan_en`` free in shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Hold func (ps)
+     - Hold shift (ps)
+     - Worst slew (ps)
+     - Clock-pin slew (ps)
+   * - SS
+     - 9.49
+     - 9.49
+     - 258.7
+     - 42.9
+   * - TT
+     - 8.94
+     - 10.69
+     - 250.0
+     - 39.2
+   * - FF
+     - 6.39
+     - 3.09
+     - 262.1
+     - 39.1
+
+Every figure equals release 2.1's. The final report gives +50.88 ps of setup at SS (release 2.1 +51.20 ps). The
+final stage took 11 min 2 s.

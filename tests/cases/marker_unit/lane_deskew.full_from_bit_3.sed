@@ -1,0 +1,2 @@
+# the history counts as full once bit 3 of the count is set, after 8 pops
+s/(popped == 4'd15)/popped[3]/
