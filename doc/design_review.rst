@@ -333,3 +333,89 @@ they are placed before the legaliser's padding would act; the cluster has 18 cel
 inputs leaves out a spare flop's clock, scan enable and scan input; and the spare check takes a list of the spares in
 use (``tests/cases/spares_in_use_empty.txt`` for release 2.1), so that it can judge a later change's layout.
 
+Release 2.2, metal-only ECO marker_guard
+----------------------------------------
+
+The metal-only ECO had a review of its own. A reader given the requirements and the whole plan with its section on
+the ECO read the deskew lane's RTL, the route record of release 1.1's ECO, the release 2.1 flow and own checks, and
+the sign-off tool's rules on benches and frozen items. The specification has been changed for every finding (section
+Metal-only ECO marker_guard).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - A global route opened incrementally and one detailed route on the release 2.1 database put the whole die
+       through the router's first pass, as the fourth trial of release 1.1's ECO did (run record ECO sticky_lanes,
+       section Trials). That trial met 890 violations in 30% of the die at 27 GB and stopped with DRT-1231 on an
+       untouched flop. Neighbouring and clock wires move and count in ``nets_rerouted``, and release 2.1 has only
+       1.4 ps of FF hold above its 5 ps goal.
+     - serious
+     - Only the touched nets are routed, with every other wire held, by release 1.1's scratch-session method and
+       its checker-driven repair rounds. A DRT-1231 stop on an untouched net releases that net as well. The ceiling
+       of ``nets_rerouted`` (264) is set before the route from the 120 touched nets, 24 hold-fix nets and a stated
+       allowance of 120 for the repair rounds.
+     - the ECO's route record (run record ECO marker_guard, sections Route and Repair of the route: 120 nets
+       touched, 85,395 held, one held net released by the repair), and sign-off's ``nets_rerouted`` (121) and
+       ``hold_slack_ns`` (+6.39 ps, as release 2.1)
+   * - G2
+     - Release 2.1's four-state netlist removes every instance named ``spare_*`` and puts each spare flop's loads on
+       its scan input, so the used spares of the guard vanish and the match register's pop term is left undriven or
+       fed by the chain.
+     - serious
+     - Release 2.2 has its own step (``eco/marker_guard/without_free_spares.tcl``), which reads the list of spares
+       in use, removes only the free spares and keeps the tie nets that still drive constant inputs.
+     - ``make marker-fourstate-netlist`` on release 2.2 (passed), and its bad case ``make
+       marker-fourstate-netlist-bad``, which removes a used spare and fails on unknown control outputs
+   * - G3
+     - Release 2.1's spare check fails on any real use of the fabric. Its distance rule counts only complete
+       clusters and holds with almost no margin, so taking eight west-column clusters for 16 flops leaves cells about
+       24 um from a complete one. A rule that every input of a used spare leaves its tie would fail as well, since a
+       used AOI22 acting as an AOI21 keeps one input on its tie.
+     - serious
+     - The per-cell rules stay failures for free spares. A listed spare fails only when an input that the ECO uses
+       is still on a tie or its output drives nothing, and a spare in use that is not listed fails. The distance
+       rule becomes figures of what is left: free cells by type and clock, and the largest distance to a free flop,
+       NAND2 and BUFx2.
+     - ``make marker-spare-check`` on release 2.2 with the ECO's in-use list (passed, 88 in use), ``make
+       marker-spare-check-bad`` (seven bad cases of its own and five of release 2.1's, each failing on its own miss),
+       and ``make marker-spare-check-fixture`` in CI
+   * - G4
+     - The proving case has no room. The main bench already has the twelve runs that sign-off allows, the control
+       bench is neither gate-simulated nor mutated, and every run uses the default marker, under which the guard
+       does nothing.
+     - serious
+     - The case is a phase at the end of the main bench's ``core_reset`` run in the release 2.2 bench patch. After
+       a core reset, and again after a lane reset, it applies a marker that begins with level-0 symbols while a lane
+       has popped fewer than 15 symbols, and checks that no lane matches before 16 real symbols and that lock comes
+       at the right alignment.
+     - the phase, which fails on release 2.1's RTL (``make marker-bench-released``), sign-off's ``bench`` (20 of
+       20), ``gatesim`` (24 of 24) and ``mutants`` on release 2.2, and the unit bench ``make marker-unit-bench`` with
+       its 19 mutants (``make marker-unit-bench-bad``, every one caught) in CI
+   * - G5
+     - Equivalence fails if the RTL and the ECO join the guard at different points. An RTL that gates the set term
+       and an ECO that gates the clear term agree from reset, but they differ in the state with ``matched`` high and
+       the count below 15, and equivalence compares each register's next state.
+     - serious
+     - The join point is chosen first from release 2.1's routed timing at SS, and the RTL patch is written in that
+       form. The worst pop term has 465.2 ps and the worst clear term 462.3 ps, so the guard joins at the pop term
+       and the RTL patch gates the set term.
+     - ``make marker-join-point``, and sign-off's ``equiv`` (6 of 6) and ``rtl`` (7 of 7) on release 2.2
+
+The reader's lesser points are also in the specification:
+
+- The history also clears on the lane's own reset, so the count clears there too.
+- odb connects no pin of a ``dont_touch`` cell, so the reconnection lifts ``dont_touch`` on the used spares and sets
+  it again.
+- The result is the variant's ``6_1_fill.odb``, which the flow's report and GDS steps read.
+- A DRT-1231 stop on an untouched net is handled by releasing that net as well.
+
+The reading found the functional rule sound. Fifteen pops fill the history, and the first match can come on the
+16th. A marker whose first symbol is not level 0 (the default among them) can't match earlier in release 2.1 either,
+since the oldest level of the history is still the reset's 0 until then.

@@ -560,3 +560,58 @@ The chains hold 11,620 flops (11,442 in release 2.0), and the chain list is
 ``build/flow/results/asap7/kearsarge_rx/compact_spare_vt/scan_chains.txt``. The spare flops' clock pins cost
 212.8 uW at SS (clock-pin internal power 173.6 uW, 82.1 fF of clock pins switched at 34.6 uW, leakage 4.5 uW) (an estimate from the Liberty tables, ``scripts/spare_power.tcl``), for the life of the part.
 
+Release 2.2, metal-only ECO marker_guard
+----------------------------------------
+
+Release 2.2 replaces release 2.1 as the database for tape-out of the compact die. It is a metal-only revision of
+release 2.1 that adds a guard to each lane's marker detector (Kearsarge-RX specification, section Metal-only ECO
+marker_guard). The guard is made of the fabric's spare cells, so every cell keeps its master and place and only metal
+and via layers change. The ports, pins, pin order, abstract, outline, base layers, SRAM places, power grid, clocks,
+modes and port timing are those of release 2.1, so the sections above hold for it. ``make views-marker-guard`` builds
+its views in ``build/views_marker_guard`` from the final database of the marker_guard variant, and checks that the
+abstract's pins equal release 2.1's in name, direction, layer, shape, edge and order. What differs from release 2.1 in
+the views is the netlist's connections, the parasitics and the timing that follows from them.
+
+The guard takes 88 spares, 72 gates and 16 flops on ``core_clk``, from 11 clusters near the four lanes' match logic.
+The hold repair takes any spare buffers that it needs from the same fabric, and the list of spares in use is
+``build/flow/results/asap7/kearsarge_rx/marker_guard/spares_in_use.txt``. A later metal-only change uses what is
+left, which the spare check of release 2.2 reports by type and clock. Release 2.2 is judged against release 2.1's
+hold goal, 5 ps or more in both modes at every corner, so that such a change can spend it.
+
+Firmware for release 2.2 may use any training marker. Up to release 2.1 a lane could match on fewer than 16 received
+symbols after a core or lane reset, so the marker's first symbol should have a level other than 0 (Kearsarge-RX
+interface, section Commands). From release 2.2 a lane matches only once it has popped 15 symbols since its last
+reset, and the restriction is lifted. A marker whose first symbol is not level 0, the default among them, locks in
+exactly the same symbol as in release 2.1, and the bring-up and recovery sequences are unchanged. Firmware that must
+also run on release 2.1 or earlier keeps the restriction.
+
+The guard's 16 flops are spare flops of release 2.1, four in each lane. Each keeps its clock, scan enable, scan input
+and scan output, and only its D is wired anew, so the 13 chains keep the order, lengths and polarity at ``scan_out``
+of release 2.1 (table Clock sinks and chains of release 2.1), and the clock tree is release 2.1's. The chain list is
+a copy of release 2.1's, ``build/flow/results/asap7/kearsarge_rx/marker_guard/scan_chains.txt``.
+
+The masks that change are found by the mask list step (``make mask-list``), which compares the GDS of releases 2.1 and
+2.2 layer by layer and fails if any layer below M1 differs. The masks that differ from release 2.1 are listed below.
+
+.. list-table:: Layers of release 2.2 against release 2.1 (``make mask-list``, working build, layout of commit 2c75181)
+   :header-rows: 1
+
+   * - Layers
+     - GDS layer/datatype
+     - Against release 2.1
+   * - well, fin, Gate, GCut, Active, Nselect, Pselect, LIG, LISD, V0, SDT, SLVT, LVT (drawing and pins)
+     - 1 to 18, 88, 97, 98
+     - equal
+   * - M1, V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6, M7 (drawing)
+     - 19/0, 21/0, 20/0, 25/0, 30/0, 35/0, 40/0, 45/0, 50/0, 55/0, 60/0, 65/0, 70/0
+     - differ: new masks
+   * - pins and labels on M1, M2, M4, M5, M8 and M9; V7, M8, V8, M9 (drawing)
+     - 75/0, 80/0, 85/0, 90/0 and their pin and label datatypes
+     - equal
+   * - BOUNDARY, DIEAREA
+     - 100/0, 235/0
+     - equal
+
+The 13 drawn layers from M1 to M7 need new masks. Signals are routed from M2 up, and M1 changes where new wires reach
+the cells' pins through V1. No mask below M1 and none above M7 changes, so the base layers, the M8 and M9 supply straps
+and the pins are release 2.1's.

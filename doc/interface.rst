@@ -275,10 +275,16 @@ Commands
 --------
 
 A write to ``APPLY`` sends the hclk copy of ``CONFIG`` and ``MARKER`` to the core. The marker takes effect in the next
-search. The detector's history of levels reads as level 0 after a core reset, so a marker that begins with level-0
-symbols could match before 16 symbols have arrived: its first symbol should have a level other than 0, as the default
-marker has. ``lms_enable`` and ``mu`` take effect at the next segment boundary of the LMS (see the specification, section
+search. ``lms_enable`` and ``mu`` take effect at the next segment boundary of the LMS (see the specification, section
 LMS), and ``STATUS.lms_pending`` is high until then.
+
+Up to release 2.1 the detector's history of levels reads as level 0 after a core reset or a reset of the lane, so a
+marker that begins with level-0 symbols could match before 16 symbols have arrived. In those releases the marker's
+first symbol should have a level other than 0, as the default marker has. Release 2.2 lifts this restriction, and
+firmware may apply any marker. In release 2.2 a lane matches only once it has popped 15 symbols since its last core or
+lane reset, so every match compares 16 symbols that the lane has received, and the first match can come on the 16th
+pop. A marker whose first symbol is not level 0 matches in exactly the same symbol as in release 2.1 (see the
+specification, section Metal-only ECO marker_guard).
 
 A write to ``LOAD`` starts a kernel-set copy of the given profile into each lane of the mask, in lane order. If the copy
 engine is still busy with an earlier load, the transfer waits (``hreadyout`` low) until the engine takes it. A lane's

@@ -9,8 +9,10 @@ lanes. The four lanes leave bonded, one 2-bit symbol per lane, as an 8-bit group
 
 This document is the specification that the RTL, the reference model (``model/kearsarge_model.py``) and the testbench
 are built from. It describes release 1.1, which differs from release 1.0 only in the loss-of-lock status (section
-Changes in release 1.1). The register map and the behaviour seen at the ports are in the interface document. Sizes and
-margins are derived in the sections from Sizing to Throughput.
+Changes in release 1.1). Releases 2.0 and 2.1 carry that function in a smaller die (sections Derivative compact and
+Spare cells), and release 2.2 changes only when a lane's marker detector may match (section Metal-only ECO
+marker_guard). The register map and the behaviour seen at the ports are in the interface document. Sizes and margins
+are derived in the sections from Sizing to Throughput.
 
 Data flow
 ---------
@@ -96,12 +98,13 @@ The elastic buffer is read whenever it holds a word and the lane's deskew FIFO h
 holds 24 symbols.
 
 In *search*, every lane pops its FIFO on every cycle that it holds a symbol and compares the levels of its last 16
-popped symbols with the marker. A lane that matches stops popping, so the symbol after the marker waits at the head of
-its FIFO. When all four lanes have matched, the block is *locked* and the next cycle can be the first advance. If a
-lane that has matched runs out of room (its elastic buffer holds a word that its FIFO can't take) before the others
-match, every lane returns to search and drops its match. Lanes whose markers arrive within plus or minus 8 symbols of
-their mean lock, so two lanes may be 16 symbols apart. Those 16 symbols, plus the arrival of words two symbols at a
-time, fit in 24.
+popped symbols with the marker. From release 2.2 a lane matches only once its history holds 15 symbols popped since it
+was last reset, so the first match can come on the 16th pop (section Metal-only ECO marker_guard). A lane that matches
+stops popping, so the symbol after the marker waits at the head of its FIFO. When all four lanes have matched, the block
+is *locked* and the next cycle can be the first advance. If a lane that has matched runs out of room (its elastic buffer
+holds a word that its FIFO can't take) before the others match, every lane returns to search and drops its match. Lanes
+whose markers arrive within plus or minus 8 symbols of their mean lock, so two lanes may be 16 symbols apart. Those 16
+symbols, plus the arrival of words two symbols at a time, fit in 24.
 
 While locked, ``advance`` is high in a cycle exactly when all four FIFOs hold a symbol. ``advance`` is a register, so
 that it can enable the clock gates of the lane pipelines: it is computed one cycle ahead from the FIFO counts. Each
@@ -1192,3 +1195,204 @@ Release 2.1 has its own sign-off configuration, ``signoff/kearsarge_rx_compact_s
 floorplan. Its detailed route took 58 minutes at 12 threads and peaked at 28.5 GB, and ``make signoff-compact-spare``
 builds and signs it off alone from a clean checkout. ``make signoff`` runs all four releases, one detailed route at a
 time.
+
+Metal-only ECO marker_guard (release 2.2)
+-----------------------------------------
+
+Up to release 2.1 a lane can match its marker too early after a reset. The detector's history reads as level 0 after
+a core reset or a reset of the lane, so a marker that begins with level-0 symbols can match before the lane has popped
+16 real symbols, for example while the optical link is still coming up, and the lane then locks at a wrong alignment.
+The interface document (section Commands) asks for a marker whose first symbol is not level 0, but the marker is set
+by the link and not by the block, so release 2.2 removes the restriction. Every other function is as in release 2.1.
+
+In release 2.2 a lane matches only once its history holds 15 symbols popped since the history was last reset, by a
+core reset or by the lane's own reset. The symbol popped in the cycle of the match completes the 16 that are
+compared, so the first match after a reset can come on the 16th pop. A return to search clears neither the history
+nor the count. For a marker whose first symbol is not level 0 (the default 0xD86C_2793 among them) release 2.1 can't
+match earlier either, because the oldest level of the history is the reset's 0 until the 15th pop. Such markers
+behave exactly as in release 2.1, and every bench case of release 2.1 must pass unchanged.
+
+.. list-table:: Changes from release 2.1
+   :header-rows: 1
+
+   * - Item
+     - Release 2.1
+     - Release 2.2
+   * - First match after a core or lane reset
+     - on any pop whose 16 levels equal the marker, reset levels included
+     - on the 16th pop at the earliest
+   * - ``popped`` in ``lane_deskew``
+     - none
+     - 4 bits, saturating at 15, cleared by the lane's reset
+   * - First symbol of the marker (interface document, section Commands)
+     - should not be level 0
+     - any level
+
+Guard
+~~~~~
+
+Each lane counts its pops in a 4-bit register, ``popped``, which saturates at 15. It clears on the lane's ``rst``
+(the core reset or the lane's own), which also clears the history. Its full flag ``history_full`` gates the match, and
+the 32-bit comparison is left as it is. The change is an RTL patch over release 1.1's patched copy
+(``eco/marker_guard/rtl.patch``), since the released RTL stays locked, and ``make marker-src`` applies it to a copy in
+the build folder. That copy is synthesized with release 1.1's settings (``make marker-synth``), and its netlist is the
+reference of equivalence.
+
+The guard can join the match register's next state at its set term or at its clear term. Gated at the set term,
+``matched`` is never set while the count is below 15. Gated at the clear term, it is cleared then. The two agree in
+every state that a reset leads to, but they differ in the state with ``matched`` high and the count below 15, and
+equivalence compares each register's next state in every state. The RTL and the ECO must therefore take the same
+form, so the join point was chosen first, from release 2.1's routed timing at SS (``make marker-join-point``), and
+the RTL patch was written in that form.
+
+.. list-table:: Setup slack at SS in release 2.1's routed layout (ps)
+   :header-rows: 1
+
+   * - Lane
+     - Match register D
+     - Pop term (``u_deskew<k>/_1832_/A``)
+     - Clear term (worst load of ``u_deskew<k>/_1834_``)
+   * - 0
+     - 382.6
+     - 558.7
+     - 532.6
+   * - 1
+     - 347.4
+     - 549.0
+     - 533.3
+   * - 2
+     - 360.2
+     - 495.9
+     - 522.8
+   * - 3
+     - 278.7
+     - 465.2
+     - 462.3
+
+In the netlist the pop term enters the match register's set path at input A of the OR4 ``_1832_``, and the clear term
+is the OR3 ``_1834_`` of the lane's reset, ``locked`` and ``flush``. The guard joins at the point with more setup
+slack. The worst pop term has 465.2 ps and the worst clear term 462.3 ps, so it joins at the pop term, and the RTL
+patch gates the set term (``pop & history_full & (history_next == marker)``). Either point could take a spare, whose
+setup cost is at most 27.3 ps (section Spare cells).
+
+In the layout the guard of one lane is 22 cells of the fabric's types. ``eco/marker_guard/guard_netlist.py`` writes
+them to ``eco/marker_guard/guard_netlist.v``, and ``make marker-guard-netlist`` checks that the committed netlist is
+what the generator writes. ``make marker-guard-bench`` runs that netlist against the rule from random counts, pops and
+resets, and ``make marker-guard-bench-bad`` passes only if it fails on a mutant.
+
+.. list-table:: Guard cells
+   :header-rows: 1
+
+   * - Cell
+     - A lane
+     - Four lanes
+   * - ``SDFHx1`` (the count)
+     - 4
+     - 16
+   * - ``NOR2x1``
+     - 4
+     - 16
+   * - ``NAND2x1``, ``INVx2``
+     - 3 each
+     - 12 each
+   * - ``XNOR2x1``, ``AO22x1``, ``AOI21x1``, ``AOI22x1``
+     - 2 each
+     - 8 each
+   * - All
+     - 22
+     - 88
+
+The count is held inverted, since the scan flop has only QN. It steps on the enable of the history's clock gate
+(a pop or the reset) while it is below 15, and the reset wins in the AOI21 and AOI22 gates of the next state. A
+cluster has one XNOR2, so the sum of bit 2 comes from an AO22 used as a multiplexer. A second AO22 at the join puts
+the count's not-full flag beside the pop term, so that a lane whose count is below 15 can't set its match. Inputs of
+an AOI21, AOI22 or AO22 that the guard holds at 1 stay on the cluster's high tie.
+
+Spare choice and reconnection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 is made on release 2.1's signed-off final database (the compact_spare_vt variant) in metal and vias alone.
+Every cell keeps its master and place, fill included. No cell is added, removed, resized or moved, and no threshold
+voltage is swapped, since the threshold voltages are implant masks.
+
+``make marker-patch`` (``eco/marker_guard/guard_patch.tcl``) gives each cell of the guard the free spare of its type
+nearest the centroid of the pins that it connects. The lanes take turns cell by cell, so that no lane takes all the
+nearest spares, and each cell is then chosen again with the others in place until no choice moves. Only spare flops
+on ``core_clk``, the match register's clock, are taken. The choice settled in 5 passes. It uses 88 spares (72 gates
+and 16 flops) from 11 clusters, the nearest to the four lanes' match logic, which lies near x = 30 to 40 um and
+y = 114 to 121 um. No used spare is more than 17.1 um from the centroid of its pins.
+
+A used spare keeps its name and place. odb connects no pin of a ``dont_touch`` cell, so the reconnection lifts
+``dont_touch`` on each used spare and on the tie nets that its pins leave, and sets it again. Inputs that stay
+constant remain on the cluster's tie. A used flop keeps its clock, scan enable, scan input and scan output, and only its
+D leaves the TIELO net, so the 13 chains keep their order and length. The guard reads the count from the flop's QN,
+which is also the chain's net to the next flop. The patch touches 120 nets: 72 new nets, the 16 scan-output nets of
+the used flops, 20 tie nets, and 12 nets of release 2.1 (each lane's reset, pop term and history clock-gate enable).
+It writes the list of spares in use with the inputs that each uses, which the hold repair, the spare check and the
+four-state netlist read.
+
+Route and hold
+~~~~~~~~~~~~~~
+
+Only the touched nets are routed, with every other wire of release 2.1 held, by the method of release 1.1 (section
+Changes in release 1.1). A scratch session routes the touched nets with every other net held as special wires, the
+wires are carried back into the patched database, and the router's checker then drives the repair rounds against the
+held wires. A net on which the router stops with DRT-1231 at an untouched pin is released and routed as well. We do
+not run a detailed route of the whole die, because it would move neighbouring and clock wires, and release 2.1 has
+only 1.4 ps of FF hold above its goal. In the scratch session the 120 nets, with 85,395 nets held, routed clean in
+one try, with 193, 8, 1 and 0 violations after its passes. Three repair rounds then cleared the 23 violations that
+the checker found between the ECO's wires and held ones (23, 6, 4 and 0), routing 18 nets again, one of them a held
+net of release 2.1. Sign-off counts 121 nets rerouted. The result is the variant's ``6_1_fill.odb`` with its SDC,
+from which the flow's report and GDS steps are made.
+
+Hold is repaired only with free spare buffers, by reconnection, and setup only by another choice of spare or by
+wiring. ``make marker-hold`` lists every endpoint under 5.5 ps at SS, TT and FF in both modes (the 5 ps goal and half
+a picosecond for the parasitics of the repair's own wires). It puts a chain of free spare buffers in front of each,
+the nearest BUFx2 first and then BUFx4, one for every 8 ps of shortfall, and routes their nets as the ECO's own.
+Paths from input ports are left to sign-off, since a session that reads the shift SDC with ``scan_en`` held picks an
+early reference pin for their budgets and reads them several picoseconds short. On the routed ECO no endpoint timed
+from a register was under the margin at any corner (the worst +6.39 ps at FF, as in release 2.1), so no spare buffer
+was taken. Hold, signal slew and clock-pin slew are then checked at SS, TT and FF in both modes
+before the GDS is written. Release 2.2 must keep at least 5 ps of hold slack in both modes at every corner, as release
+2.1 does, so that the next metal-only change has the same margin.
+
+Checks and sign-off
+~~~~~~~~~~~~~~~~~~~
+
+Release 2.2 has its own sign-off configuration, ``signoff/kearsarge_rx_marker_guard.toml`` (name
+``kearsarge_rx-marker_guard``), with the locked limits and release 2.1's goals (``die_area_um2`` at most 24,000,
+``hold_slack_ns`` at least 0.005). Equivalence is judged against the patched copy's synthesis, and the RTL checks and
+benches run on the patched copy. ``[frozen]`` starts from release 2.1's signed-off final database and keeps
+``ports``, ``pins``, ``pin_order``, ``outline``, ``clock_tree`` and ``base_layers``. The goals ``cells_added``,
+``cells_removed``, ``cells_resized`` and ``cells_moved`` are at most 0. The ceiling of ``nets_rerouted``, 264, was
+set before the route from the 120 touched nets, 24 nets for hold repair (up to eight spare buffers or inverter pairs,
+three nets each) and 120 for the nets that the repair rounds release.
+
+The spare check of release 2.2 (``make marker-spare-check``, ``scripts/spare_check_eco.tcl``) reads the list of
+spares in use. It fails when a spare in use is not on the list, or when a listed spare has an input that the ECO uses
+still on a tie or an output that drives nothing (for a flop, nothing beyond its chain). Constant inputs may stay on
+the tie cells, and every spare that is not on the list keeps the per-cell rules of release 2.1. The distance rule
+can't hold once clusters are in use, so it becomes figures of what is left of the fabric: free cells by type and
+clock, and the largest distance from a standard cell to a free flop, to a free NAND2 and to a free BUFx2. On release
+2.2 these are 33.9, 26.7 and 16.6 um (16.0, 16.0 and 16.6 um on release 2.1), the first two near the guard's
+clusters, and 150 free flops remain on ``core_clk``.
+
+Release 2.1's four-state netlist removes every cell named ``spare_*``, which would remove the guard. Release 2.2's
+(``make marker-fourstate-netlist``, ``eco/marker_guard/without_free_spares.tcl``) removes only the free spares and
+keeps the tie nets that still drive constant inputs.
+
+A phase at the end of the main bench's ``core_reset`` run, in the release 2.2 bench patch, proves the change. After a
+core reset, and again after a lane reset, it applies a marker that begins with level-0 symbols while a lane has popped
+fewer than 15 symbols, with lane data that matches the marker's tail early. It checks that no lane matches before 16
+real symbols and that lock comes at the right alignment. The main bench already has the twelve runs that sign-off
+allows, so the case is a phase of an existing run, where gate-level simulation and the mutants reach it. The phase
+must fail on release 2.1's RTL (``make marker-bench-released``). A unit bench of the patched ``lane_deskew``
+(``make marker-unit-bench``) runs with its mutants (``make marker-unit-bench-bad``) in CI.
+
+The hand-off of a metal-only change names its masks. ``make mask-list`` (``scripts/mask_list.py``) compares the GDS of
+releases 2.1 and 2.2 layer by layer, lists the layers that differ and fails when a layer below M1 differs.
+``make mask-list-bad`` adds an SLVT shape over one flop of release 2.1's GDS and passes only if the mask list then
+fails on SLVT alone.
+
+``make signoff-marker-guard`` builds release 2.1 and the ECO from a clean checkout, signs off release 2.2 and runs its
+own checks. Releases 1.0 to 2.1 rebuild unchanged.

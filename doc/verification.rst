@@ -159,3 +159,48 @@ unknown when the bench starts judging get drawn values, and a second run the inv
 with the same control outputs; with every such flop left unknown, Icarus reads a reload of ``symbol_count`` in the
 traceback as unknown (``q | ~q`` after gate mapping) and ``dec_valid`` never becomes known. Flops with a reset are never
 drawn. ``make fourstate-netlist-bad`` shows it failing on a netlist whose request toggle has lost its reset.
+
+Release 2.2
+-----------
+
+The main bench of release 2.2 is release 1.1's with the patch ``eco/marker_guard/tb.patch``, built on the patched copy
+by ``make marker-bench``. Sign-off allows only the twelve runs that the bench already has, so the proving case is a
+phase at the end of ``core_reset``, where gate-level simulation and the mutants reach it. Every other run is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - What it shows
+   * - after a core reset
+     - the lane clocks stop inside the reset, firmware applies marker ``9be70000`` (eight level-0 symbols first), and
+       each lane then gets only the marker's 8-symbol tail and stops. No lane may match, so ``STICKY`` must read 0.
+       The whole marker and its data follow, and 64 or more decision groups must be right
+   * - after a reset of lanes 0 and 2
+     - the two lanes are reset in mid-traffic and marker ``6b9f6000`` (six level-0 symbols first) is applied while
+       lanes 1 and 3 keep their history. The lanes must lock on the whole marker, at the alignment that gives the
+       expected decisions
+
+On release 2.1's RTL the first case locks on the tail and loses lock (``STICKY`` reads ``00000f09``), and the second
+locks lanes 0 and 2 sixteen symbols out of step, so that 64 of 65 decision groups differ. ``make
+marker-bench-released`` builds the release 2.2 bench on release 2.1's RTL and passes only if ``core_reset`` fails in
+this phase while the other eleven runs pass. The phase adds about 0.1 s to the run (0.45 to 0.51 s for 6 us
+simulated).
+
+The main bench can't see ``matched`` and can't hold a lane at exactly 14 or 15 popped symbols, since the lane reset's
+synchronizer drops a varying number of words after the clocks resume. The unit bench of ``lane_deskew`` covers the
+boundary. ``make marker-unit-bench`` builds it with Icarus on the patched module and checks ``matched``, ``empty``,
+``read`` and the stage-0 symbol in every cycle against a reference taken from the specification (section Metal-only
+ECO marker_guard): markers with one to fifteen leading level-0 symbols after a reset of the lane (the module has one
+``rst`` for both resets), a match on the 16th pop and none before, idle cycles that count for nothing, a reset in
+mid-count and after saturation, long runs of pops, the default marker, ``flush`` and ``locked`` dropping the match,
+and random traffic against the reference. ``make marker-unit-bench-bad`` applies each of the 19 sed
+scripts in ``tests/cases/marker_unit`` and passes only if every run ends with ``BENCH FAIL``. They change the count's
+width, its saturation value (14 or 16), its clear, what it counts (advances, cycles, reads), the gating term, and the
+detector's levels and history order. Every one fails. ``make marker-unit-bench-released`` shows the bench failing on
+release 2.1's module. The lane-reset clear of lanes 1 and 3 is reached only through the core reset in the main bench,
+and in the unit bench, which has one lane.
+
+``make marker-guard-bench`` runs the guard netlist of one lane, in the fabric's cell types with the platform's cell
+models, against the rule for 20,000 cycles of random pops and resets. ``make marker-guard-bench-bad`` fails on a
+mutant of it. Sign-off's ``equiv`` proves the final netlist against the patched resynthesis.

@@ -10,6 +10,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
+| 2.2, metal-only ECO `marker_guard` | release 2.1 with a guard on each lane's marker detector, made of 88 spare cells in metal and vias alone; replaces 2.1 as the compact die's tape-out database | `make marker-final` (flow variants `marker_guard_route`, `_repair`, `_hold`, then `marker_guard`) | working build: every check passed but `record` (no row yet), 29 passed (`runs/marker_guard.rst`) | layout of 2c75181 in the working build; clean-checkout run of `make signoff-marker-guard` at ccf2f3a (section Release 2.2) |
 | 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at b907423 (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
@@ -21,6 +22,53 @@ two, 2 h 10 min for release 2.0 and 3 h 2 min for release 2.1 from clean checkou
 in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
 detailed route at a time (a lock in the build folder), the released chain at its 8 pinned threads and the
 derivatives at 12.
+
+## Release 2.2, metal-only ECO marker_guard
+
+Release 2.2 removes the interface's restriction on the training marker: a lane's detector now matches only once its
+history holds 15 symbols popped since its last core or lane reset, so a marker that begins with level-0 symbols
+can't lock early (Kearsarge-RX specification, section Metal-only ECO marker_guard). Markers whose first symbol is not
+level 0, the default among them, behave exactly as in release 2.1. The change is an RTL patch over release 1.1's
+patched copy (`eco/marker_guard/rtl.patch`, a saturating 4-bit count of pops per lane that gates the set term of the
+match), and in the layout a metal-only ECO on release 2.1's signed-off final database: the guard of each lane is 22
+spare cells of the fabric (`eco/marker_guard/guard_netlist.v`, written by `guard_netlist.py`), each the free spare of
+its type nearest the pins it connects, reconnected with `dont_touch` lifted and set again. No cell is added, removed,
+resized or moved, and no Vt is swapped. Only the 120 touched nets were routed, with the 85,395 others held, by
+release 1.1's scratch-session route and its repair rounds (run record `runs/marker_guard.rst`).
+
+| Target (release 2.2) | Limit | Measured | Run |
+|---|---|---|---|
+| Join point of the guard | the point with the most setup slack at SS in release 2.1 | pop term: worst 465.2 ps against 462.3 ps for the clear term; the RTL patch gates the set term | `make marker-join-point` |
+| Cells added, removed, resized, moved | 0 each (goals) | 0, 0, 0, 0 | sign-off goals, working build |
+| Ports, pins, pin order, outline, clock tree, base layers | as release 2.1 | 0 changes of each | sign-off frozen, working build |
+| Nets rerouted | <= 264, set before the route (goal) | 121 (the 120 touched and one held net that the repair released) | sign-off goals, working build |
+| Hold, both modes, SS/TT/FF | >= 5 ps (goal) | +6.39 ps (FF), as release 2.1; no spare buffer needed | sign-off goals, `make marker-check` |
+| Setup, both modes, SS/TT/FF | >= 0 | +50.9 ps (func, SS; release 2.1 +51.2 ps) | sign-off slack, working build |
+| Equivalence to the patched resynthesis, RTL match | proved | equiv 6 of 6; rtl 7 of 7 (5 of 34,994 points on random cycles, as release 2.1) | sign-off, working build |
+| Proving case | fails on release 2.1, passes on 2.2 at RTL and gate level | `core_reset` fails in its last phase on 2.1's RTL (`STICKY` 00000f09; 64 of 65 decision groups wrong) and passes on 2.2; sign-off bench 20 of 20 and gatesim 24 of 24 on 2.2 | `make marker-bench-released`, sign-off bench and gatesim |
+| Unit bench of the patched `lane_deskew` | every mutant caught | 19 of 19 | `make marker-unit-bench-bad`, in CI |
+| Mask list | every layer below M1 equal | M1 to M7 and V1 to V6 differ, every base layer equal, V7 to M9 equal | `make mask-list`; `make mask-list-bad` fails on an SLVT shape added |
+| Spare check with the in-use list | per-cell rules on free spares; listed spares used as listed | passed; 12 bad cases fail on their own miss | `make marker-spare-check`, `make marker-spare-check-bad` |
+| Four-state netlist without the free spares | no unknown control output | passed; fails with a used spare removed | `make marker-fourstate-netlist`, `-bad` |
+| Routing, DRC, LVS, IR | clean, <= 3% | passed; drc 0 judged markers (54 of 266 windows); IR passed | sign-off, working build |
+| Power at SS | none | 81.02 mW (estimate) | sign-off power, working build |
+
+| Fabric after release 2.2 | Value | Run |
+|---|---|---|
+| Spares in use | 88: SDFHx1 16, NOR2x1 16, NAND2x1 12, INVx2 12, XNOR2x1 8, AO22x1 8, AOI21x1 8, AOI22x1 8, from 11 clusters | `make marker-spare-check` |
+| Free cells | SDFHx1 162, NAND2x1 166, NOR2x1 162, INVx2 166, AOI22x1, AOI21x1, AO22x1, XNOR2x1 81 each, OAI22x1, OAI21x1, BUFx4, BUFx2 89 each; 78 clusters untouched | same |
+| Free flops by clock | `core_clk` 150, each lane clock 2, `hclk` 4 | same |
+| Largest distance from a cell to a free flop, NAND2x1, BUFx2 | 33.9, 26.7, 16.6 um (release 2.1: 16.0, 16.0, 16.6 um) | same |
+
+The guard of all four lanes sits near the match logic at x = 30 to 40 um and y = 114 to 121 um, so the largest
+distances to a free flop and NAND2 grew there. The masks that change are M1 to M7 and V1 to V6 (integration notes,
+section Release 2.2).
+
+![Final layout of release 2.2](runs/layout_release_2_2.png)
+
+Final layout of release 2.2 (`make marker-picture` on the final database of the marker_guard variant in the working
+build, layout of commit 2c75181): spare cells in red and the 88 in use in blue, in the north-west corner near the
+lanes' match logic; other colours as in release 2.1's picture below.
 
 ## Release 2.1, spare cells
 
