@@ -212,3 +212,86 @@ Corner checks
 
 Every figure equals release 2.1's. The final report gives +50.88 ps of setup at SS (release 2.1 +51.20 ps). The
 final stage took 11 min 2 s.
+
+Sign-off
+--------
+
+``signoff run signoff/kearsarge_rx_marker_guard.toml -j 8`` on the working build's final layout (the hold stage and
+final report of commit 2c75181) passed every check but ``record``, which had no row for the configuration yet:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 349 s
+   PASS  equiv        6 of 6 items passed, 505 s
+   PASS  bench        20 of 20 items passed, 631 s
+   PASS  gatesim      24 of 24 items passed, 961 s
+   PASS  drc          3 of 3 items passed, 1060 s
+   PASS  rtl          7 of 7 items passed, 1120 s
+   PASS  mutants      2 of 2 items passed, 1195 s
+   PASS  goals        9 of 9 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+   figures: bench_throughput_mbps=8000 synth_cells=82226 die_area_um2=23908 core_area_um2=23235 cell_area_um2=12737
+   wire_length_um=3.6582e+05 power_mw=81.024 period_ns=0.94118 setup_slack_ns=0.050878 hold_slack_ns=0.006391
+
+The goals read 0 cells added, removed, resized and moved, 121 nets rerouted against the ceiling of 264, +6.391 ps
+of hold against 5 ps and a die of 23,908 um2. ``frozen`` found 0 changes of ports, pins, pin order, outline, clock
+tree and base layers. The resynthesis, which serves only as the reference of equivalence, has 82,226 cells against
+the 80,654 of release 1.1's synthesis. ABC mapped the changed ``lane_deskew`` to 1,159 cells (1,152 before) and
+also the unchanged ``lane_mlse`` to 8,528 cells a lane (8,151 before) and ``lane_traceback`` to 1,171 (1,162), so
+the count moved with the run, as the module areas of releases 1.0 and 1.1 did. The layout's netlist is release 2.1's
+with the guard, and its cell area is release 2.1's, 12,737 um2. Power is 81.02 mW against 81.02 mW (estimates, with
+the SRAMs' typical views). The proving phase passed at gate level in ``gatesim`` on both netlists.
+
+Own checks
+----------
+
+``make own-signoff-marker-guard`` on the same layout, 15 of 15 passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 2.2
+     - Release 2.1
+   * - core_clk insertion / skew at SS (10,631 sinks)
+     - 308.6 / 60.9 ps
+     - 307.9 / 60.2 ps
+   * - Lane clocks insertion / skew at SS (213 sinks each)
+     - 129.5 to 137.8 / 7.3 to 11.0 ps (lane_clk0 135.5 / 11.0 ps)
+     - 129.5 to 137.8 / 7.3 to 9.3 ps (lane_clk0 133.4 / 8.9 ps)
+   * - Gray buses, worst of eight, SS / FF
+     - 145.9 / 23.5 ps, 78.0 / 12.4 ps
+     - the same
+   * - SLVT share
+     - 17.76%
+     - 17.76%
+   * - Utilization at the floorplan with the fabric
+     - 66.16%
+     - 66.16%
+   * - Scan shift, 13 chains
+     - no error (lengths 213 x4, 146, 1,328 x7, 1,326)
+     - the same
+   * - Four-state RTL and netlist without the free spares
+     - passed
+     - passed (without every spare)
+   * - Spare check
+     - passed, 88 in use
+     - passed, none in use
+   * - Mask list
+     - M1 to M7 and V1 to V6 differ, every base layer equal (65 s)
+     -
+
+The bad cases ran in the same target and each failed on its own miss: the spare check's 12, the four-state netlist
+with a used spare removed (5,182 unknown control outputs in both runs), the mask list on release 2.1's GDS with one
+SLVT shape added, the guard netlist's mutant, the release 2.2 bench on release 2.1's RTL (``core_reset`` fails in its
+marker guard phase, the other eleven runs pass) and the unit bench on release 2.1's ``lane_deskew``.
+
+The clock trees' cells and wires are release 2.1's, so the changes in ``core_clk`` and ``lane_clk0`` come from the
+extraction: the guard's new wires near the north-west corner couple to the tree's wires there. The insertion of
+``lane_clk0`` rose 2.1 ps and its skew 2.1 ps. The ``core_clk`` skew, 60.9 ps, is now 0.9 ps over the plan's goal of
+60 ps (the limit is 80 ps).
+
+A trial of the hold stage's repair path on the repaired layout, with a made-up list that put
+``u_deskew0/matched$_SDFFE_PP0P_/D`` at +1.5 ps at FF and a stage of 2 ps, took ``spare_410_449_BUFx2_0`` and then
+``spare_410_449_BUFx4_0`` (15.4 and 15.7 um away), moved the pin behind them and listed four nets to route. It was not
+routed or kept.

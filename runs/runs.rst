@@ -190,9 +190,19 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - 0 (global route)
      - 0 after 7 detailed-route passes (19,356, 1,563, 879, 6, 1, 1, 0); routing and drc passed
      - 12,737 (sign-off cell area)
+   * - metal-only ECO marker_guard, working build (release 2.2)
+     - fee47cd (patch, route, repair), 2c75181 and ccf2f3a (hold stage, final)
+     - marker_guard variant, GDS, full sign-off without ``--record`` (29 passed, ``record`` had no row yet)
+     - +50.9 (sign-off)
+     - 0
+     - +6.39 at FF (sign-off), both modes; no spare buffer taken
+     - no overflow (global route of the 120 touched nets, 1,959 um)
+     - 0 after 4 passes of the scratch route (193, 8, 1, 0), then 3 repair rounds (23, 6, 4, 0); routing and drc
+       passed
+     - 12,737 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
 ``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``, ``release_2_0.rst``, ``compact_spare.rst``,
-``release_2_1.rst``. ``signoff.csv`` holds the
+``release_2_1.rst``, ``marker_guard.rst``. ``signoff.csv`` holds the
 main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each
 later run with it.

@@ -16,8 +16,9 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
 | 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
 
-`make signoff-compact-spare` builds and signs off release 2.1 alone, `make signoff-compact` release 2.0, `make
-signoff-1.x` releases 1.0 and 1.1, and `make signoff` all four, one after another: about 4 h 54 min for the first
+`make signoff-marker-guard` builds release 2.1 and the ECO and signs off release 2.2, `make signoff-compact-spare`
+builds and signs off release 2.1 alone, `make signoff-compact` release 2.0, `make signoff-1.x` releases 1.0 and 1.1,
+and `make signoff` all five, one after another: about 4 h 54 min for the first
 two, 2 h 10 min for release 2.0 and 3 h 2 min for release 2.1 from clean checkouts on this machine, about 10 hours
 in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
 detailed route at a time (a lock in the build folder), the released chain at its 8 pinned threads and the
@@ -63,6 +64,37 @@ release 1.1's scratch-session route and its repair rounds (run record `runs/mark
 The guard of all four lanes sits near the match logic at x = 30 to 40 um and y = 114 to 121 um, so the largest
 distances to a free flop and NAND2 grew there. The masks that change are M1 to M7 and V1 to V6 (integration notes,
 section Release 2.2).
+
+| Own checks (release 2.2) | Limit | Measured | Run |
+|---|---|---|---|
+| core_clk insertion / skew at SS | <= 350 / 80 ps (plan goals 300 / 60) | 308.6 / 60.9 ps (release 2.1 307.9 / 60.2): limits met, goals missed by 8.6 and 0.9 ps | `make own-signoff-marker-guard` (clock-report), working build |
+| Lane clocks insertion / skew at SS | <= 350 / 80 ps | 129.5 to 137.8 / 7.3 to 11.0 ps (lane_clk0 135.5 / 11.0 ps, release 2.1 133.4 / 8.9 ps) | same |
+| Gray buses, delay / spread | <= 500 / 100 ps | SS 145.9 / 23.5 ps, FF 78.0 / 12.4 ps, as release 2.1 | same (gray-report) |
+| SLVT share, utilization at the floorplan | <= 32%; 66.2% +- 1 | 17.76%; 66.16%, as release 2.1 | same |
+| Scan shift, 13 chains; four-state RTL and netlist (free spares left out) | no error | passed; 15 of 15 own checks with the bad cases | same |
+| Hold, signal slew, clock-pin slew at SS/TT/FF, both modes | >= 0; Liberty; <= 60 ps at TT | hold FF 6.39 / 3.09 ps (func / shift), TT 8.94 / 10.69, SS 9.49 / 9.49; worst slew 262.1 ps; clock-pin slew 39.2 ps at TT, as release 2.1 | `make marker-check` |
+
+Open and known weaknesses of release 2.2:
+
+- Only the working build's layout has been signed off so far; the clean-checkout run of `make
+  signoff-marker-guard` is recorded in the run record (section Whole run) when it ends.
+- The guard's wires couple to the clock trees in the north-west corner: `lane_clk0` insertion and skew rose 2.1 ps
+  each and `core_clk` skew 0.7 ps, to 60.9 ps, 0.9 ps over the plan's goal (limit 80 ps). The tree's cells and wires
+  are release 2.1's (sign-off `frozen` clock_tree 0 changes).
+- The own one-corner check reads +3.09 ps at FF in shift mode, as in release 2.1 (the chain heads from `scan_in[6]`
+  to `scan_in[8]`, traced in release 2.1's record); sign-off reads +6.39 ps. The hold stage leaves paths from input
+  ports to sign-off for that reason.
+- No endpoint needed a hold repair, so the repair path (spare buffers in front of an endpoint, then the route of
+  their nets) ran only as a trial of its patch step on a made-up list, not through a route.
+- The main bench can't hold a lane at exactly 14 or 15 popped symbols (the lane reset's synchronizer drops a varying
+  number of words), and it resets only lanes 0 and 2; the unit bench covers the boundary.
+- The spare check judges a used flop's clock, scan enable and scan input by rule (a clock port through ungated
+  buffers, `scan_en`, a driver), not against release 2.1's database; chain order rests on the scan shift simulation.
+- The mask list's bad case adds one SLVT shape; a moved cell is a bad case only in the small fixture.
+- Near the guard the fabric is thinner: the largest distance from a cell to a free flop is 33.9 um and to a free
+  NAND2 26.7 um, so a later change in the north-west corner pays more wire.
+- The resynthesis maps the unchanged `lane_mlse` to 8,528 cells a lane against 8,151 in release 1.1's synthesis; it
+  is only the reference of equivalence, which passed.
 
 ![Final layout of release 2.2](runs/layout_release_2_2.png)
 
@@ -409,7 +441,11 @@ failing case, the flow through global placement with its checks, `signoff run --
 derivative's floorplan with its outline and utilization check and that check's bad input (`make
 ci-compact-floorplan`, which needs release 1.1's synthesis), the pin-order check's bad inputs (`make
 lef-pin-order-bad`), and release 2.1's spare fabric, spare check and its ten bad cases on a small placed block (`make
-spare-check-fixture`, 9 s). On a clean clone of 32a7703 with an empty HOME and 8 of the machine's cores it took
+spare-check-fixture`, 9 s), and for release 2.2 `signoff run signoff/kearsarge_rx_marker_guard.toml --only
+lock,design,bench` on the patched copy (the twelve runs with the proving phase, and the control bench), the unit bench
+of the patched `lane_deskew` with its 19 mutants and its run on release 2.1's module, the guard netlist's bench and
+its mutant, the spare check with spares in use and its 12 bad cases on the small block (`make
+marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`). On a clean clone of 32a7703 with an empty HOME and 8 of the machine's cores it took
 24.7 minutes (ci-sim 10 passed, ci-layout 2 passed, 0 failed); on a clean clone of 22eb1e2 on 3 cores, beside a
 layout run, 23.4 minutes with the same counts. CI leaves out the derivative's placement, its scan-chain check (which needs the placed
 database), its route and its sign-off, as it leaves out those of releases 1.0 and 1.1. The simulations and the flows
@@ -442,7 +478,9 @@ never copied.
 | `flow/` | ORFS settings and hooks by stage, the routed-database hold ECO and the Vt-swap ECO |
 | `eco/sticky_lanes/` | release 1.1: RTL and bench patches, the ECO stage's scripts, the patched copy's design file |
 | `flow/compact/` | release 2.0: the derivative's settings, typed outline, pin placement, padding, global-route hooks, Vt pass, make targets and views |
+| `flow/compact_spare/` | release 2.1: the spare fabric, its hooks, Vt pass, spare check targets and views |
+| `eco/marker_guard/` | release 2.2: RTL and bench patches, the guard netlist and its generator, the patch, hold and route stages, spare check, mask list, benches and views |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configurations of the three releases and the locked limits (the locked pending list is `tb/pending`) |
+| `signoff/` | sign-off configurations of the releases and the locked limits (the locked pending list is `tb/pending`) |
 | `doc/` | specification, interface, integration notes, design review, verification |
 | `runs/` | run table, run records, layout picture, `signoff.csv` (written by `signoff run --record`) |
