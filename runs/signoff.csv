@@ -41,6 +41,20 @@ kearsarge_rx-compact_spare,setup_slack_ns,0.051199
 kearsarge_rx-compact_spare,synth_cells,80654
 kearsarge_rx-compact_spare,timed_endpoints,47745
 kearsarge_rx-compact_spare,wire_length_um,364761
+kearsarge_rx-marker_guard,bench_throughput_mbps,8000
+kearsarge_rx-marker_guard,cell_area_um2,12736.6
+kearsarge_rx-marker_guard,core_area_um2,23235.4
+kearsarge_rx-marker_guard,die_area_um2,23908.2
+kearsarge_rx-marker_guard,excepted_endpoints,5176
+kearsarge_rx-marker_guard,exceptions,24
+kearsarge_rx-marker_guard,hold_slack_ns,0.006391
+kearsarge_rx-marker_guard,max_delays_ns,0.5
+kearsarge_rx-marker_guard,period_ns,0.94118
+kearsarge_rx-marker_guard,power_mw,81.0241
+kearsarge_rx-marker_guard,setup_slack_ns,0.050878
+kearsarge_rx-marker_guard,synth_cells,82226
+kearsarge_rx-marker_guard,timed_endpoints,47777
+kearsarge_rx-marker_guard,wire_length_um,365824
 kearsarge_rx-sticky_lanes,bench_throughput_mbps,8000
 kearsarge_rx-sticky_lanes,cell_area_um2,12626.3
 kearsarge_rx-sticky_lanes,core_area_um2,27506
