@@ -453,8 +453,10 @@ spare-check-fixture`, 9 s), and for release 2.2 `signoff run signoff/kearsarge_r
 lock,design,bench` on the patched copy (the twelve runs with the proving phase, and the control bench), the unit bench
 of the patched `lane_deskew` with its 19 mutants and its run on release 2.1's module, the guard netlist's bench and
 its mutant, the spare check with spares in use and its 12 bad cases on the small block (`make
-marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`). On a clean clone of 32a7703 with an empty HOME and 8 of the machine's cores it took
-24.7 minutes (ci-sim 10 passed, ci-layout 2 passed, 0 failed); on a clean clone of 22eb1e2 on 3 cores, beside a
+marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`). On a clean clone of 3c903b4 (with release 2.2's CI targets) with an empty HOME and 3 of
+the machine's cores, beside a layout run and a sign-off run, it took 27.1 minutes (ci-sim 18 passed, ci-layout 2
+passed, 0 failed). On a clean clone of 32a7703 with an empty HOME and 8 of the machine's cores it took 24.7 minutes
+(ci-sim 10 passed, ci-layout 2 passed, 0 failed); on a clean clone of 22eb1e2 on 3 cores, beside a
 layout run, 23.4 minutes with the same counts. CI leaves out the derivative's placement, its scan-chain check (which needs the placed
 database), its route and its sign-off, as it leaves out those of releases 1.0 and 1.1. The simulations and the flows
 run as two groups side by side, as shell jobs. On a clean clone of dad724a with an empty HOME and the machine's 15
