@@ -295,3 +295,58 @@ A trial of the hold stage's repair path on the repaired layout, with a made-up l
 ``u_deskew0/matched$_SDFFE_PP0P_/D`` at +1.5 ps at FF and a stage of 2 ps, took ``spare_410_449_BUFx2_0`` and then
 ``spare_410_449_BUFx4_0`` (15.4 and 15.7 um away), moved the pin behind them and listed four nets to route. It was not
 routed or kept.
+
+Whole run from a clean checkout
+-------------------------------
+
+One uninterrupted ``make signoff-marker-guard`` in a fresh clone of fd4a49d with an empty build folder, on 12 of
+the machine's cores (``taskset -c 0-11``, the flow's thread counts pinned as in the Makefile), from 16:59:52 to
+19:53:15: 2 h 53 min 22 s wall clock, exit 0, 29.1 GB peak resident (release 2.1's detailed route; the ECO's route
+peaked at 8.5 GB in the router). The clone's tree was clean after it: ``--record`` wrote the same 14 figures to
+``runs/signoff.csv`` as the committed rows. An earlier run of the same target at ccf2f3a reached SIGNOFF PASS and was
+cut short by a restart of the machine while its own checks ran, so it stands only as a record of its stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Ended
+     - Result
+   * - patched copy, resynthesis of the ECO's reference; release 2.1: synthesis, floorplan, placement, tree
+     - 17:25
+     - ``4_cts.odb`` of ``compact_spare``
+   * - release 2.1: global route, detailed route, final report
+     - 18:35:29
+     - 7 passes, 19,356, 1,563, 879, 6, 1, 1, 0 violations, as release 2.1's run at 43362a6
+   * - release 2.1: Vt-swap pass, corner checks, GDS
+     - 18:55:22
+     - ``compact_spare_vt``
+   * - ECO patch, scratch route of the touched nets, final report
+     - 19:03:05
+     - 88 spares, 120 nets, 193, 8, 1, 0; try 1 routed clean (route 2 min 57 s)
+   * - repair rounds, final report
+     - 19:15:04
+     - 23, 6, 4, 0 between the ECO and held wires; clean after 3 rounds
+   * - hold stage
+     - 19:16:39
+     - 0 register endpoints under 5.5 ps; the three FF shift paths from scan inputs (3.09, 4.10, 4.89 ps) left to
+       sign-off; no spare buffer taken
+   * - final report, corner checks, GDS
+     - 19:22:06
+     - ``marker_guard``
+   * - ``signoff run signoff/kearsarge_rx_marker_guard.toml --record``
+     - 19:35:54
+     - SIGNOFF PASS kearsarge_rx-marker_guard: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   * - ``make own-signoff-marker-guard``
+     - 19:53:15
+     - 15 passed, 0 failed
+
+The sign-off figures equal the working build's: setup +50.878 ps, hold +6.391 ps, 82,226 synthesized cells, die
+23,908 um2, cell area 12,737 um2, wire 3.6582e+05 um, power 81.024 mW (estimate, with the SRAMs' typical views), 47,777
+timed endpoints. ``goals`` passed 9 of 9, ``frozen`` 6 of 6 and ``bench`` 20 of 20. The own checks gave the figures
+of the table Own checks above: ``core_clk`` 308.6 / 60.9 ps, ``lane_clk0`` to ``lane_clk3`` 135.5 / 11.0, 137.8 /
+8.5, 133.2 / 9.3 and 129.5 / 7.3 ps; the spare check found 88 in use, the same free cells by type and clock, and
+largest distances of 33.912, 26.703 and 16.632 um to a free flop, NAND2x1 and BUFx2; the mask list found M1 to M7 and
+V1 to V6 different and every base layer, V7, M8, V8 and M9 equal (44 layers in 39 s). The ECO's stages ran about
+twice as fast as in the working build on the earlier host: patch, route and report 7 min 38 s (14 min 23 s), repair
+11 min 59 s (25 min 15 s), final report and GDS 5 min 27 s (11 min 2 s); the results did not change.

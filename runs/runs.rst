@@ -200,6 +200,18 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - 0 after 4 passes of the scratch route (193, 8, 1, 0), then 3 repair rounds (23, 6, 4, 0); routing and drc
        passed
      - 12,737 (sign-off cell area)
+   * - metal-only ECO marker_guard, one uninterrupted clean-checkout run of ``make signoff-marker-guard``, release
+       2.1 built under it (release 2.2)
+     - fd4a49d
+     - marker_guard variant, GDS, full sign-off with ``--record`` (PASS, 29 passed, rows unchanged), own checks 15 of
+       15; 2 h 53 min 22 s, 29.1 GB peak
+     - +50.9 (sign-off)
+     - 0
+     - +6.39 at FF (sign-off), both modes; no spare buffer taken
+     - no overflow (global route of the 120 touched nets, 1,959 um)
+     - 0 after 4 passes of the scratch route (193, 8, 1, 0), then 3 repair rounds (23, 6, 4, 0); routing and drc
+       passed
+     - 12,737 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
 ``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``, ``release_2_0.rst``, ``compact_spare.rst``,

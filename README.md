@@ -10,7 +10,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
-| 2.2, metal-only ECO `marker_guard` | release 2.1 with a guard on each lane's marker detector, made of 88 spare cells in metal and vias alone; replaces 2.1 as the compact die's tape-out database | `make marker-final` (flow variants `marker_guard_route`, `_repair`, `_hold`, then `marker_guard`) | **SIGNOFF PASS kearsarge_rx-marker_guard, 29 passed**; `--release` 30 passed at f43105e (`runs/release_2_2.rst`) | stages of ccf2f3a in the working build (`runs/marker_guard.rst`); clean-checkout run of `make signoff-marker-guard` at ccf2f3a (section Release 2.2) |
+| 2.2, metal-only ECO `marker_guard` | release 2.1 with a guard on each lane's marker detector, made of 88 spare cells in metal and vias alone; replaces 2.1 as the compact die's tape-out database | `make marker-final` (flow variants `marker_guard_route`, `_repair`, `_hold`, then `marker_guard`) | **SIGNOFF PASS kearsarge_rx-marker_guard, 29 passed**; `--release` 30 passed at f43105e (`runs/release_2_2.rst`) | stages of ccf2f3a in the working build (`runs/marker_guard.rst`); one uninterrupted clean-checkout run of `make signoff-marker-guard` at fd4a49d (run record, section Whole run from a clean checkout) |
 | 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at b907423 (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
@@ -19,8 +19,8 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 `make signoff-marker-guard` builds release 2.1 and the ECO and signs off release 2.2, `make signoff-compact-spare`
 builds and signs off release 2.1 alone, `make signoff-compact` release 2.0, `make signoff-1.x` releases 1.0 and 1.1,
 and `make signoff` all five, one after another: about 4 h 54 min for the first
-two, 2 h 10 min for release 2.0 and 3 h 2 min for release 2.1 from clean checkouts on this machine, about 10 hours
-in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
+two, 2 h 10 min for release 2.0, 3 h 2 min for release 2.1 and 2 h 53 min for release 2.2 with release 2.1 under it
+from clean checkouts on this machine (the last after a change of host, its stages about twice as fast), about 10 hours in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
 detailed route at a time (a lock in the build folder), the released chain at its 8 pinned threads and the
 derivatives at 12.
 
@@ -43,7 +43,12 @@ kearsarge_rx-marker_guard: 29 passed**, with no item listed under the locked pen
 --release` at commit f43105e ended **SIGNOFF PASS: 30 passed** with the record's 16 figures equal (14:35 to 15:17,
 `runs/release_2_2.rst`). `make own-signoff-marker-guard` passed 15 of 15 with the bad cases, and `make
 views-marker-guard` built the views with 0 misses of pin order (231 signal pins) and all 233 pins equal to release
-2.1's abstract. Figures below come from those runs.
+2.1's abstract. **From a clean checkout**, one uninterrupted `make signoff-marker-guard` in a fresh clone of
+fd4a49d (12 pinned cores, empty build folder) built release 2.1 and the ECO and ended **SIGNOFF PASS
+kearsarge_rx-marker_guard: 29 passed**, with its own checks 15 of 15 (spare check, mask list and four-state among
+them), in 2 h 53 min 22 s, exit 0, 29.1 GB peak resident; every sign-off figure and own-check figure equals the
+working build's, and `--record` rewrote `runs/signoff.csv` unchanged (run record, section Whole run from a clean
+checkout). Figures below come from those runs.
 
 | Target (release 2.2) | Limit | Measured | Run |
 |---|---|---|---|
@@ -84,8 +89,6 @@ section Release 2.2).
 
 Open and known weaknesses of release 2.2:
 
-- Only the working build's layout has been signed off so far; the clean-checkout run of `make
-  signoff-marker-guard` is recorded in the run record (section Whole run) when it ends.
 - The guard's wires couple to the clock trees in the north-west corner: `lane_clk0` insertion and skew rose 2.1 ps
   each and `core_clk` skew 0.7 ps, to 60.9 ps, 0.9 ps over the plan's goal (limit 80 ps). The tree's cells and wires
   are release 2.1's (sign-off `frozen` clock_tree 0 changes).
@@ -453,8 +456,9 @@ spare-check-fixture`, 9 s), and for release 2.2 `signoff run signoff/kearsarge_r
 lock,design,bench` on the patched copy (the twelve runs with the proving phase, and the control bench), the unit bench
 of the patched `lane_deskew` with its 19 mutants and its run on release 2.1's module, the guard netlist's bench and
 its mutant, the spare check with spares in use and its 12 bad cases on the small block (`make
-marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`). On a clean clone of 3c903b4 (with release 2.2's CI targets) with an empty HOME and 3 of
-the machine's cores, beside a layout run and a sign-off run, it took 27.1 minutes (ci-sim 18 passed, ci-layout 2
+marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`). On a clean clone of fd4a49d with an empty HOME and 3 of the machine's cores,
+beside a layout run, it took 18.3 minutes (1,099 s; ci-sim 18 passed, ci-layout 2 passed, 0 failed); on a clean
+clone of 3c903b4 on 3 cores, beside a layout run and a sign-off run, 27.1 minutes (ci-sim 18 passed, ci-layout 2
 passed, 0 failed). On a clean clone of 32a7703 with an empty HOME and 8 of the machine's cores it took 24.7 minutes
 (ci-sim 10 passed, ci-layout 2 passed, 0 failed); on a clean clone of 22eb1e2 on 3 cores, beside a
 layout run, 23.4 minutes with the same counts. CI leaves out the derivative's placement, its scan-chain check (which needs the placed
