@@ -384,7 +384,7 @@ Metal-only ECO marker_guard).
        rule becomes figures of what is left: free cells by type and clock, and the largest distance to a free flop,
        NAND2 and BUFx2.
      - ``make marker-spare-check`` on release 2.2 with the ECO's in-use list (passed, 88 in use), ``make
-       marker-spare-check-bad`` (seven bad cases of its own and five of release 2.1's, each failing on its own miss),
+       marker-spare-check-bad`` (eight bad cases of its own and five of release 2.1's, each failing on its own miss),
        and ``make marker-spare-check-fixture`` in CI
    * - G4
      - The proving case has no room. The main bench already has the twelve runs that sign-off allows, the control

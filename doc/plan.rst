@@ -1371,7 +1371,9 @@ three nets each) and 120 for the nets that the repair rounds release.
 The spare check of release 2.2 (``make marker-spare-check``, ``scripts/spare_check_eco.tcl``) reads the list of
 spares in use. It fails when a spare in use is not on the list, or when a listed spare has an input that the ECO uses
 still on a tie or an output that drives nothing (for a flop, nothing beyond its chain). Constant inputs may stay on
-the tie cells, and every spare that is not on the list keeps the per-cell rules of release 2.1. The distance rule
+the tie cells, and every spare that is not on the list keeps the per-cell rules of release 2.1. A scan chain may run
+through a listed spare buffer, as one that the hold stage puts in front of a scan input, but not through an unlisted
+one. The distance rule
 can't hold once clusters are in use, so it becomes figures of what is left of the fabric: free cells by type and
 clock, and the largest distance from a standard cell to a free flop, to a free NAND2 and to a free BUFx2. On release
 2.2 these are 33.9, 26.7 and 16.6 um (16.0, 16.0 and 16.6 um on release 2.1), the first two near the guard's

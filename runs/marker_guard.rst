@@ -350,3 +350,52 @@ largest distances of 33.912, 26.703 and 16.632 um to a free flop, NAND2x1 and BU
 V1 to V6 different and every base layer, V7, M8, V8 and M9 equal (44 layers in 39 s). The ECO's stages ran about
 twice as fast as in the working build on the earlier host: patch, route and report 7 min 38 s (14 min 23 s), repair
 11 min 59 s (25 min 15 s), final report and GDS 5 min 27 s (11 min 2 s); the results did not change.
+
+Hold repair through its route, a trial
+--------------------------------------
+
+No endpoint of release 2.2 needs a hold repair, so the hold stage's repair path had run only as far as its patch step
+(above). To run it through its route, ``make marker-final MARKER_HOLD_MARGIN_PS=7.5`` ran in a copy of the clean
+checkout's build (from the repaired layout on; 12 pinned cores). The copy is a trial: its layout is not release
+2.2's and was not kept.
+
+The first try stopped in ``hold_fix.tcl`` with ``hold endpoint u_mlse0/reference[9].metric_carry[4]$_DFF_P_/SI is
+not in the database``: the timing report writes an instance's name without the database's escapes of brackets, and
+the earlier trial's endpoint had no bracket. ``hold_fix.tcl`` now tries the name as written and then with its
+brackets escaped, as release 1.1's route check does for nets. The second try, with the fixed script:
+
+.. code-block:: text
+
+   HOLD FF func: 7 endpoints under 7.5 ps, 0 more from input ports
+   HOLD: u_mlse0/reference[9].metric_carry[4]$_DFF_P_/SI: 6.39 ps at FF func, stage 1 spare_1610_329_BUFx2_0 15.6 um away
+   HOLD: u_mlse1/reference[0].shadow[0]$_DFF_P_/SI: 6.51 ps at FF func, stage 1 spare_2510_329_BUFx2_0 11.5 um away
+   HOLD: u_mlse1/reference[12].shadow[4]$_DFF_P_/SI: 6.67 ps at FF func, stage 1 spare_2063_304_BUFx2_0 12.5 um away
+   HOLD: u_tb0/u_bank0/u_ram/addr_in[7]: 6.84 ps at FF func, stage 1 spare_2510_389_BUFx2_0 14.0 um away
+   HOLD: spare_1310_29_SDFHx1_1/SI: 7.16 ps at FF func, stage 1 spare_1310_29_BUFx2_0 3.2 um away
+   HOLD: u_ffe0/set_tag$_SDFFE_PP0P_/SI: 7.29 ps at FF func, stage 1 spare_1310_329_BUFx2_0 10.8 um away
+   HOLD: u_tb0/reversal_group[25].decisions[2]$_DFF_P_/SI: 7.33 ps at FF func, stage 1 spare_2510_449_BUFx2_0 5.3 um away
+   HOLD: spare buffers taken: 7, nets touched: 21
+
+The scratch session routed the 21 nets (global route 322 um, no overflow; detailed route 34, 4, 4, 4, 0, clean in
+the first try), the router's checker found no violation between the new wires and held ones, so no repair round ran,
+and the final report, the corner checks and the GDS followed: 12 min 28 s in all, the router at 7.0 GB. The corner
+checks read hold at FF 7.62 ps (func; 6.39 before) and 3.09 ps (shift, the port paths left to sign-off), at TT 8.96
+and 10.70 ps and at SS 9.49 ps, with signal slew 262.1 ps and clock-pin slew 43.0 ps at SS and 39.2 ps at TT.
+``signoff run ... --only slack,corners,goals,frozen,equiv,routing,drc,lvs,electrical,structure,gatesim`` with its own
+``--out`` passed all but ``goals``, which had no die area or throughput since ``size`` and ``bench`` were not in the
+run: hold +7.624 ps in both modes at FF (+9.493 at SS, +10.698 at TT), setup +50.878 ps as before, 142 nets rerouted
+(121 and the 21) against the ceiling of 264, 0 cells added, removed, resized or moved, ``frozen`` 6 of 6, ``equiv`` 6
+of 6, ``gatesim`` 24 of 24.
+
+The spare check then failed on the trial layout with two misses: ``spare_2810_269_SDFHx1_0/QN is unconnected or out
+of its chain`` and ``spare_2810_269_SDFHx1_0 is in use but not on the in-use list (QN drives hold6290/A)``. The
+chain from that free spare flop runs through a flow hold buffer to a spare BUFx2 that the hold stage had put in front
+of the next scan input, and the chain rule ended a chain at any spare. It now follows a chain through a spare on the
+in-use list and still ends it at an unlisted one; the new bad case ``tests/cases/spare_eco_bad_chain_buffer.tcl``
+puts a free BUFx2 in front of a scan input after a free spare flop, leaves it off the list, and must fail on the
+flop's chain (it does, on release 2.2 and on the small fixture). With the fixed rule the trial layout passed (95 in
+use, BUFx2 7 of them), and on release 2.2 the check passed as before (88 in use) and its 13 bad cases failed on their
+own misses (``make marker-spare-check marker-spare-check-bad`` in a copy of the clean build, 2 min). ``make
+marker-final`` at the default margin in another copy, with the fixed ``hold_fix.tcl``, took no buffer and gave a
+``6_final.odb``, ``6_1_fill.odb`` and ``6_final.v`` byte-identical to the clean run's, and a GDS that the mask list
+finds equal on all 44 layers.

@@ -185,8 +185,10 @@ proc load_name {load} {
     return "[[$load getInst] getName]/[[$load getMTerm] getName]"
 }
 
-# A load of a scan output is in the chain when it is a scan input, an output port, or a buffer outside the fabric
-# (a shift-mode hold buffer) whose own loads are all in the chain
+# A load of a scan output is in the chain when it is a scan input, an output port, or a buffer whose own loads are
+# all in the chain: one outside the fabric (a shift-mode hold buffer of the flow) or a spare on the in-use list (a
+# hold buffer that the ECO's hold stage put in front of a scan input). An unlisted spare ends the chain, and the
+# rule on unlisted spares names it.
 proc chain_load {load {depth 0}} {
     if {[string match *dbBTerm* $load]} {
         return 1
@@ -197,7 +199,10 @@ proc chain_load {load {depth 0}} {
     if {$pin eq "SI" && [regexp {^SDF} $master]} {
         return 1
     }
-    if {$depth > 50 || [string match spare_* [$inst getName]] || ![regexp {^(BUF|HB)} $master]} {
+    if {$depth > 50 || ![regexp {^(BUF|HB)} $master]} {
+        return 0
+    }
+    if {[string match spare_* [$inst getName]] && ![dict exists $::in_use [$inst getName]]} {
         return 0
     }
     set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getNet] : [continue]} }]

@@ -88,7 +88,15 @@ set taken {}
 dict for {pin entry} $worst {
     lassign $entry slack corner mode
     regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [$block findInst $inst_name]
+    # Timing reports write an instance's name without the database's escapes of brackets
+    # (reference[9].shadow[1] for reference\[9\].shadow\[1\]); try the name as written first
+    set inst NULL
+    foreach candidate [list $inst_name [string map {[ \\[ ] \\]} $inst_name]] {
+        set inst [$block findInst $candidate]
+        if {$inst ne "NULL"} {
+            break
+        }
+    }
     if {$inst eq "NULL"} {
         error "hold endpoint $pin is not in the database"
     }

@@ -13,7 +13,7 @@ marker-spare-check:
 	status=$$?; grep '^SPARE\|^MISS:\|^RULE:\|^Error' $(MARKER_SPARE_WORK)/spare_check.log; exit $$status
 
 # Bad cases: each edit, the miss that it must give, and what it breaks
-MARKER_SPARE_BAD = unlisted named_tied open_output flop_open not_spare missing untied
+MARKER_SPARE_BAD = unlisted named_tied open_output flop_open not_spare missing untied chain_buffer
 marker_miss_unlisted = spare_.*_NAND2x1_1 is in use but not on the in-use list
 marker_kind_unlisted = a spare in use and not listed
 marker_miss_named_tied = spare_.* is named in the in-use list but is still on tie net
@@ -28,6 +28,8 @@ marker_miss_missing = .* line [0-9]*: spare spare_0_0_NAND2x1_0 is not in the de
 marker_kind_missing = a listed spare that the design does not have
 marker_miss_untied = spare_.*_NOR2x1_0/A is not tied by its cluster
 marker_kind_untied = an untied input of a free gate
+marker_miss_chain_buffer = spare_.*_SDFHx1_.*/QN is unconnected or out of its chain
+marker_kind_chain_buffer = an unlisted spare buffer in a scan chain
 
 # Release 2.1's bad cases that hold whether or not the cell that they damage is in use
 MARKER_SPARE_RELEASED = incomplete flop_clk flop_se flop_si flop_qn

@@ -62,7 +62,7 @@ checkout). Figures below come from those runs.
 | Proving case | fails on release 2.1, passes on 2.2 at RTL and gate level | `core_reset` fails in its last phase on 2.1's RTL (`STICKY` 00000f09; 64 of 65 decision groups wrong) and passes on 2.2; sign-off bench 20 of 20 and gatesim 24 of 24 on 2.2 | `make marker-bench-released`, sign-off bench and gatesim |
 | Unit bench of the patched `lane_deskew` | every mutant caught | 19 of 19 | `make marker-unit-bench-bad`, in CI |
 | Mask list | every layer below M1 equal | M1 to M7 and V1 to V6 differ, every base layer equal, V7 to M9 equal | `make mask-list`; `make mask-list-bad` fails on an SLVT shape added |
-| Spare check with the in-use list | per-cell rules on free spares; listed spares used as listed | passed; 12 bad cases fail on their own miss | `make marker-spare-check`, `make marker-spare-check-bad` |
+| Spare check with the in-use list | per-cell rules on free spares; listed spares used as listed | passed; 13 bad cases fail on their own miss | `make marker-spare-check`, `make marker-spare-check-bad` |
 | Four-state netlist without the free spares | no unknown control output | passed; fails with a used spare removed | `make marker-fourstate-netlist`, `-bad` |
 | Routing, DRC, LVS, IR | clean, <= 3% | passed; drc 0 judged markers (54 of 266 windows); IR passed | sign-off, working build |
 | Power at SS | none | 81.02 mW (estimate) | sign-off power, working build |
@@ -95,8 +95,11 @@ Open and known weaknesses of release 2.2:
 - The own one-corner check reads +3.09 ps at FF in shift mode, as in release 2.1 (the chain heads from `scan_in[6]`
   to `scan_in[8]`, traced in release 2.1's record); sign-off reads +6.39 ps. The hold stage leaves paths from input
   ports to sign-off for that reason.
-- No endpoint needed a hold repair, so the repair path (spare buffers in front of an endpoint, then the route of
-  their nets) ran only as a trial of its patch step on a made-up list, not through a route.
+- No endpoint needed a hold repair. The repair path ran through its route only in a trial at a margin of 7.5 ps in a
+  copy of the clean build (7 spare BUFx2, 21 nets routed clean, sign-off hold +7.62 ps; run record, section Hold
+  repair through its route). That trial found two faults, now fixed: `hold_fix.tcl` did not find an endpoint whose
+  name has brackets, and the spare check ended a scan chain at a listed spare buffer. The release layout does not
+  take either path (byte-identical database after the fix).
 - The main bench can't hold a lane at exactly 14 or 15 popped symbols (the lane reset's synchronizer drops a varying
   number of words), and it resets only lanes 0 and 2; the unit bench covers the boundary.
 - The spare check judges a used flop's clock, scan enable and scan input by rule (a clock port through ungated
@@ -455,7 +458,7 @@ lef-pin-order-bad`), and release 2.1's spare fabric, spare check and its ten bad
 spare-check-fixture`, 9 s), and for release 2.2 `signoff run signoff/kearsarge_rx_marker_guard.toml --only
 lock,design,bench` on the patched copy (the twelve runs with the proving phase, and the control bench), the unit bench
 of the patched `lane_deskew` with its 19 mutants and its run on release 2.1's module, the guard netlist's bench and
-its mutant, the spare check with spares in use and its 12 bad cases on the small block (`make
+its mutant, the spare check with spares in use and its 13 bad cases on the small block (`make
 marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`). On a clean clone of fd4a49d with an empty HOME and 3 of the machine's cores,
 beside a layout run, it took 18.3 minutes (1,099 s; ci-sim 18 passed, ci-layout 2 passed, 0 failed); on a clean
 clone of 3c903b4 on 3 cores, beside a layout run and a sign-off run, 27.1 minutes (ci-sim 18 passed, ci-layout 2
