@@ -399,3 +399,8 @@ own misses (``make marker-spare-check marker-spare-check-bad`` in a copy of the 
 marker-final`` at the default margin in another copy, with the fixed ``hold_fix.tcl``, took no buffer and gave a
 ``6_final.odb``, ``6_1_fill.odb`` and ``6_final.v`` byte-identical to the clean run's, and a GDS that the mask list
 finds equal on all 44 layers.
+
+The small fixture of ``make marker-spare-check-fixture`` (in CI) now has the same case with the buffer listed: a
+BUFx2 of another cluster in front of a scan input after a free spare flop, on the in-use list with its input A. The
+check passes on it (5 spares in use) and all 13 bad cases fail on their own misses there, in 11 s; the chain rule
+before the fix fails on it with the same two misses, for ``spare_108_117_SDFHx1_0``.

@@ -77,6 +77,43 @@ foreach object [concat $gates $ties] {
     $object setDoNotTouch 1
 }
 
+# A BUFx2 of another cluster in front of a scan input, as the hold stage puts one: the chain from the free flop ahead
+# of that input runs through a listed spare buffer
+set hold_buffer ""
+foreach name [lsort [lmap inst [$block getInsts] {
+    expr {[string match spare_*_SDFHx1_* [$inst getName]] ? [$inst getName] : [continue]}
+}]] {
+    regexp {^(spare_\d+_\d+)_} $name -> other
+    if {$other eq $prefix} {
+        continue
+    }
+    set next ""
+    foreach iterm [[[[$block findInst $name] findITerm QN] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            set next $iterm
+        }
+    }
+    if {$next ne ""} {
+        set hold_buffer [$block findInst ${other}_BUFx2_0]
+        break
+    }
+}
+if {$hold_buffer eq ""} {
+    error "Fixture: no free spare flop with a scan input after it"
+}
+set tie [$block findNet ${other}_tie_lo]
+$hold_buffer setDoNotTouch 0
+$tie setDoNotTouch 0
+set source [$next getNet]
+[$hold_buffer findITerm A] disconnect
+[$hold_buffer findITerm A] connect $source
+set net [odb::dbNet_create $block [$hold_buffer getName]_hold]
+[$hold_buffer findITerm Y] connect $net
+$next disconnect
+$next connect $net
+$hold_buffer setDoNotTouch 1
+$tie setDoNotTouch 1
+
 # In-use list
 set list [open $::env(SPARES_IN_USE) w]
 puts $list "# Spares in use in the fixture"
@@ -84,7 +121,8 @@ puts $list "[$nand getName] A B"
 puts $list "[$aoi getName] A1 A2 B1"
 puts $list "[$flop getName] D"
 puts $list "[$buffer getName] A"
+puts $list "[$hold_buffer getName] A"
 close $list
-puts "Fixture: [$nand getName], [$aoi getName], [$flop getName] and [$buffer getName] in use"
+puts "Fixture: [$nand getName], [$aoi getName], [$flop getName], [$buffer getName] and [$hold_buffer getName] in use"
 
 write_db $::env(OUT)
