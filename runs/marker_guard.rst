@@ -404,3 +404,13 @@ The small fixture of ``make marker-spare-check-fixture`` (in CI) now has the sam
 BUFx2 of another cluster in front of a scan input after a free spare flop, on the in-use list with its input A. The
 check passes on it (5 spares in use) and all 13 bad cases fail on their own misses there, in 11 s; the chain rule
 before the fix fails on it with the same two misses, for ``spare_108_117_SDFHx1_0``.
+
+``make own-signoff-marker-guard MARKER_HOLD_MARGIN_PS=7.5`` on the trial layout then passed 13 of 15. The scan shift
+simulation passed on all 13 chains with their lengths unchanged (213 x4, 146, 1,328 x7, 1,326), so the chains run
+through the new buffers in order. ``marker-fourstate-netlist`` and its bad case failed with ``spare flop
+spare_2810_269_SDFHx1_0/QN drives nothing in its chain``: the four-state step (``without_free_spares.tcl``) had the
+same chain rule as the spare check. It now follows a chain through a listed spare buffer as well. With the fix, on
+the trial layout the four-state netlist passed in both runs (1,498 free cells left out, 95 in use kept with 9 tie
+nets) and the bad case failed as it must (5,182 unknown control outputs with ``spare_710_449_SDFHx1_0`` removed), and
+on release 2.2 the same two targets gave what they gave before (1,505 left out, 88 kept with 9 tie nets; passed, and
+5,182 unknown control outputs).

@@ -62,8 +62,9 @@ proc loads {net} {
     concat $found [lmap bterm [$net getBTerms] { expr {[$bterm getIoType] eq "OUTPUT" ? $bterm : [continue]} }]
 }
 
-# A load of a scan output is in the chain when it is a scan input, an output port, or a buffer outside the fabric
-# whose own loads are all in the chain
+# A load of a scan output is in the chain when it is a scan input, an output port, or a buffer whose own loads are
+# all in the chain: one outside the fabric, or a spare on the in-use list (a hold buffer that the ECO's hold stage put
+# in front of a scan input)
 proc chain_load {load {depth 0}} {
     if {[string match *dbBTerm* $load]} {
         return 1
@@ -73,7 +74,10 @@ proc chain_load {load {depth 0}} {
     if {[[$load getMTerm] getName] eq "SI" && [regexp {^SDF} $master]} {
         return 1
     }
-    if {$depth > 50 || [string match spare_* [$inst getName]] || ![regexp {^(BUF|HB)} $master]} {
+    if {$depth > 50 || ![regexp {^(BUF|HB)} $master]} {
+        return 0
+    }
+    if {[string match spare_* [$inst getName]] && ![dict exists $::in_use [$inst getName]]} {
         return 0
     }
     set next [loads [[$inst findITerm Y] getNet]]

@@ -97,9 +97,10 @@ Open and known weaknesses of release 2.2:
   ports to sign-off for that reason.
 - No endpoint needed a hold repair. The repair path ran through its route only in a trial at a margin of 7.5 ps in a
   copy of the clean build (7 spare BUFx2, 21 nets routed clean, sign-off hold +7.62 ps; run record, section Hold
-  repair through its route). That trial found two faults, now fixed: `hold_fix.tcl` did not find an endpoint whose
-  name has brackets, and the spare check ended a scan chain at a listed spare buffer. The release layout does not
-  take either path (byte-identical database after the fix).
+  repair through its route). That trial found three faults, now fixed: `hold_fix.tcl` did not find an endpoint whose
+  name has brackets, and the spare check and the four-state step ended a scan chain at a listed spare buffer. The
+  release layout takes none of these paths (byte-identical database after the fix; spare check, its 13 bad cases
+  and the four-state netlist with its bad case rerun on it). The four-state step has no small fixture in CI.
 - The main bench can't hold a lane at exactly 14 or 15 popped symbols (the lane reset's synchronizer drops a varying
   number of words), and it resets only lanes 0 and 2; the unit bench covers the boundary.
 - The spare check judges a used flop's clock, scan enable and scan input by rule (a clock port through ungated
