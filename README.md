@@ -460,8 +460,10 @@ spare-check-fixture`, 9 s), and for release 2.2 `signoff run signoff/kearsarge_r
 lock,design,bench` on the patched copy (the twelve runs with the proving phase, and the control bench), the unit bench
 of the patched `lane_deskew` with its 19 mutants and its run on release 2.1's module, the guard netlist's bench and
 its mutant, the spare check with spares in use and its 13 bad cases on the small block (`make
-marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`). On a clean clone of fd4a49d with an empty HOME and 3 of the machine's cores,
-beside a layout run, it took 18.3 minutes (1,099 s; ci-sim 18 passed, ci-layout 2 passed, 0 failed); on a clean
+marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`). On a clean clone of 6990cb4 with an empty HOME and 7 of the machine's cores,
+beside another CI run, it took 15.3 minutes (917 s; ci-sim 18 passed, ci-layout 2 passed, 0 failed, the spare
+fixture with its listed chain buffer and 13 bad cases among them); on a clean clone of fd4a49d on 3 cores, beside a
+layout run, 18.3 minutes (1,099 s; ci-sim 18 passed, ci-layout 2 passed, 0 failed); on a clean
 clone of 3c903b4 on 3 cores, beside a layout run and a sign-off run, 27.1 minutes (ci-sim 18 passed, ci-layout 2
 passed, 0 failed). On a clean clone of 32a7703 with an empty HOME and 8 of the machine's cores it took 24.7 minutes
 (ci-sim 10 passed, ci-layout 2 passed, 0 failed); on a clean clone of 22eb1e2 on 3 cores, beside a
