@@ -45,3 +45,34 @@ figures (power 81.02 mW, IR drop, paths through the SRAMs) rest on typical-only 
 The masks that differ from release 2.1 are M1 to M7 and V1 to V6 (``make mask-list``, integration notes, section
 Release 2.2). Release 2.2 replaces release 2.1 as the database for tape-out of the compact die. Releases 2.1
 (``runs/release_2_1.rst``), 2.0, 1.1 and 1.0 stay signed off and buildable as released.
+
+Release run on the final tree
+-----------------------------
+
+After that run, the hold stage's repair path was run through its route in a trial, and the three faults that it found
+were fixed in ``hold_fix.tcl``, the spare check and the four-state step (run record ECO marker_guard, section Hold
+repair through its route). None of them is on the path that release 2.2's layout takes: with the fixed
+``hold_fix.tcl``, ``make marker-final`` gave a byte-identical final database and netlist. ``signoff run
+signoff/kearsarge_rx_marker_guard.toml --release -j 12`` ran again on the tree of commit a4c5009, in a copy of the
+clean-checkout build of fd4a49d with that ``make marker-final`` rerun in it, from 21:25:17 to 21:35:35 (10 min 18 s on
+12 pinned cores):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 257 s
+   PASS  lvs          7 of 7 items passed, 334 s
+   PASS  gatesim      24 of 24 items passed, 489 s
+   PASS  rtl          7 of 7 items passed, 556 s
+   PASS  drc          3 of 3 items passed, 558 s
+   PASS  routing      5 of 5 items passed, 591 s
+   PASS  mutants      2 of 2 items passed, 605 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_throughput_mbps=8000 synth_cells=82226 die_area_um2=23908 core_area_um2=23235 cell_area_um2=12737
+            wire_length_um=3.6582e+05 power_mw=81.024 period_ns=0.94118 setup_slack_ns=0.050878
+            hold_slack_ns=0.006391 timed_endpoints=47777 exceptions=24 excepted_endpoints=5176 max_delays_ns=0.5
+   SIGNOFF PASS kearsarge_rx-marker_guard: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every applicable check passed, the 20 not shown among them, with the same figures as the run at f43105e. The record's
+16 figures equal the row that the clean-checkout run's ``--record`` wrote.

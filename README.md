@@ -10,7 +10,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
-| 2.2, metal-only ECO `marker_guard` | release 2.1 with a guard on each lane's marker detector, made of 88 spare cells in metal and vias alone; replaces 2.1 as the compact die's tape-out database | `make marker-final` (flow variants `marker_guard_route`, `_repair`, `_hold`, then `marker_guard`) | **SIGNOFF PASS kearsarge_rx-marker_guard, 29 passed**; `--release` 30 passed at f43105e (`runs/release_2_2.rst`) | stages of ccf2f3a in the working build (`runs/marker_guard.rst`); one uninterrupted clean-checkout run of `make signoff-marker-guard` at fd4a49d (run record, section Whole run from a clean checkout) |
+| 2.2, metal-only ECO `marker_guard` | release 2.1 with a guard on each lane's marker detector, made of 88 spare cells in metal and vias alone; replaces 2.1 as the compact die's tape-out database | `make marker-final` (flow variants `marker_guard_route`, `_repair`, `_hold`, then `marker_guard`) | **SIGNOFF PASS kearsarge_rx-marker_guard, 29 passed**; `--release` 30 passed at f43105e and again at a4c5009 after the hold-path fixes (`runs/release_2_2.rst`) | stages of ccf2f3a in the working build (`runs/marker_guard.rst`); one uninterrupted clean-checkout run of `make signoff-marker-guard` at fd4a49d (run record, section Whole run from a clean checkout) |
 | 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at b907423 (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
@@ -41,7 +41,7 @@ release 1.1's scratch-session route and its repair rounds (run record `runs/mark
 marker_guard layout (stages of commit ccf2f3a; patch, route and repair unchanged since fee47cd) ended **SIGNOFF PASS
 kearsarge_rx-marker_guard: 29 passed**, with no item listed under the locked pending list, and `signoff run ...
 --release` at commit f43105e ended **SIGNOFF PASS: 30 passed** with the record's 16 figures equal (14:35 to 15:17,
-`runs/release_2_2.rst`). `make own-signoff-marker-guard` passed 15 of 15 with the bad cases, and `make
+`runs/release_2_2.rst`), and again at a4c5009, after the hold path's fixes, with the same figures. `make own-signoff-marker-guard` passed 15 of 15 with the bad cases, and `make
 views-marker-guard` built the views with 0 misses of pin order (231 signal pins) and all 233 pins equal to release
 2.1's abstract. **From a clean checkout**, one uninterrupted `make signoff-marker-guard` in a fresh clone of
 fd4a49d (12 pinned cores, empty build folder) built release 2.1 and the ECO and ended **SIGNOFF PASS
