@@ -145,6 +145,9 @@ include flow/compact_spare/views.mk
 # Release 2.2: the metal-only ECO marker_guard on release 2.1
 include eco/marker_guard/marker_guard.mk
 
+# Release 2.3: power recovery compact_lp, a new mask set of the compact die with SRAM clock gates
+include flow/compact_lp/compact_lp.mk
+
 # ==============================================================================
 # Own checks seen to fail on a bad input
 
@@ -163,8 +166,9 @@ fourstate-bad:
 SIGNOFF_CI = signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci
 SIGNOFF_CI_STICKY = signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock,design,bench --out build/signoff/ci_sticky
 SIGNOFF_CI_MARKER = signoff run signoff/kearsarge_rx_marker_guard.toml --only lock,design,bench --out build/signoff/ci_marker
+SIGNOFF_CI_LP = signoff run signoff/kearsarge_rx_compact_lp.toml --only lock,design,bench --out build/signoff/ci_lp
 
-.PHONY: ci ci-signoff ci-signoff-sticky ci-signoff-marker ci-sim ci-layout
+.PHONY: ci ci-signoff ci-signoff-sticky ci-signoff-marker ci-signoff-lp ci-sim ci-layout
 ci-signoff:
 	$(SIGNOFF_CI)
 
@@ -174,12 +178,16 @@ ci-signoff-sticky: sticky-src
 ci-signoff-marker: marker-src
 	$(SIGNOFF_CI_MARKER)
 
+ci-signoff-lp: lp-src
+	$(SIGNOFF_CI_LP)
+
 # Two groups side by side, the sources and simulations, and the flows; the patched copy that both read is made first.
 # They run as two shell jobs, not under make -j, whose job slots would reach the flow's own make and run its stage
 # goals out of order.
 CI_SIM = ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
          check-logs-bad lef-pin-order-bad spare-check-fixture ci-signoff-marker marker-unit-bench marker-unit-bench-bad \
-         marker-unit-bench-released marker-guard-bench marker-guard-bench-bad marker-spare-check-fixture mask-list-fixture
+         marker-unit-bench-released marker-guard-bench marker-guard-bench-bad marker-spare-check-fixture mask-list-fixture \
+         ci-signoff-lp lp-unit-bench lp-unit-bench-bad lp-unit-bench-released
 CI_LAYOUT = ci-flow ci-compact-floorplan
 
 ci: sticky-src
@@ -312,6 +320,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-compact || status=1; \
 	$(MAKE) --no-print-directory signoff-compact-spare || status=1; \
 	$(MAKE) --no-print-directory signoff-marker-guard || status=1; \
+	$(MAKE) --no-print-directory signoff-compact-lp || status=1; \
 	exit $$status
 
 signoff-1.x: eco-vt eco-sticky-lanes sticky-src
