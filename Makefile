@@ -147,6 +147,7 @@ include eco/marker_guard/marker_guard.mk
 
 # Release 2.3: power recovery compact_lp, a new mask set of the compact die with SRAM clock gates
 include flow/compact_lp/compact_lp.mk
+include flow/compact_lp/power.mk
 
 # ==============================================================================
 # Own checks seen to fail on a bad input

@@ -117,6 +117,25 @@ lp-check:
 	  STICKY_CHECK_SPEF=$(LP_VT)/6_final.spef STICKY_CHECK_WORK=$(LP_WORK)/check
 
 # ==============================================================================
+# The reference of the cell-level changes: release 2.3's netlist through release 2.1's flow unchanged but for the
+# SRAM-gate tree hooks, from the same placement, to global route. It differs from release 2.3's stages only in the
+# setup margin, which it leaves at the release's 0 ps.
+LP_REF = $(FLOW_WORK)/results/asap7/kearsarge_rx/compact_lp_ref
+
+.PHONY: lp-ref-grt
+lp-ref-grt: $(LP_REF)/5_1_grt.odb
+
+$(LP_REF)/3_3_place_gp.odb: $(LP)/3_3_place_gp.odb
+	@mkdir -p $(@D)
+	cp $(LP)/1_synth.odb $(LP)/1_synth.sdc $(LP)/1_2_yosys.v $(LP)/2_floorplan.odb $(LP)/2_floorplan.sdc \
+	  $(LP)/scan_chains.txt $(@D)/
+	cp $(LP)/3_3_place_gp.odb $@
+
+$(LP_REF)/5_1_grt.odb: $(LP_REF)/3_3_place_gp.odb $(STAMPS)/lp_cts.sha256 $(STAMPS)/lp_grt.sha256
+	$(ORFS_LP) FLOW_VARIANT=compact_lp_ref SETUP_SLACK_MARGIN=0 do-3_4_place_resized do-3_5_place_dp do-3_place \
+	  do-3_place.sdc do-cts do-5_1_grt
+
+# ==============================================================================
 # The lever reference of the SRAM clock gate: release 2.2's function without the power patch (its resynthesis,
 # make marker-synth) through release 2.1's flow unchanged, to global route. The SRAM gate's saving is read against
 # it at global route (run record Power recovery compact_lp). It has its own pinned thread count, so that it runs
@@ -235,3 +254,21 @@ include $(LP_DIR)/views.mk
 
 # Unit bench of the SRAM wrappers and its mutants
 include $(LP_DIR)/unit.mk
+
+# ==============================================================================
+# Reports for the run record: timing of a saved database (global route by default) and the layout picture, spare
+# cells in red
+
+LP_TIMING_DB ?= $(LP)/5_1_grt.odb
+
+.PHONY: lp-timing-report lp-picture
+lp-timing-report:
+	TIMING_DB=$(LP_TIMING_DB) TIMING_SDC=constraints/func.sdc $(ORFS_LP) run \
+	  RUN_SCRIPT=scripts/timing_report.tcl RUN_LOG_NAME_STEM=timing_report_$(basename $(notdir $(LP_TIMING_DB)))
+
+lp-picture: $(LP_VT)/6_final.gds
+	@mkdir -p $(LP_WORK)
+	echo 'read_db $(LP_VT)/6_final.odb' > $(LP_WORK)/picture.tcl
+	echo 'write_def $(LP_WORK)/picture.def' >> $(LP_WORK)/picture.tcl
+	openroad -no_init -exit $(LP_WORK)/picture.tcl
+	python3 scripts/layout_picture.py $(LP_WORK)/picture.def $(LP_WORK)/layout.png

@@ -25,6 +25,43 @@ foreach inst [$block getInsts] {
     }
 }
 set target [lindex [lsort -real $times] [expr {int(0.75 * [llength $times])}]]
+# The gate and the macro's pin add about 70 ps at SS, so a gate on a register leaf clocks its macro well after the
+# registers. Each gate moves up the tree, to the first net above its leaf whose arrival leaves room for that delay,
+# and is then padded with buffers as the release pads a branch.
+proc tree_parent {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    return [[$driver getInst] findITerm A]
+}
+
+set moved 0
+foreach {head macro_pin} $heads {
+    set gate [$head getInst]
+    set gate_delay [expr {[get_property [get_pins $macro_pin] arrival_max_rise] - \
+                          [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]}]
+    set wanted [expr {$target - $gate_delay}]
+    set net [$head getNet]
+    set levels 0
+    set arrival [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
+    while {$arrival > $wanted && [set input [tree_parent $net]] ne ""} {
+        set arrival [get_property [get_pins "[[$input getInst] getName]/A"] arrival_max_rise]
+        set net [$input getNet]
+        incr levels
+    }
+    if {$levels > 0} {
+        $head disconnect
+        $head connect $net
+        incr moved
+        estimate_parasitics -placement
+    }
+    puts [format "CTS: %s gate delay %.1f ps, its gate %d levels up the tree on %s, %.1f ps there" \
+              $macro_pin $gate_delay $levels [$net getName] $arrival]
+}
+puts "CTS: $moved SRAM clock gates moved up the tree"
+
+estimate_parasitics -placement
 set inserted 0
 foreach {head macro_pin} $heads {
     set arrival [get_property [get_pins $macro_pin] arrival_max_rise]

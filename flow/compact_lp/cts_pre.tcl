@@ -5,6 +5,7 @@
 source flow/compact/padding.tcl
 
 set block [ord::get_db_block]
+set ::sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set ::sram_gated_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -19,8 +20,11 @@ foreach inst [$block getInsts] {
     if {[llength [$net getITerms]] != 2} {
         utl::error FLW 951 "the gated clock of SRAM [$inst getName] has [expr {[llength [$net getITerms]] - 1}] loads"
     }
-    # The gate beside the macro's clock pin, outside the macro; the legaliser finds it a site after the tree
+    # The gate drives the macro's 25 fF clock pin, which an x1 gate takes about 150 ps to charge at SS, so it is
+    # sized up to x4 and is SLVT like the tree's buffers. It stands beside the macro's clock pin, outside the macro,
+    # and the legaliser finds it a site after the tree.
     set gate [$driver getInst]
+    $gate swapMaster $::sram_gate_master
     lassign [$pin getAvgXY] found x y
     set box [$inst getBBox]
     set gate_x [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - 2000 : [$box xMax] + 2000}]
