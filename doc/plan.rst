@@ -1398,3 +1398,119 @@ fails on SLVT alone.
 
 ``make signoff-marker-guard`` builds release 2.1 and the ECO from a clean checkout, signs off release 2.2 and runs its
 own checks. Releases 1.0 to 2.1 rebuild unchanged.
+
+Power recovery compact_lp (release 2.3)
+---------------------------------------
+
+The modem sits in a subsea repeater whose power feed every channel shares, so after die area the block's next price
+is its power. Release 2.2 signs off at 81.02 mW at SS on the sign-off workload, an estimate. Release 2.3 is a new mask
+set of the compact die that brings the block to 70.0 mW or less on the same workload, corner, period and SRAM
+estimates. It keeps release 2.2's function, outline, pins and pin order, SRAM places and power grid, and a complete
+spare fabric. Base layers may change. Release 2.2 stays released and buildable.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+Sign-off adds the specification's SRAM estimates (2 mW for each 256x32 and 3 mW for the 256x64, 19 mW in all) to each
+macro's own Liberty power. Both macro views charge 1.345 pJ on every rise and every fall of ``clk``, enabled or not,
+and every SRAM clock is the ungated ``core_clk``. At 1.0625 GHz that is about 2.86 mW a macro, 25.7 mW for the nine,
+which is more than the combinational logic takes. The standard cells leak about 2.7 mW at SS and the macros 1.2 mW.
+
+.. list-table:: Release 2.2 at SS on the workload (own breakdown, ``make power-baseline``; SRAM rows are estimates)
+   :header-rows: 1
+
+   * - Part
+     - mW
+   * - SRAM clock pins
+     - 25.72
+   * - SRAM estimates of the specification
+     - 19.00
+   * - SRAM leakage and other pins
+     - 1.20
+   * - Clock-tree buffers
+     - 5.60
+   * - Clock gates and clock wires
+     - 3.00
+   * - Register clock pins
+     - 5.04
+   * - Register data
+     - 4.07
+   * - Combinational logic
+     - 16.63
+   * - Hold buffers
+     - 0.56
+   * - Spare cells
+     - 0.21
+   * - Total (sign-off: 81.02)
+     - 81.02
+
+A traceback bank is accessed on about 24 of every 68 cycles (16 writes and 32 traceback reads per 64-symbol
+segment, shared between the two banks), and the coefficient SRAM only on copies and host accesses. Gating each
+SRAM's clock with its own chip enable therefore removes about two thirds of the traceback banks' clock-pin power and
+nearly all of the coefficient SRAM's, about 18 mW by these views. A compiled SRAM that gates its clock internally
+would show less, so the SRAM part and the standard-cell part are reported apart, and the SRAM part is named an
+estimate from the macro views.
+
+The lane pipelines, storage, configuration, coefficient and reference registers and the LMS engine are already
+behind clock gates. The registers still behind feedback muxes hold 0.80 mW of clock-pin power in all, and the
+always-clocked ones 0.23 mW, so no register group is worth the 0.5 mW that would justify more gating. Hold buffers
+are not a lever either, since release 2.1's hold scheme lands at 5 ps only with the margins that it has.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+The power patch (``flow/compact_lp/power.patch``, over release 2.2's patched copy) puts the project's
+``clock_gate`` in each SRAM wrapper, with its enable on the macro's chip enable and its test enable on ``scan_en``,
+so that scan shift clocks every macro as before. The macro then sees a clock edge only on the cycles that read or
+write it. Its read port then holds the last word on the other cycles, where the view returned unknown data, and
+release 2.2's main bench passes every run on the patched copy (``make lp-bench``). ``make lp-src`` writes the copy in the build folder, and its
+synthesis with release 1.1's settings is both the netlist of the layout and the reference of equivalence.
+
+In the layout each SRAM gate stands beside its macro's clock pin, outside the macro. The tree builder takes the
+gate's clock pin as a sink of ``core_clk``, and the macro's pin is held off the tree until the tree is built, as the
+release does with its SRAM pins. An x1 gate takes about 150 ps to charge the macro's 25 fF pin at SS, so each SRAM
+gate is sized to ICGx4 in SLVT, like the tree's buffers (about 53 ps). After the tree the macro joins its gated net
+again, and its branch, headed by the gate's clock pin, is balanced as the release balances an SRAM's leaf buffer:
+buffers go ahead of the gate while the macro's clock arrives 12 ps or more before the arrival at three quarters of
+the registers of ``core_clk``. A gate whose macro would still be late moves up the tree first.
+
+Cell levers and the reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The resynthesis of the patched copy holds about 1,500 more cells than release 2.2's netlist, so a lever compared
+against release 2.2 would carry that difference. Each lever is judged at the stage where it acts, with the workload's
+activity, against a reference that differs from it in that lever alone: for the SRAM gates, release 2.2's
+resynthesis without the power patch through release 2.1's flow to global route (``make lp-ungated-grt``), and for
+cell-level changes, release 2.3's netlist through release 2.1's flow with only the SRAM gates' tree hooks
+(``make lp-ref-grt``). The run record (Power recovery compact_lp) holds the lever table.
+
+Setup and hold
+~~~~~~~~~~~~~~
+
+Release 2.3 keeps 27.3 ps of setup at sign-off, release 2.1's measured cost of a spare gate 16.2 um from its net, so
+that a later metal-only change still has the margin that release 2.1 planned for it. Routed setup has come out 20 to
+25 ps better than at global route, so setup is repaired to a 20 ps margin at the tree and at global route. Hold keeps
+release 2.1's scheme (14 ps after global route, then the Vt-swap pass to 6 ps) and at least 5 ps at sign-off in both
+modes at every corner. The ``core_clk`` tree stays SLVT.
+
+Layout, checks and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0's locked floorplan files build the floorplan from the new netlist (outline, pin places and order, SRAM
+places, power grid), and release 2.1's stages follow: the spare fabric after global placement (``spares.tcl``, the
+16.2 um reach, ungated spare flops in every domain), the tree, hold repair at global route, the capped detailed
+route and the Vt-swap pass. The fabric is complete again, because the guard is now ordinary synthesized logic, and
+the 13 scan chains are by domain as before. The flow variant is ``compact_lp`` (``flow/compact_lp/``), and the layout
+that is signed off is ``compact_lp_vt``.
+
+The sign-off configuration is ``signoff/kearsarge_rx_compact_lp.toml`` (name ``kearsarge_rx-compact_lp``), with the
+locked limits and the goals ``die_area_um2`` at most 24,000, ``hold_slack_ns`` at least 0.005, ``setup_slack_ns`` at
+least 0.0273 and ``power_mw`` at most 70.0. It sets no ``[power]`` key beyond the locked limits, so the figures
+compare with release 2.2's. ``[frozen]`` starts from release 2.0's floorplan database and keeps ``ports``, ``pins``,
+``pin_order`` and ``outline``. The own checks of releases 2.1 and 2.2 that apply run on the layout (``make
+own-signoff-compact-lp``): scan shift through the 13 chains, the Gray buses at SS and FF, insertion and skew per
+clock, the SLVT share, utilization at the floorplan (about 67%, release 2.3's synthesis and the fabric in release
+2.0's core), the spare check with release 2.1's full rules and its bad cases, and the four-state RTL and netlist
+without the spares. A unit bench of both wrappers (``make lp-unit-bench``) checks that each macro's clock pulses on
+exactly the enabled and scan cycles, with its mutants in CI. ``make signoff-compact-lp`` builds and signs off
+release 2.3 from a clean checkout.

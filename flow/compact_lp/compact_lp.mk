@@ -65,7 +65,7 @@ $(STAMPS)/lp_cts.sha256: $(LP_SETTINGS) $(COMPACT_DIR)/padding.tcl $(LP_DIR)/cts
 $(STAMPS)/lp_grt.sha256: $(LP_SETTINGS) $(COMPACT_DIR)/padding.tcl $(COMPACT_DIR)/grt_pre.tcl $(SPARE_DIR)/grt_post.tcl \
                          flow/shift_hold.tcl constraints/func.sdc constraints/shift.sdc
 $(STAMPS)/lp_final.sha256: $(LP_SETTINGS) flow/final_pre.tcl
-$(STAMPS)/lp_vt.sha256: $(LP_SETTINGS) $(SPARE_DIR)/vt_pass.tcl flow/eco_vt.tcl eco/sticky_lanes/setup_swap.tcl \
+$(STAMPS)/lp_vt.sha256: $(LP_SETTINGS) $(LP_DIR)/vt_pass.tcl $(SPARE_DIR)/vt_pass.tcl flow/eco_vt.tcl eco/sticky_lanes/setup_swap.tcl \
                         flow/shift_hold.tcl flow/final_pre.tcl constraints/func.sdc constraints/shift.sdc
 
 # Synthesis of the patched copy with release 1.1's settings (flow/config.mk)
@@ -102,12 +102,13 @@ $(LP)/5_route.odb: $(LP)/5_1_grt.odb
 $(LP)/6_final.gds: $(LP)/5_route.odb $(STAMPS)/lp_final.sha256
 	$(ORFS_LP) do-finish do-gds
 
-# Release 2.1's Vt-swap pass to a 6 ps hold margin, its final report, the checks at every corner in both modes, then
-# the GDS. Sign-off, the own checks and the views read this variant.
+# Release 2.1's Vt-swap pass to a 6 ps hold margin, on this variant's routed database (flow/compact_lp/vt_pass.tcl;
+# release 2.1's own script reads release 2.1's database), its final report, the checks at every corner in both modes,
+# then the GDS. Sign-off, the own checks and the views read this variant.
 $(LP_VT)/6_final.gds: $(LP)/6_final.gds $(STAMPS)/lp_vt.sha256
 	@mkdir -p $(LP_VT)
 	cp $(LP)/scan_chains.txt $(LP_VT)/
-	$(ORFS_LP) FLOW_VARIANT=compact_lp_vt run RUN_SCRIPT=$(SPARE_DIR)/vt_pass.tcl RUN_LOG_NAME_STEM=6_0_vt
+	$(ORFS_LP) FLOW_VARIANT=compact_lp_vt run RUN_SCRIPT=$(LP_DIR)/vt_pass.tcl RUN_LOG_NAME_STEM=6_0_vt
 	$(ORFS_LP) FLOW_VARIANT=compact_lp_vt do-6_report
 	$(MAKE) --no-print-directory lp-check
 	$(ORFS_LP) FLOW_VARIANT=compact_lp_vt do-gds
