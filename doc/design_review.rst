@@ -419,3 +419,73 @@ The reader's lesser points are also in the specification:
 The reading found the functional rule sound. Fifteen pops fill the history, and the first match can come on the
 16th. A marker whose first symbol is not level 0 (the default among them) can't match earlier in release 2.1 either,
 since the oldest level of the history is still the reset's 0 until then.
+
+Release 2.3, power recovery compact_lp
+--------------------------------------
+
+The power recovery had a review of its own. A reader given the requirements and the whole plan with its section on
+power recovery read the release 2.1 and 2.2 records and configurations, the flow configuration, the clock-gating and
+sizing sections of this plan, the RTL's clock gates and SRAM wrappers, the SS Liberty of the cells and both SRAM
+views, and the sign-off tool's rules on power. The frozen items, the goals as written and the clean-checkout run time
+were found sound. The specification has been changed for every finding (section Power recovery compact_lp).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The first draft subtracted only the specification's SRAM estimates (19 mW) and left 62 mW for cells, trees and
+       wires, so a 3 mW cut looked like 5% of what can move. Sign-off adds the estimates to each macro's Liberty
+       power, and both views charge 1.345 pJ on every clock edge, enabled or not, on an ungated ``core_clk``: the
+       SRAMs take about 46 mW of the figure.
+     - serious
+     - The budget starts from the breakdown of release 2.2 (SRAM clock pins 25.7 mW of 81.0). The main lever is a
+       clock gate on each SRAM's chip enable (about 18 mW by these views), the goal is 70.0 mW, and the SRAM part is
+       reported apart from the cells and named an estimate from the macro views.
+     - ``make power-baseline`` (81.022 mW against sign-off's 81.024), the wrappers' unit bench ``make lp-unit-bench`` with
+       its 13 mutants in CI, and sign-off ``power`` on release 2.3 (62.15 mW, SRAM part 27.13 mW and standard cells
+       35.02 mW in the README)
+   * - H2
+     - The levers were to be judged against release 2.2's netlist. The resynthesis of the patched copy holds about
+       1,500 more cells, so every lever's figure would carry the netlist change.
+     - serious
+     - Each lever is judged at its stage against a reference that differs in that lever alone: release 2.2's
+       resynthesis through release 2.1's flow for the SRAM gates, and release 2.3's netlist through release 2.1's
+       flow with only the gates' tree hooks for the cell-level changes.
+     - ``make lp-ungated-grt`` and ``make lp-ref-grt`` beside release 2.3's global route, read by ``make
+       power-breakdown`` (run record Power recovery compact_lp, section Lever table)
+   * - H3
+     - Smaller hold margins to save buffers break the hold goal. Release 2.1 repaired to 14 ps after global route,
+       lost 12.6 ps in the route, and reached +6.39 ps only with 14 clock-cell Vt swaps, and BUFx2 is already the
+       smallest buffer allowed.
+     - serious
+     - Release 2.1's hold scheme stays, and hold is out of the budget.
+     - sign-off ``hold_slack_ns`` +7.08 ps (goal 5 ps) on release 2.3, with 0 Vt swaps needed
+   * - H4
+     - An LVT ``core_clk`` tree reached 340 ps mean and 374 ps at the 98th percentile against the 350 ps limit, and a
+       tree of mixed Vt balanced at SS drifts at FF.
+     - serious
+     - The tree stays SLVT, and the SRAM gates, which head the macros' branches, are SLVT too. Skew and FF hold in
+       both modes are checked again after the tree.
+     - ``make own-signoff-compact-lp`` (clock report, ``core_clk`` 309.5 ps and 68.4 ps with the SRAM pins), ``make
+       lp-check`` (FF hold 5.99 ps in both modes) and sign-off ``slack`` and ``clocks``
+   * - H5
+     - RTL clock gating of register groups finds no group worth doing: the lane pipelines, storage, configuration,
+       coefficient and reference registers and the LMS engine are already gated, and the feedback-mux registers load
+       on ``advance`` (high 94% of cycles).
+     - serious
+     - Register gating leaves the plan, and every lever carries a measured saving whose sum covers the cut with
+       margin before the implementation run.
+     - ``scripts/register_report.tcl`` in ``make power-baseline`` (no group at 0.5 mW) and the lever table in the run
+       record, whose SRAM gate saving was measured at global route before the detailed route of release 2.3
+
+The reader's lesser points are also in the specification: leakage at SS is about twice the first draft's figures
+(a NAND2x1 leaks 1.0, 7.2 and 46 nW in RVT, LVT and SLVT) and the macros add 1.2 mW, so the Vt lever is larger than
+first stated; sign-off averages the whole workload run, so the own breakdown is compared over that run and to within
+0.5 mW; and area mapping and an added RVT flavour each need settings of their own, because the first flavour listed
+sets the flops and clock buffers.

@@ -615,3 +615,49 @@ The masks that change are found by the mask list step (``make mask-list``), whic
 The 13 drawn layers from M1 to M7 need new masks. Signals are routed from M2 up, and M1 changes where new wires reach
 the cells' pins through V1. No mask below M1 and none above M7 changes, so the base layers, the M8 and M9 supply straps
 and the pins are release 2.1's.
+
+Release 2.3, power recovery compact_lp
+--------------------------------------
+
+Release 2.3 is a new mask set of the compact die, with every layer new. Its function is release 2.2's, and its ports,
+pins, pin order, abstract, outline, SRAM places, power grid, clocks, modes and port timing are those of release 2.2,
+so the sections above hold for it and release 2.3 drops into release 2.2's place. ``make views-compact-lp`` builds its
+views in ``build/views_compact_lp`` from the final database of the compact_lp_vt variant, and checks that the
+abstract's pins equal release 2.2's in name, direction, layer, shape, edge and order (233 pins equal, 0 order misses
+on the working build, tree of commit c2383b5). The netlist, parasitics and timing views differ, as do the cell
+count and the obstruction.
+
+Each SRAM's clock is gated with its chip enable, with the test enable on ``scan_en``, so in scan shift every macro
+is clocked as before. A macro's read port holds its last word on the cycles when it is not enabled, where earlier
+releases' views returned unknown data. Firmware and the chip see no difference.
+
+The power for the modem's budget, at SS (0.63 V, 100 C) on the testbench's workload run at the signed-off periods,
+is given by part below. Sign-off's figure is 62.15 mW, against 81.02 mW for release 2.2.
+
+.. list-table:: Power of release 2.3 at SS by part (sign-off, working build)
+   :header-rows: 1
+
+   * - Part
+     - Release 2.2 (mW)
+     - Release 2.3 (mW)
+   * - SRAMs: clock pins, leakage and the other pins of the macro views, and the specification's 2 mW a 256x32 and
+       3 mW for the 256x64 (estimate)
+     - 45.92
+     - 27.13
+   * - standard cells: clock network, registers, logic, hold buffers and spares
+     - 35.11
+     - 35.02
+   * - total (estimate)
+     - 81.02
+     - 62.15
+
+The SRAM part is an estimate from the abstract, typical-only macro views, which charge 1.345 pJ on every clock edge.
+The saving of release 2.3 is almost all in that part (the macros' clock pins fall from 25.7 to 6.9 mW), so with
+compiled SRAMs the chip team should take the SRAM part from their own views. A compiled SRAM that gates its clock
+internally would save less than is shown here. Static IR drop is 0.83% at this power, against the 3% limit of the
+block's level.
+
+Release 2.3 has a complete spare fabric of release 2.1's kind, 89 clusters with every cell free, and keeps release
+2.1's margins for a later metal-only change: at least 5 ps of hold in both modes at every corner (+7.08 ps at
+sign-off) and at least 27.3 ps of setup (+48.39 ps). The 13 chains hold 11,636 flops (chain list
+``build/flow/results/asap7/kearsarge_rx/compact_lp_vt/scan_chains.txt``).

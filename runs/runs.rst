@@ -212,9 +212,37 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - 0 after 4 passes of the scratch route (193, 8, 1, 0), then 3 repair rounds (23, 6, 4, 0); routing and drc
        passed
      - 12,737 (sign-off cell area)
+   * - ``compact_lp_ungated``, release 2.2's resynthesis through release 2.1's flow (SRAM gate reference)
+     - 2156157
+     - global route
+     - +10.24
+     - 0
+     - +11.24 after the pass
+     - no overflow
+     - not routed
+     - lever reference, 81.48 mW (own, placement parasitics)
+   * - ``compact_lp_ref``, release 2.3's netlist, no setup margin (cell-lever reference)
+     - 56846af but for the margin
+     - global route
+     - +1.41
+     - 0
+     - +13.58 after the pass
+     - no overflow
+     - not routed
+     - lever reference, 62.47 mW (own, placement parasitics)
+   * - ``compact_lp``, release 2.3, working build
+     - 56846af; Vt pass d7bc378
+     - compact_lp_vt variant, GDS, full sign-off without ``--record`` (29 passed, ``record`` had no row yet), own
+       checks 12 of 12
+     - +20.49 at global route; +48.39 (sign-off)
+     - 0
+     - +13.58 at global route; +7.08 at FF (sign-off), both modes, no Vt swap
+     - no overflow
+     - 19,253 after pass 0, then 1,708, 897, 11, 0; routing and drc passed
+     - 12,834 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
 ``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``, ``release_2_0.rst``, ``compact_spare.rst``,
-``release_2_1.rst``, ``marker_guard.rst``. ``signoff.csv`` holds the
+``release_2_1.rst``, ``marker_guard.rst``, ``compact_lp.rst``. ``signoff.csv`` holds the
 main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each
 later run with it.

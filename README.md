@@ -10,6 +10,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
+| 2.3, power recovery `compact_lp` | a new mask set of the compact die: release 2.2's function with a clock gate on each SRAM's chip enable, in release 2.0's outline, pins and power grid with a complete spare fabric, at 62.15 mW against 81.02 mW (estimates) | `make lp-vt` (flow variant `compact_lp`, then the Vt-swap pass in `compact_lp_vt`) | working build: 29 passed, `record` failed only for want of its row (no `--record` yet); not yet signed off | stages of 56846af and the Vt pass of d7bc378 in the working build (`runs/compact_lp.rst`) |
 | 2.2, metal-only ECO `marker_guard` | release 2.1 with a guard on each lane's marker detector, made of 88 spare cells in metal and vias alone; replaces 2.1 as the compact die's tape-out database | `make marker-final` (flow variants `marker_guard_route`, `_repair`, `_hold`, then `marker_guard`) | **SIGNOFF PASS kearsarge_rx-marker_guard, 29 passed**; `--release` 30 passed at f43105e and again at a4c5009 after the hold-path fixes (`runs/release_2_2.rst`) | stages of ccf2f3a in the working build (`runs/marker_guard.rst`); one uninterrupted clean-checkout run of `make signoff-marker-guard` at fd4a49d (run record, section Whole run from a clean checkout) |
 | 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at b907423 (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
@@ -23,6 +24,90 @@ two, 2 h 10 min for release 2.0, 3 h 2 min for release 2.1 and 2 h 53 min for re
 from clean checkouts on this machine (the last after a change of host, its stages about twice as fast), about 10 hours in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
 detailed route at a time (a lock in the build folder), the released chain at its 8 pinned threads and the
 derivatives at 12.
+
+## Release 2.3, power recovery compact_lp
+
+Release 2.3 is a new mask set of the compact die that brings the block from 81.02 mW to 62.15 mW at SS on the
+sign-off workload, against a goal of 70.0 mW, on the same workload, corner, period and SRAM estimates (Kearsarge-RX
+specification, section Power recovery compact_lp). Its function is release 2.2's with one power patch
+(`flow/compact_lp/power.patch`): each SRAM wrapper gates its macro's clock with the macro's chip enable, test enable
+on `scan_en`, through the project's `clock_gate`. Both SRAM views charge 1.345 pJ on every clock edge, enabled or
+not, and a traceback bank is accessed on about 30% of the workload's cycles and the coefficient SRAM on about 1%, so
+the nine SRAM clock pins fall from 25.72 to 6.92 mW. The layout is built from the floorplan up: release 2.0's locked
+floorplan files on release 2.3's own synthesis (outline, pin places and order, SRAM places and power grid as release
+2.0), then release 2.1's stages with a complete spare fabric. Only the tree hooks are new: each SRAM gate is an
+ICGx4 in SLVT beside its macro, balanced as a branch, and setup is repaired to a 20 ps margin for the 27.3 ps floor.
+Run record `runs/compact_lp.rst`.
+
+**Release 2.3 is not yet signed off.** On the working build (stages of commit 56846af, the Vt pass of d7bc378),
+`signoff run signoff/kearsarge_rx_compact_lp.toml` passed 29 checks, the goals among them (`power_mw` 62.15 against
+70.0, `setup_slack_ns` +48.4 ps against 27.3, `hold_slack_ns` +7.1 ps against 5, `die_area_um2` 23,908), and failed
+only `record`, for want of its row in `runs/signoff.csv`, which `--record` writes. `make own-signoff-compact-lp`
+passed 12 of 12 with the bad cases. Figures below come from those runs.
+
+| Target (release 2.3) | Limit or goal | Measured | Run |
+|---|---|---|---|
+| Power at SS, workload run | <= 70.0 mW (goal) | 62.15 mW (estimate; release 2.2 81.02 mW) | sign-off power and goals |
+| Setup, both modes, SS/TT/FF | >= 27.3 ps (goal) | +48.39 ps (func, SS) | sign-off slack and goals |
+| Hold, both modes, SS/TT/FF | >= 5 ps (goal) | +7.08 ps (FF), no Vt swap needed | sign-off slack and goals; `make lp-check` FF 5.99 ps in both modes |
+| Die area | <= 24,000 um2 (goal) | 23,908 um2, release 2.0's outline | sign-off goals and frozen |
+| Ports, pins, pin order, outline | as release 2.0 (and 2.2) | 0 changes of each; the views' 233 pins equal release 2.2's abstract, 0 order misses | sign-off frozen; `make views-compact-lp` |
+| Equivalence to release 2.3's synthesis, RTL match | proved | equiv 6 of 6; rtl 7 of 7 (5 of 35,016 points on random cycles) | sign-off |
+| Benches on RTL and both netlists | every run | bench 20 of 20, gatesim 24 of 24; the proving case of release 2.2 among them | sign-off |
+| Unit bench of the SRAM wrappers | every mutant caught | passes; 13 of 13 mutants fail; fails on release 2.2's ungated wrappers | `make lp-unit-bench`, `-bad`, `-released`, in CI |
+| core_clk insertion / skew at SS | <= 350 / 80 ps (plan goals 300 / 60) | 309.5 / 68.4 ps, SRAM pins included: limits met, goals missed by 9.5 and 8.4 ps | `make own-signoff-compact-lp` (clock-report) |
+| Lane clocks insertion / skew at SS | <= 350 / 80 ps | 131.7 to 135.7 / 8.5 to 8.9 ps | same |
+| Gray buses, delay / spread | <= 500 / 100 ps | SS 146.3 / 25.9 ps, FF 78.1 / 13.4 ps | same (gray-report) |
+| SLVT share; utilization at the floorplan | <= 32%; 67.0% +- 1 | 16.72%; 66.96% with the fabric (70.35% final) | same |
+| Spare fabric, release 2.1's rules | complete, every cell within 16.2 um | 89 clusters, 1,602 cells, 178 flops; largest distance 16.200 um | same (spare-check), with its bad cases |
+| Scan shift, 13 chains; four-state RTL and netlist without the spares | no error | passed | same |
+| Clock-pin slew at TT; signal slew | <= 60 ps; Liberty | 38.3 ps; worst 262.1 ps, 0 violations | `make lp-check` |
+| Routing, DRC, LVS, IR | clean, <= 3% | passed; 0 router violations; IR 0.83% | sign-off |
+
+| Power at SS (mW) | Release 2.2 | Release 2.3 |
+|---|---|---|
+| SRAM clock pins (estimate from the macro views) | 25.72 | 6.92 |
+| SRAM estimates of the specification (2 mW a 256x32, 3 mW the 256x64) | 19.00 | 19.00 |
+| SRAM leakage and other pins (estimate) | 1.20 | 1.20 |
+| **SRAM part, sign-off's macro power (estimate)** | **45.92** | **27.13** |
+| Clock-tree buffers | 5.60 | 5.54 |
+| Clock gates and clock wires | 3.00 | 3.00 |
+| Register clock pins | 5.04 | 5.05 |
+| Register data | 4.07 | 4.08 |
+| Combinational logic | 16.63 | 16.86 |
+| Hold buffers | 0.56 | 0.28 |
+| Spare cells | 0.21 | 0.20 |
+| **Standard-cell part (sign-off's total less its macro power)** | **35.11** | **35.02** |
+| **Total, sign-off** | **81.02** | **62.15** |
+
+The groups are the own breakdown (`make power-baseline` on release 2.2's final database, 81.022 mW, and `make
+power-lp-final` on release 2.3's, 62.134 mW), and the parts and totals are sign-off's. The SRAM part rests on
+abstract, typical-only macro views that charge every clock edge, so it is an estimate, and a compiled SRAM that gates
+its clock internally would save less than the 18.8 mW shown here. The standard-cell part is nearly unchanged: the
+resynthesis of the patched copy and the nine gates cost about as much as the fewer hold buffers saved.
+
+Open and known weaknesses of release 2.3:
+
+- `core_clk` skew is 68.4 ps, 8.4 ps over the plan's goal (limit 80 ps). The SRAM branches were balanced at the tree
+  with placement parasitics against the registers' arrival at that step (312.5 ps), and the release's step then took
+  out padding buffers before setting its own target (296.9 ps). Routed, the flops arrive from 255.8 to 309.5 ps and
+  the SRAMs from 241.1 to 275.1 ps, so the two banks of `u_tb3` set the early end. Insertion is 309.5 ps against the
+  goal of 300 ps, as in release 2.2 (308.6 ps).
+- The cell-level levers were measured and left out: power recovery by `repair_timing` with RVT added saved 0.33 mW at
+  global route for 3.8 ps of setup, and chose no RVT cell (run record, section Lever table). Synthesis settings for
+  area were not tried, and smaller hold margins were not run (design review H3).
+- The feedback-mux groups' enable duties in the register report come from a search for a common net and can be
+  wrong in polarity; their clock-pin power, 0.80 mW in all, is read directly.
+- The own power analysis models the SRAMs' unknown read data as random 2-state values, and its 0.5 mW tolerance has
+  no bad case of its own (its bad case is a run without activity).
+- The SRAM gates' saving is a figure of the macro views, which charge every edge; it is named an estimate here and in
+  the integration notes.
+
+![Final layout of release 2.3](runs/layout_release_2_3.png)
+
+Final layout of release 2.3 (`make lp-picture` on the compact_lp_vt database of the working build, stages of commit
+56846af and the Vt pass of d7bc378): the 89 spare clusters in red, all free; other colours as in release 2.1's
+picture below.
 
 ## Release 2.2, metal-only ECO marker_guard
 
