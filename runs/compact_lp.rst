@@ -401,3 +401,55 @@ The own checks (``make own-signoff-compact-lp``) on the working build passed 12 
        bad cases fail on their own misses
    * - four-state RTL, and the netlist without the spares
      - passed; the netlist's bad case fails on the request toggle without reset
+
+Clean-checkout runs
+-------------------
+
+Each try ran ``make signoff-compact-lp`` in a fresh clone with an empty build folder, 12 pinned cores (``taskset
+-c 0-11``) and ``/usr/bin/time -v``. The clone's route lock was a link to the working build's, so that no two
+detailed routes or a route and a sign-off run shared the machine's 47 GB.
+
+1. Commit 56846af, from 00:11. Its detailed route was killed by the kernel's out-of-memory handler at 01:36, in pass
+   1 at 28.9 GB, while the working build's sign-off ran beside it (the lock link then covered routes only). The try
+   would also have signed off release 2.1's layout, because of the Vt pass fault above.
+2. Commit d7bc378, from 01:46. Stopped by hand in global placement after 13 minutes, when the own scan-shift and
+   four-state netlist runs on the working build stopped at elaboration: no model of ICGx4_ASAP7_75t_SL. Commit
+   c2383b5 adds it (``tb/models/ICGx4_ASAP7_75t_SL.v``), and the working build's own checks then passed 12 of 12.
+3. Commit c2383b5, from 01:59:12 to 04:05:46: 2 h 6 min 34 s, exit 0, peak resident 29.9 GB (the detailed route).
+   The working build's sign-off ran beside it under the route lock, before this try reached its route.
+
+   - Stages: placement reached global route at about 02:25 and the route took its lock at 02:40; the route ran
+     19,253, 1,708, 897, 11, 0 violations and ended at about 03:27; the Vt pass (0 swaps, hold 7.08 ps, setup
+     48.39 ps), the report, the corner checks and the GDS followed.
+   - ``5_route.odb`` and ``compact_lp_vt/6_1_fill.odb`` are byte-identical to the working build's (md5
+     05728b05... and 693ea295...), so every figure of the working build holds for this run.
+   - ``signoff run signoff/kearsarge_rx_compact_lp.toml -j 8 --record`` ended ``SIGNOFF PASS kearsarge_rx-compact_lp:
+     29 passed; not applicable: antenna, rebuilt, levels, faults, record`` and wrote the configuration's 14 rows to
+     ``runs/signoff.csv`` (committed in c55bd35), with the same figures as the working build's sign-off.
+   - ``make own-signoff-compact-lp``: 12 passed, 0 failed, with the same figures as on the working build.
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   figures: bench_throughput_mbps=8000 synth_cells=82235 die_area_um2=23908 core_area_um2=23235 cell_area_um2=12834
+            wire_length_um=3.6999e+05 power_mw=62.153 period_ns=0.94118 setup_slack_ns=0.048388
+            hold_slack_ns=0.007078 timed_endpoints=47827 exceptions=24 excepted_endpoints=5176 max_delays_ns=0.5
+   SIGNOFF PASS kearsarge_rx-compact_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   12 passed, 0 failed
+
+
+Release run
+-----------
+
+``signoff run signoff/kearsarge_rx_compact_lp.toml --release -j 8`` ran from 03:58 to 04:10 in a clone of the
+release tree, commit c55bd35, whose build folder is the clean-checkout run's, with an output folder of its own. It
+ended as follows, with every figure of the record equal:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS kearsarge_rx-compact_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Not run for release 2.3: a whole ``make signoff`` of all six releases (about 12 hours), and the cell-level levers
+beyond the trial above.

@@ -240,6 +240,16 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - no overflow
      - 19,253 after pass 0, then 1,708, 897, 11, 0; routing and drc passed
      - 12,834 (sign-off cell area)
+   * - ``compact_lp``, release 2.3, one uninterrupted clean-checkout run of ``make signoff-compact-lp``
+     - c2383b5
+     - compact_lp_vt variant, GDS, full sign-off with ``--record`` (PASS, 29 passed), own checks 12 of 12; 2 h 6 min
+       34 s, 29.9 GB peak; databases byte-identical to the working build's
+     - +48.39 (sign-off)
+     - 0
+     - +7.08 at FF (sign-off), both modes, no Vt swap
+     - no overflow
+     - 19,253 after pass 0, then 1,708, 897, 11, 0; routing and drc passed
+     - 12,834 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
 ``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``, ``release_2_0.rst``, ``compact_spare.rst``,

@@ -10,18 +10,19 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
-| 2.3, power recovery `compact_lp` | a new mask set of the compact die: release 2.2's function with a clock gate on each SRAM's chip enable, in release 2.0's outline, pins and power grid with a complete spare fabric, at 62.15 mW against 81.02 mW (estimates) | `make lp-vt` (flow variant `compact_lp`, then the Vt-swap pass in `compact_lp_vt`) | working build: 29 passed, `record` failed only for want of its row (no `--record` yet); not yet signed off | stages of 56846af and the Vt pass of d7bc378 in the working build (`runs/compact_lp.rst`) |
+| 2.3, power recovery `compact_lp` | a new mask set of the compact die: release 2.2's function with a clock gate on each SRAM's chip enable, in release 2.0's outline, pins and power grid with a complete spare fabric, at 62.15 mW against 81.02 mW (estimates) | `make lp-vt` (flow variant `compact_lp`, then the Vt-swap pass in `compact_lp_vt`) | **SIGNOFF PASS kearsarge_rx-compact_lp, 29 passed**; `--release` 30 passed at c55bd35 | one uninterrupted clean-checkout run of `make signoff-compact-lp` at c2383b5, layout byte-identical to the working build's (`runs/compact_lp.rst`) |
 | 2.2, metal-only ECO `marker_guard` | release 2.1 with a guard on each lane's marker detector, made of 88 spare cells in metal and vias alone; replaces 2.1 as the compact die's tape-out database | `make marker-final` (flow variants `marker_guard_route`, `_repair`, `_hold`, then `marker_guard`) | **SIGNOFF PASS kearsarge_rx-marker_guard, 29 passed**; `--release` 30 passed at f43105e and again at a4c5009 after the hold-path fixes (`runs/release_2_2.rst`) | stages of ccf2f3a in the working build (`runs/marker_guard.rst`); one uninterrupted clean-checkout run of `make signoff-marker-guard` at fd4a49d (run record, section Whole run from a clean checkout) |
 | 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at b907423 (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
 | 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
 
+`make signoff-compact-lp` builds and signs off release 2.3 alone (2 h 7 min from a clean checkout),
 `make signoff-marker-guard` builds release 2.1 and the ECO and signs off release 2.2, `make signoff-compact-spare`
 builds and signs off release 2.1 alone, `make signoff-compact` release 2.0, `make signoff-1.x` releases 1.0 and 1.1,
-and `make signoff` all five, one after another: about 4 h 54 min for the first
+and `make signoff` all six, one after another: about 4 h 54 min for the first
 two, 2 h 10 min for release 2.0, 3 h 2 min for release 2.1 and 2 h 53 min for release 2.2 with release 2.1 under it
-from clean checkouts on this machine (the last after a change of host, its stages about twice as fast), about 10 hours in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
+from clean checkouts on this machine (the last after a change of host, its stages about twice as fast), about 12 hours in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
 detailed route at a time (a lock in the build folder), the released chain at its 8 pinned threads and the
 derivatives at 12.
 
@@ -39,11 +40,17 @@ floorplan files on release 2.3's own synthesis (outline, pin places and order, S
 ICGx4 in SLVT beside its macro, balanced as a branch, and setup is repaired to a 20 ps margin for the 27.3 ps floor.
 Run record `runs/compact_lp.rst`.
 
-**Release 2.3 is not yet signed off.** On the working build (stages of commit 56846af, the Vt pass of d7bc378),
-`signoff run signoff/kearsarge_rx_compact_lp.toml` passed 29 checks, the goals among them (`power_mw` 62.15 against
-70.0, `setup_slack_ns` +48.4 ps against 27.3, `hold_slack_ns` +7.1 ps against 5, `die_area_um2` 23,908), and failed
-only `record`, for want of its row in `runs/signoff.csv`, which `--record` writes. `make own-signoff-compact-lp`
-passed 12 of 12 with the bad cases. Figures below come from those runs.
+**Release 2.3 is signed off from a clean checkout in one run**: in a fresh clone of commit c2383b5 with an empty
+build folder, one uninterrupted `make signoff-compact-lp` (01:59 to 04:06, 2 h 6 min 34 s on 12 pinned cores, exit 0,
+peak 29.9 GB resident in the detailed route) built release 2.3 from its synthesis up, ran `signoff run
+signoff/kearsarge_rx_compact_lp.toml --record`, which ended **SIGNOFF PASS kearsarge_rx-compact_lp: 29 passed** with
+no item listed under the locked pending list, the goals among them (`power_mw` 62.15 mW against 70.0,
+`setup_slack_ns` +48.4 ps against 27.3, `hold_slack_ns` +7.1 ps against 5, `die_area_um2` 23,908), and passed its 12
+own checks with the bad cases. Its routed and final databases are byte-identical to the working build's (stages of
+commit 56846af, the Vt pass of d7bc378), where the views, the own power breakdown and the picture were made. `signoff run signoff/kearsarge_rx_compact_lp.toml --release` on the release tree, commit c55bd35, with that run's
+build folder, ended **SIGNOFF PASS kearsarge_rx-compact_lp: 30 passed** with the record's 16 figures equal (run
+record, section Release run).
+Figures below come from those runs.
 
 | Target (release 2.3) | Limit or goal | Measured | Run |
 |---|---|---|---|
