@@ -555,8 +555,9 @@ its mutant, the spare check with spares in use and its 13 bad cases on the small
 marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`), and for
 release 2.3 `signoff run signoff/kearsarge_rx_compact_lp.toml --only lock,design,bench` on its patched copy and the
 SRAM wrappers' unit bench with its 13 mutants and its run on release 2.2's ungated wrappers. On a clean clone of
-9764fe6 with an empty HOME and 3 of the machine's cores, beside a layout run, it took 17.7 minutes (1,059 s; ci-sim 22
-passed, ci-layout 2 passed, 0 failed). On a clean clone of 6990cb4 with an empty HOME and 7 of the machine's cores,
+73f1d72 with an empty HOME and 12 of the machine's cores it took 14.8 minutes (888 s; ci-sim 22 passed, ci-layout 2
+passed, 0 failed), and on a clean clone of 9764fe6 on 3 cores, beside a layout run, 17.7 minutes (1,059 s, the same
+counts). On a clean clone of 6990cb4 with an empty HOME and 7 of the machine's cores,
 beside another CI run, it took 15.3 minutes (917 s; ci-sim 18 passed, ci-layout 2 passed, 0 failed, the spare
 fixture with its listed chain buffer and 13 bad cases among them); on a clean clone of fd4a49d on 3 cores, beside a
 layout run, 18.3 minutes (1,099 s; ci-sim 18 passed, ci-layout 2 passed, 0 failed); on a clean
