@@ -30,11 +30,12 @@ ORFS_LP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 .PHONY: lp-src
 lp-src: $(LP_SRC)/.applied
 
-$(LP_SRC)/.applied: $(MARKER_SRC)/.applied $(LP_DIR)/power.patch $(LP_DIR)/compact_lp.mk
+$(LP_SRC)/.applied: $(MARKER_SRC)/.applied $(LP_DIR)/power.patch $(LP_DIR)/relock.patch $(LP_DIR)/compact_lp.mk
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
 	cp -r $(MARKER_SRC)/rtl $(MARKER_SRC)/tb $(MARKER_SRC)/model $(LP_SRC)/
 	patch -s -p1 -d $(LP_SRC) --no-backup-if-mismatch < $(LP_DIR)/power.patch
+	patch -s -p1 -d $(LP_SRC) --no-backup-if-mismatch < $(LP_DIR)/relock.patch
 	touch $@
 
 # ==============================================================================
