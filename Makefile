@@ -116,8 +116,23 @@ ci-flow: place
 	CHECK_SDC=constraints/func.sdc $(ORFS) run RUN_SCRIPT=scripts/check_placed.tcl RUN_LOG_NAME_STEM=ci_func
 	CHECK_SDC=constraints/shift.sdc $(ORFS) run RUN_SCRIPT=scripts/check_placed.tcl RUN_LOG_NAME_STEM=ci_shift
 	scripts/check_flow_logs.sh $(LOGS)/ci_func.log $(LOGS)/ci_shift.log $(LOGS)/2_1_floorplan.log $(LOGS)/3_3_place_gp.log
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-bad ci-shift-bad
 	signoff run signoff/kearsarge_rx.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# The shift-mode run must fail on a scan output left without its shift budget
+CI_SHIFT_BAD = $(FLOW_WORK)/ci_shift_bad
+
+.PHONY: ci-shift-bad
+ci-shift-bad: place
+	@mkdir -p $(CI_SHIFT_BAD)
+	sed -f tests/cases/shift_unbudgeted_output.sed constraints/shift.sdc > $(CI_SHIFT_BAD)/shift.sdc
+	@if CHECK_SDC=$(CI_SHIFT_BAD)/shift.sdc CHECK_FINDINGS=$(abspath $(CI_SHIFT_BAD))/check_setup_shift.txt \
+	    $(ORFS) run RUN_SCRIPT=scripts/check_placed.tcl RUN_LOG_NAME_STEM=ci_shift_bad > $(CI_SHIFT_BAD)/check.log 2>&1; then \
+	  echo "check_placed passed a shift SDC with an unbudgeted scan output"; exit 1; fi
+	@grep '^FAIL' $(CI_SHIFT_BAD)/check.log
+	@grep -q 'scan_out\[12\]' $(CI_SHIFT_BAD)/check_setup_shift.txt \
+	  || { echo "check_placed failed, but not on scan_out[12]"; exit 1; }
+	@echo "check_placed failed on the unbudgeted scan output in shift mode, as it must"
 
 .PHONY: clean-flow
 clean-flow:

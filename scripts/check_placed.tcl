@@ -11,11 +11,18 @@ set failures 0
 
 # Constraints
 # In shift mode OpenSTA passes no clock edge through a clock gate whose SE is held at 1, so the registers behind
-# the gates show as unclocked there. Sign-off times them; here only the functional mode is held to check_setup.
+# the gates would show as unclocked. The case on scan_en is lifted there, as in the flow's shift-mode steps, and
+# every finding fails in both modes.
 set mode [file rootname [file tail $::env(CHECK_SDC)]]
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
 set findings $::env(RESULTS_DIR)/check_setup_$mode.txt
+if {[info exists ::env(CHECK_FINDINGS)]} {
+    set findings $::env(CHECK_FINDINGS)
+}
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $findings
-if {$mode eq "func" && [file size $findings] > 0} {
+if {[file size $findings] > 0} {
     set file [open $findings]
     puts [read $file]
     close $file
