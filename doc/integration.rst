@@ -203,10 +203,11 @@ carry these arcs for every clock pin, and the chip's timing should take the inse
 uncertainties are the block's allowance for the jitter of each source.
 
 The four lane clocks must be one transmit clock recovered four times: one mean frequency, within 200 ppm of 500 MHz,
-and differences only in phase and wander. The lanes lock when their training markers arrive within plus or minus 8
-symbols (8 ns) of their mean, so two lanes may lock 16 symbols apart. At that spread the earliest lane's 24-symbol
-deskew FIFO peaks at 20 to 22 symbols, so the spread between lanes, at lock and with the wander after it, should stay
-within 16 ns. A wider spread overflows a FIFO and is a loss of lock (``STICKY.overflow``). Lanes at different mean
+and differences only in phase and wander. The lanes lock when their training markers arrive within 16 symbols (16 ns)
+of each other, plus or minus 8 symbols about their midpoint. At that spread the earliest lane's 24-symbol deskew FIFO
+peaks at 20 to 22 symbols, so the spread between lanes, at lock and with the wander after it, should stay within
+16 ns. With a wider spread the outcome is free: the lanes may lock and hold, lock and then lose lock by an overflow
+(``STICKY.overflow``), or not lock. Lanes at different mean
 frequencies drift apart by 0.4 symbols per microsecond at 400 ppm and lose lock within tens of microseconds. A pause
 of all four lane clocks longer than about 16 ns is also a loss of lock (``STICKY.dry``), and a shorter one is
 absorbed.
@@ -264,8 +265,8 @@ should be released no earlier than ``hresetn``, so that ``HSTATUS.core_reset_see
 core.
 
 No port takes a transfer while the logic behind it is in reset. Lane words are not written into a buffer whose write
-side is in reset. While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and no transfer is taken, and the
-first transfer after ``hresetn`` rises is taken normally. Inside the block, each asynchronous reset reaches the first
+side is in reset. From the first rising edge of ``hclk`` at which ``hresetn`` is low, ``hreadyout`` is high, ``hresp``
+is low and no transfer is taken, and the first transfer after ``hresetn`` rises is taken normally. Inside the block, each asynchronous reset reaches the first
 stage of every synchronizer that it feeds within 500 ps of its pin, and the constraints give these pins a zero input
 delay.
 
@@ -275,9 +276,11 @@ Bring-up and recovery
 1. Release the resets and wait until ``HSTATUS.core_in_reset`` reads 0, then clear ``core_reset_seen``.
 2. Write the kernel sets through the SRAM window, one 32-bit word at a time.
 3. Write ``CONFIG`` and ``MARKER``, then ``APPLY``.
-4. Write ``LOAD`` with the lane mask and water profile, and wait until ``STATUS.switch_pending`` is clear.
-5. Start the training marker on all four lanes. ``STATUS.locked`` rises once every lane has seen it within plus or
-   minus 8 symbols of their mean, and the first decision group leaves about 200 symbols later.
+4. Write ``LOAD`` with the lane mask and water profile, and wait until ``STATUS.copy_busy`` is clear. The lanes of
+   the mask then stay armed (``STATUS.switch_pending``) and switch at symbol 0 of the lock.
+5. Start the training marker on all four lanes. ``STATUS.locked`` rises once every lane has seen it, within 16
+   symbols of each other, and the first decision group leaves at the latency given in the specification, section
+   Traceback.
 
 After a core reset the core is back at its default configuration and kernel set, while the SRAM and the hclk copy of
 the configuration are kept. Firmware waits until ``HSTATUS.core_in_reset`` reads 0, writes 1 to
@@ -375,6 +378,15 @@ functional mode both controls are 0. Only shift is constrained, so a capture cyc
 functional mode. Sign-off finds hold met in both modes at every corner (+3.65 ps at FF, the worst endpoint, on
 release 1.0's layout, and +3.66 ps on the repaired ECO layout of release 1.1; run record ECO sticky_lanes, section
 Sign-off).
+
+The shift SDC holds ``scan_en`` at 1 by case analysis, and OpenSTA passes no clock edge through a clock gate whose
+test enable is held at 1. Read as delivered, it therefore leaves every register and SRAM behind a ``clock_gate``
+unclocked, and its reports show only the ungated registers. On release 2.4's placed design that leaves 15,546
+endpoints unconstrained, the scan inputs of 10,311 of its 11,649 registers among them. To time shift mode in
+OpenSTA, read the shift SDC and then lift the case with ``unset_case_analysis [get_ports scan_en]``. Every register
+is then clocked, no endpoint is left unconstrained, and both the scan and the functional input of each scan flop
+are timed at the 10 ns shift period. The block's flow repairs hold in shift mode this way, and CI reads release 1.0's
+placed design this way and fails on any unconstrained endpoint, unclocked register or loop in shift mode.
 
 Power
 -----

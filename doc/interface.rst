@@ -90,15 +90,19 @@ AHB-Lite transfers
 The slave takes a transfer when ``hsel``, ``hready`` and ``htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY get a
 zero-wait OKAY. Every register and the SRAM window take only word transfers: a transfer with ``hsize`` other than 2,
 or with ``haddr[1:0]`` not zero, gets ERROR and has no effect. ERROR is the usual two-cycle response (``hreadyout``
-low with ``hresp`` high, then both high). While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and no
-transfer is taken. The first transfer after ``hresetn`` rises is taken normally.
+low with ``hresp`` high, then both high). From the first rising edge of ``hclk`` at which ``hresetn`` is low,
+``hreadyout`` is high, ``hresp`` is low and no transfer is taken until ``hresetn`` rises. Before that edge a waiting
+transfer can still hold ``hreadyout`` low. The first transfer after ``hresetn`` rises is taken normally.
 
 Registers marked *hclk* answer with no wait state. Those marked *core* cross to core_clk through the request
-handshake: the slave holds ``hreadyout`` low until the core answers, which takes 3 to 6 wait states, and longer while
-the copy engine holds the SRAM or a LOAD waits for it. Only one such request is in flight at a time. A core-side
-transfer gets ERROR, and has no effect, when the core is in reset as the hclk side sees it
-(``HSTATUS.core_in_reset``). A core-side transfer that is already waiting when the core reset is seen ends with its
-wait states followed by the two-cycle ERROR, and may or may not have taken effect.
+handshake: the slave holds ``hreadyout`` low until the core answers, which takes 3 to 6 wait states. Only window
+and ``LOAD`` transfers can wait longer, while the copy engine runs, and then by at most the rest of the running copy.
+Only one such request is in flight at a time. A core-side transfer gets ERROR, and has no effect, when the core is in
+reset as the hclk side sees it (``HSTATUS.core_in_reset``). A core-side transfer that is already waiting when the core
+reset is seen ends with its wait states followed by the two-cycle ERROR, and may or may not have taken effect.
+
+The ERRORs that the hclk side gives have no wait state before the two-cycle response. They are a wrong size or
+alignment, an unmapped address, a write to a read-only register and a core-side transfer while the core is in reset.
 
 Register map
 ------------
@@ -147,14 +151,14 @@ Register map
      - core
      - WO
      - 0
-     - bits 3:0 lane mask, bits 7:4 profile: starts a kernel-set copy
+     - bits 3:0 lane mask, bits 7:4 profile, other bits ignored: starts a kernel-set copy
    * - 0x814
      - ``STATUS``
      - core
      - RO
      - 0
-     - bit 0 ``locked``, bits 7:4 ``switch_pending`` (one per lane: copying or armed), bit 8 ``copy_busy``,
-       bit 9 ``lms_pending``
+     - bit 0 ``locked``, bits 7:4 ``switch_pending`` (one per lane, from the take of its ``LOAD`` to its switch),
+       bit 8 ``copy_busy``, bit 9 ``lms_pending``
    * - 0x818
      - ``STICKY``
      - core
@@ -187,10 +191,12 @@ Register map
      - lane k's active coefficient i at 0x900 + 0x40 k + 4 i, sign-extended: taps 0 to 11, then v0, v1, h0, h1
 
 Every other address gets ERROR, and so does a write to a read-only register. Reads of ``APPLY`` and ``LOAD`` return
-zero with OKAY and do not reach the core. Writes of zero bits to a W1C register leave them alone.
+zero with OKAY and do not reach the core, also while the core is in reset. Writes of zero bits to a W1C register leave
+them alone.
 
 ``HSTATUS.core_in_reset`` is the core reset synchronized into hclk. ``core_reset_seen`` is set in every hclk cycle in
-which ``core_in_reset`` is high, and cleared by writing 1 when the core is out of reset. After ``hresetn`` it therefore
+which ``core_in_reset`` is high, and cleared by writing 1 when the core is out of reset. ``hresetn`` clears
+``core_reset_seen``, and it is set again only while ``core_in_reset`` is high. After ``hresetn`` it therefore
 reads 1 if the core was in reset at any time since, which is always the case at power-up provided ``core_rst_n`` is
 released no earlier than ``hresetn``.
 
@@ -274,7 +280,8 @@ a row reads as unknown until written.
 Commands
 --------
 
-A write to ``APPLY`` sends the hclk copy of ``CONFIG`` and ``MARKER`` to the core. The marker takes effect in the next
+A write to ``APPLY`` sends the hclk copy of ``CONFIG`` and ``MARKER`` to the core. The marker detectors use the new
+marker from the core cycle that the apply reaches, so an apply made during search, as in bring-up, counts for that
 search. ``lms_enable`` and ``mu`` take effect at the next segment boundary of the LMS (see the specification, section
 LMS), and ``STATUS.lms_pending`` is high until then.
 
@@ -287,8 +294,9 @@ pop. A marker whose first symbol is not level 0 matches in exactly the same symb
 specification, section Metal-only ECO marker_guard).
 
 A write to ``LOAD`` starts a kernel-set copy of the given profile into each lane of the mask, in lane order. If the copy
-engine is still busy with an earlier load, the transfer waits (``hreadyout`` low) until the engine takes it. A lane's
-``switch_pending`` bit rises when its copy is taken and falls when its switch takes place. Each lane switches at the
+engine is still busy with an earlier load, the transfer waits (``hreadyout`` low) until the engine takes it. When the
+engine takes a load, the ``switch_pending`` bit of every lane of the mask is set, also for lanes whose copy waits its
+turn, and each bit falls when that lane's switch takes place. Each lane switches at the
 first symbol of the next traceback segment after its own copy completes, and ``SWITCH_SYMBOL(k)`` records that symbol.
 A load of a lane whose switch is still pending cancels that switch before it writes the lane's shadow set, and the
 lane is armed again only when all four words and the references of the new load are in place, so a mixed set is
