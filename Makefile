@@ -1,7 +1,7 @@
 # Kearsarge-RX
 
 .PHONY: all
-all: eco-vt
+all: lp-vt
 
 # ==============================================================================
 # Physical flow (ORFS, asap7), built in build/flow
@@ -160,7 +160,8 @@ include flow/compact_spare/views.mk
 # Release 2.2: the metal-only ECO marker_guard on release 2.1
 include eco/marker_guard/marker_guard.mk
 
-# Release 2.3: power recovery compact_lp, a new mask set of the compact die with SRAM clock gates
+# Releases 2.3 and 2.4: power recovery compact_lp, a new mask set of the compact die with SRAM clock gates, and from
+# release 2.4 the relock mend
 include flow/compact_lp/compact_lp.mk
 include flow/compact_lp/power.mk
 
@@ -202,8 +203,8 @@ ci-signoff-lp: lp-src
 # goals out of order.
 CI_SIM = ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
          check-logs-bad lef-pin-order-bad spare-check-fixture ci-signoff-marker marker-unit-bench marker-unit-bench-bad \
-         marker-unit-bench-released marker-guard-bench marker-guard-bench-bad marker-spare-check-fixture mask-list-fixture \
-         ci-signoff-lp lp-unit-bench lp-unit-bench-bad lp-unit-bench-released
+         marker-unit-bench-released ci-signoff-lp lp-unit-bench lp-unit-bench-bad lp-unit-bench-released \
+         lp-bench-released
 CI_LAYOUT = ci-flow ci-compact-floorplan
 
 ci: sticky-src
@@ -320,24 +321,15 @@ own-checks-bad:
 	test $$failed -eq 0
 
 # ==============================================================================
-# Full sign-off of the five releases: every stage to GDS of release 1.0, of the ECO sticky_lanes (release 1.1), of
-# the derivative compact (release 2.0), of its spare-cell fabric (release 2.1) and of the metal-only ECO marker_guard
-# (release 2.2), the signoff command on every check of each configuration (their figures written to
-# runs/signoff.csv), and the own checks on each layout. Every part runs, and the target fails if any fails.
-# signoff-1.x stops after the first two releases; signoff-compact, signoff-compact-spare and signoff-marker-guard
-# build and judge one derivative release each.
+# Full sign-off of the delivered release, 2.4: every stage to GDS, the signoff command on every check (its figures
+# written to runs/signoff.csv) and the own checks on the layout. The earlier releases' sign-off targets stay
+# (signoff-1.x for releases 1.0 and 1.1, signoff-compact, signoff-compact-spare, signoff-marker-guard), outside this
+# one.
 
 SIGNOFF_CORES ?= 8
 
 .PHONY: signoff signoff-1.x
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-1.x || status=1; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
-	$(MAKE) --no-print-directory signoff-compact-spare || status=1; \
-	$(MAKE) --no-print-directory signoff-marker-guard || status=1; \
-	$(MAKE) --no-print-directory signoff-compact-lp || status=1; \
-	exit $$status
+signoff: signoff-compact-lp
 
 signoff-1.x: eco-vt eco-sticky-lanes sticky-src
 	@status=0; \

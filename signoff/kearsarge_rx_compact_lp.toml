@@ -1,8 +1,9 @@
-# Kearsarge-RX release 2.3: power recovery compact_lp, a new mask set of the compact die. Release 2.2's function with
-# the power patch, which gates each SRAM's clock with its chip enable (the patched copy that make lp-src writes), in
-# release 2.0's outline, pins and power grid with a complete spare fabric, judged against the same locked limits,
-# release 2.1's goals, a setup floor and a power goal. No [power] key is set here beyond the locked limits, so the
-# workload, corner and SRAM estimates are release 2.2's and the figures compare.
+# Kearsarge-RX release 2.4: power recovery compact_lp with the relock mend, a new mask set of the compact die. Release
+# 2.2's function with the power patch, which gates each SRAM's clock with its chip enable, and the relock mend, which
+# empties the deskew queues at every return to search (the patched copy that make lp-src writes), in release 2.0's
+# outline, pins and power grid with a complete spare fabric, judged against the same locked limits, release 2.1's
+# goals, a setup floor and a power goal. No [power] key is set here beyond the locked limits, so the workload, corner
+# and SRAM estimates are release 2.2's and the figures compare.
 include = "signoff/kearsarge_rx.limits.toml"
 name = "kearsarge_rx-compact_lp"
 design = "flow/compact_lp/design.json"
@@ -12,7 +13,7 @@ patience = 4
 # compact_lp_vt is the layout that is signed off: the flow's final layout after release 2.1's Vt-swap pass
 variant = "compact_lp_vt"
 
-# Equivalence against release 2.3's own synthesis of the patched copy, with release 1.1's settings
+# Equivalence against release 2.4's own synthesis of the patched copy, with release 1.1's settings
 [files]
 synth = "build/flow/results/asap7/kearsarge_rx/compact_lp/1_2_yosys.v"
 odb = "build/flow/results/asap7/kearsarge_rx/$variant/6_final.odb"
@@ -23,7 +24,7 @@ gds = "build/flow/results/asap7/kearsarge_rx/$variant/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/kearsarge_rx/compact/2_floorplan.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.3: a new mask set of the compact die with release 2.0's outline and pins"
+reason = "releases 2.3 and 2.4: new mask sets of the compact die with release 2.0's outline and pins"
 
 # The derivative's outline
 [[goal]]

@@ -1,13 +1,15 @@
-# Release 2.3: power recovery compact_lp (Kearsarge-RX specification, section Power recovery compact_lp).
+# Release 2.4: power recovery compact_lp with the relock mend (Kearsarge-RX specification, sections Power recovery
+# compact_lp and Relock mend).
 #
 # The function is release 2.2's patched copy (make marker-src) with the power patch flow/compact_lp/power.patch,
-# which gates each SRAM's clock with the macro's own chip enable. The copy is synthesized with release 1.1's
-# settings, and that synthesis is both the netlist of the layout and the reference of equivalence. Release 2.0's
-# locked floorplan files build the floorplan from it (outline, pin places and order, SRAM places, power grid), and
-# release 2.1's stages follow: the spare fabric after global placement, the tree, hold repair at global route, the
-# capped detailed route and the Vt-swap pass. Only the clock-tree hooks are release 2.3's own
-# (flow/compact_lp/cts_pre.tcl and cts.tcl). Each stage is a kept target whose inputs are hashed, and detailed
-# routes take the machine's route lock (DROUTE_LOCK).
+# which gates each SRAM's clock with the macro's own chip enable, and the relock mend flow/compact_lp/relock.patch,
+# which empties the deskew queues at every return to search. relock_tb.patch adds the relock case to the main bench.
+# The copy is synthesized with release 1.1's settings, and that synthesis is both the netlist of the layout and the
+# reference of equivalence. Release 2.0's locked floorplan files build the floorplan from it (outline, pin places and
+# order, SRAM places, power grid), and release 2.1's stages follow: the spare fabric after global placement, the
+# tree, hold repair at global route, the capped detailed route and the Vt-swap pass. Only the clock-tree hooks are
+# this flow's own (flow/compact_lp/cts_pre.tcl and cts.tcl). Each stage is a kept target whose inputs are hashed,
+# and detailed routes take the machine's route lock (DROUTE_LOCK).
 
 LP_DIR = flow/compact_lp
 LP_WORK = build/compact_lp
@@ -30,12 +32,25 @@ ORFS_LP = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(
 .PHONY: lp-src
 lp-src: $(LP_SRC)/.applied
 
-$(LP_SRC)/.applied: $(MARKER_SRC)/.applied $(LP_DIR)/power.patch $(LP_DIR)/relock.patch $(LP_DIR)/compact_lp.mk
+$(LP_SRC)/.applied: $(MARKER_SRC)/.applied $(LP_DIR)/power.patch $(LP_DIR)/relock.patch $(LP_DIR)/relock_tb.patch \
+                    $(LP_DIR)/compact_lp.mk
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)
 	cp -r $(MARKER_SRC)/rtl $(MARKER_SRC)/tb $(MARKER_SRC)/model $(LP_SRC)/
 	patch -s -p1 -d $(LP_SRC) --no-backup-if-mismatch < $(LP_DIR)/power.patch
 	patch -s -p1 -d $(LP_SRC) --no-backup-if-mismatch < $(LP_DIR)/relock.patch
+	patch -s -p1 -d $(LP_SRC) --no-backup-if-mismatch < $(LP_DIR)/relock_tb.patch
+	touch $@
+
+# Release 2.3's function, without the relock mend, under release 2.4's bench
+LP_UNMENDED_SRC = $(LP_WORK)/unmended/src
+
+$(LP_UNMENDED_SRC)/.applied: $(MARKER_SRC)/.applied $(LP_DIR)/power.patch $(LP_DIR)/relock_tb.patch $(LP_DIR)/compact_lp.mk
+	rm -rf $(LP_UNMENDED_SRC)
+	mkdir -p $(LP_UNMENDED_SRC)
+	cp -r $(MARKER_SRC)/rtl $(MARKER_SRC)/tb $(LP_UNMENDED_SRC)/
+	patch -s -p1 -d $(LP_UNMENDED_SRC) --no-backup-if-mismatch < $(LP_DIR)/power.patch
+	patch -s -p1 -d $(LP_UNMENDED_SRC) --no-backup-if-mismatch < $(LP_DIR)/relock_tb.patch
 	touch $@
 
 # ==============================================================================
@@ -169,22 +184,44 @@ $(LP_UNGATED)/5_1_grt.odb: $(LP_UNGATED)/4_cts.odb $(STAMPS)/spare_grt.sha256
 	$(ORFS_LP_UNGATED) do-5_1_grt
 
 # ==============================================================================
-# Release 2.2's main bench, unchanged, on the patched copy: every run of sign-off's list must pass
+# The main bench with the relock case on the patched copy: every run of sign-off's list must pass. On release 2.3's
+# function the relock case must fail and every other run pass.
 
 LP_BENCH_WORK = $(LP_WORK)/bench
 LP_BENCH_RTL = $(subst $(MARKER_SRC)/,$(LP_SRC)/,$(MARKER_BENCH_RTL))
+LP_UNMENDED_RTL = $(subst $(MARKER_SRC)/,$(LP_UNMENDED_SRC)/,$(MARKER_BENCH_RTL))
+LP_RUNS = $(shell python3 -c 'import json; print(" ".join(run.lstrip("+").replace(" +", ",") for run in \
+                 json.load(open("$(LP_DIR)/design.json"))["bench"]["plusargs"]))')
+LP_RELOCK_RUN = test=sticky_lanes
+LP_OTHER_RUNS = $(filter-out $(LP_RELOCK_RUN),$(LP_RUNS))
 
-.PHONY: lp-bench
+.PHONY: lp-bench lp-bench-released
 $(LP_BENCH_WORK)/main/obj/kearsarge_rx_tb: $(LP_SRC)/.applied
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	verilator $(STICKY_MAIN_FLAGS) -Mdir $(@D) -o kearsarge_rx_tb $(LP_BENCH_RTL) $(LP_SRC)/tb/models/*.v \
-	  $(MARKER_BENCH_TB) > $(LP_BENCH_WORK)/main.build.log 2>&1 \
+	  $(LP_SRC)/tb/kearsarge_rx_tb.sv > $(LP_BENCH_WORK)/main.build.log 2>&1 \
 	  || (tail -20 $(LP_BENCH_WORK)/main.build.log; exit 1)
 
 lp-bench: $(LP_BENCH_WORK)/main/obj/kearsarge_rx_tb
-	$(call sticky_run,$<,$(LP_BENCH_WORK)/main/runs,$(MARKER_RUNS))
-	$(call sticky_expect,pass,$(LP_BENCH_WORK)/main/runs,$(MARKER_RUNS))
+	$(call sticky_run,$<,$(LP_BENCH_WORK)/main/runs,$(LP_RUNS))
+	@grep -h '^relock' $(LP_BENCH_WORK)/main/runs/$(LP_RELOCK_RUN).log
+	$(call sticky_expect,pass,$(LP_BENCH_WORK)/main/runs,$(LP_RUNS))
+
+$(LP_BENCH_WORK)/unmended/obj/kearsarge_rx_tb: $(LP_UNMENDED_SRC)/.applied
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	verilator $(STICKY_MAIN_FLAGS) -Mdir $(@D) -o kearsarge_rx_tb $(LP_UNMENDED_RTL) $(LP_UNMENDED_SRC)/tb/models/*.v \
+	  $(LP_UNMENDED_SRC)/tb/kearsarge_rx_tb.sv > $(LP_BENCH_WORK)/unmended.build.log 2>&1 \
+	  || (tail -20 $(LP_BENCH_WORK)/unmended.build.log; exit 1)
+
+lp-bench-released: $(LP_BENCH_WORK)/unmended/obj/kearsarge_rx_tb
+	$(call sticky_run,$<,$(LP_BENCH_WORK)/unmended/runs,$(LP_RUNS))
+	$(call sticky_expect,pass,$(LP_BENCH_WORK)/unmended/runs,$(LP_OTHER_RUNS))
+	$(call sticky_expect,fail,$(LP_BENCH_WORK)/unmended/runs,$(LP_RELOCK_RUN))
+	@grep -h 'FAIL relock' $(LP_BENCH_WORK)/unmended/runs/$(LP_RELOCK_RUN).log \
+	  || { echo "$(LP_RELOCK_RUN) failed, but not in the relock case"; exit 1; }
+	@echo "release 2.3 fails the relock case, as it must"
 
 # ==============================================================================
 # Own checks on release 2.3's layout, with its own chain list. Every spare is free, so the spare check keeps release
@@ -240,7 +277,7 @@ own-signoff-compact-lp:
 	test $$failed -eq 0
 
 # ==============================================================================
-# Release 2.3 alone from a clean checkout: every stage, its sign-off (figures written to runs/signoff.csv) and its
+# Release 2.4 alone from a clean checkout: every stage, its sign-off (figures written to runs/signoff.csv) and its
 # own checks. Release 2.0's floorplan database is the start of its frozen items. Every part runs, and the target
 # fails if any fails.
 

@@ -1,20 +1,21 @@
-# Hand-off views of release 2.3
+# Hand-off views of release 2.4
 
 VIEWS_LP = build/views_compact_lp
-MARKER_ABSTRACT = $(MARKER_RESULTS)/kearsarge_rx.lef
+# Release 2.0's pins, which releases 2.1 to 2.3 kept: the abstract of its floorplan database, which the sign-off's
+# frozen items start from
+LP_PINS_ABSTRACT = $(COMPACT)/kearsarge_rx_floorplan.lef
 
-# Release 2.2's abstract, as its views target writes it
-$(MARKER_ABSTRACT): $(MARKER_RESULTS)/6_final.gds
-	grep -v '^set_driving_cell' $(MARKER_RESULTS)/6_1_fill.sdc > $(MARKER_RESULTS)/views_no_drive.sdc
-	$(ORFS_MARKER) FLOW_VARIANT=marker_guard run RUN_SCRIPT=scripts/views_abstract.tcl RUN_LOG_NAME_STEM=views_slow \
-	  CORNERS=slow VIEWS_SDC=views_no_drive.sdc
+$(LP_PINS_ABSTRACT): $(COMPACT)/2_floorplan.odb
+	echo 'read_db $(COMPACT)/2_floorplan.odb' > $(COMPACT)/floorplan_abstract.tcl
+	echo 'write_abstract_lef -bloat_occupied_layers $@' >> $(COMPACT)/floorplan_abstract.tcl
+	FLOW_HOME=$(FLOW_HOME) openroad -no_init -exit $(COMPACT)/floorplan_abstract.tcl
 
-# The views of release 2.3, from the compact_lp_vt variant. Release 2.3 drops into release 2.2's place, so the
-# abstract's pins must equal release 2.2's in name, direction, layer, shape, edge and order.
+# The views of release 2.4, from the compact_lp_vt variant. Release 2.4 drops into the place of releases 2.0 to 2.3, so
+# the abstract's pins must equal release 2.0's in name, direction, layer, shape, edge and order.
 .PHONY: views-compact-lp
 # Outputs: kearsarge_rx.gds kearsarge_rx.lef kearsarge_rx_slow.lib kearsarge_rx_fast.lib kearsarge_rx.v kearsarge_rx_physical.v
 # kearsarge_rx_slow.spef kearsarge_rx_fast.spef kearsarge_rx_func.sdc kearsarge_rx_shift.sdc kearsarge_rx_{func,shift}_resolved.sdc
-views-compact-lp: $(LP_VT)/6_final.gds $(MARKER_ABSTRACT)
+views-compact-lp: $(LP_VT)/6_final.gds $(LP_PINS_ABSTRACT)
 	@rm -rf $(VIEWS_LP)
 	@mkdir -p $(VIEWS_LP)
 	cp $(LP_VT)/6_final.gds $(VIEWS_LP)/kearsarge_rx.gds
@@ -27,11 +28,11 @@ views-compact-lp: $(LP_VT)/6_final.gds $(MARKER_ABSTRACT)
 	  python3 scripts/lib_note.py $(VIEWS_LP)/kearsarge_rx_$$corner.lib $$corner $(LP_VT)/6_final.odb \
 	    $(VIEWS_COMMIT) || exit 1; \
 	done
-# Abstract, its supply pins and its pins against release 2.2
+# Abstract, its supply pins and its pins against release 2.0
 	python3 scripts/lef_top_layers.py $(LP_VT)/kearsarge_rx.lef $(VIEWS_LP)/kearsarge_rx.lef M8 M9
 	FLOW_HOME=$(FLOW_HOME) LEF=$(VIEWS_LP)/kearsarge_rx.lef openroad -no_init -exit scripts/lef_check.tcl
-	python3 scripts/lef_pin_order.py $(MARKER_ABSTRACT) $(LP_VT)/kearsarge_rx.lef
-	python3 scripts/lef_pins_compare.py $(MARKER_ABSTRACT) $(LP_VT)/kearsarge_rx.lef
+	python3 scripts/lef_pin_order.py $(LP_PINS_ABSTRACT) $(LP_VT)/kearsarge_rx.lef
+	python3 scripts/lef_pins_compare.py $(LP_PINS_ABSTRACT) $(LP_VT)/kearsarge_rx.lef
 # Netlists
 	{ echo "// Routed netlist of kearsarge_rx, written by OpenROAD write_verilog in the flow's final report from" \
 	    "$(LP_VT)/6_final.odb (commit $(VIEWS_COMMIT))"; cat $(LP_VT)/6_final.v; } \
