@@ -10,8 +10,9 @@ lanes. The four lanes leave bonded, one 2-bit symbol per lane, as an 8-bit group
 This document is the specification that the RTL, the reference model (``model/kearsarge_model.py``) and the testbench
 are built from. It describes release 1.1, which differs from release 1.0 only in the loss-of-lock status (section
 Changes in release 1.1). Releases 2.0 and 2.1 carry that function in a smaller die (sections Derivative compact and
-Spare cells), and release 2.2 changes only when a lane's marker detector may match (section Metal-only ECO
-marker_guard). The register map and the behaviour seen at the ports are in the interface document. Sizes and margins
+Spare cells), release 2.2 changes only when a lane's marker detector may match (section Metal-only ECO
+marker_guard), release 2.3 gates each SRAM's clock (section Power recovery compact_lp), and release 2.4 empties the
+deskew queues at every return to search (section Relock mend). The register map and the behaviour seen at the ports are in the interface document. Sizes and margins
 are derived in the sections from Sizing to Throughput.
 
 Data flow
@@ -103,8 +104,17 @@ was last reset, so the first match can come on the 16th pop (section Metal-only 
 stops popping, so the symbol after the marker waits at the head of its FIFO. When all four lanes have matched, the block
 is *locked* and the next cycle can be the first advance. If a lane that has matched runs out of room (its elastic buffer
 holds a word that its FIFO can't take) before the others match, every lane returns to search and drops its match. Lanes
-whose markers arrive within plus or minus 8 symbols of their mean lock, so two lanes may be 16 symbols apart. Those 16
-symbols, plus the arrival of words two symbols at a time, fit in 24.
+whose markers arrive within 16 symbols of each other (plus or minus 8 symbols about their midpoint) lock. Those 16
+symbols, plus the arrival of words two symbols at a time, fit in 24. With a wider spread the outcome is free: the lanes
+may lock and hold, lock and then lose lock by an overflow, or not lock.
+
+Every return to search (a loss of lock, a restart and the start of a lane reset) raises ``flush`` for a cycle. It
+empties every lane's FIFO, and each lane then reads and drops the words in its elastic buffer until the buffer shows
+none. The core reads a word a cycle while a lane writes one every 2 ns, so the buffer's eight words are gone in about
+ten core cycles, and a marker that starts within about 20 ns of the return may be dropped. From then on each lane holds no more than in the
+first search after reset, so it sees its next marker with the same delay, however far ahead it had waited and whatever
+its elastic buffer held. The window above therefore holds for every lock. Releases up to 2.3 keep the queued symbols
+(section Relock mend).
 
 While locked, ``advance`` is high in a cycle exactly when all four FIFOs hold a symbol. ``advance`` is a register, so
 that it can enable the clock gates of the lane pipelines: it is computed one cycle ahead from the FIFO counts. Each
@@ -135,7 +145,9 @@ shorter one is absorbed.
 
 A lane reset or a core reset also returns every lane to search, without setting a sticky bit. On a return to search
 the lane pipelines and the LMS engine drop their contents (the valid flags clear), and ``dec_valid`` stays low until
-the first decision of the next lock.
+the first decision of the next lock. The deskew FIFOs and elastic buffers are emptied as described in section Deskew
+and lock, so the lanes relock on the next training marker that arrives within the window, however full their FIFOs
+were at the loss.
 
 The four lane clocks are one transmit clock recovered four times, so they share one mean frequency (within 200 ppm of
 nominal) and differ only in phase and wander. Lanes at different mean frequencies overflow a FIFO and lose lock.
@@ -243,8 +255,8 @@ Pipeline
 --------
 
 Symbol *n* of a lane is loaded into stage 0 by advance a(n) and into stage *s* by advance a(n)+s. A register that a
-stage reads is seen as it was before that advance. ``T`` is the parameter ``FFE_TAPS`` (6 to 12, chosen at 8 by
-default). The first symbol of a lock carries a ``first`` flag down the pipeline.
+stage reads is seen as it was before that advance. ``T`` is the parameter ``FFE_TAPS`` (6 to 12, 6 by default and in
+every release). The first symbol of a lock carries a ``first`` flag down the pipeline.
 
 .. list-table:: Lane pipeline
    :header-rows: 1
@@ -409,7 +421,8 @@ the other half. So the decisions of segment k-2 leave while segment *k* is trace
 state (0 to 3).
 
 Job 0 has no earlier segment from this lock, so its half is never drained. The first decision to leave is symbol 0,
-when job 2 starts, about 200 advances after lock. From then on one group leaves per advance while the lock holds.
+when job 2 starts. Its group leaves after the 201st advance of the lock and one more group after each later advance,
+so a lock of c advances gives c - 200 groups.
 
 Kernel sets and switching
 -------------------------
@@ -1512,5 +1525,32 @@ own-signoff-compact-lp``): scan shift through the 13 chains, the Gray buses at S
 clock, the SLVT share, utilization at the floorplan (about 67%, release 2.3's synthesis and the fabric in release
 2.0's core), the spare check with release 2.1's full rules and its bad cases, and the four-state RTL and netlist
 without the spares. A unit bench of both wrappers (``make lp-unit-bench``) checks that each macro's clock pulses on
-exactly the enabled and scan cycles, with its mutants in CI. ``make signoff-compact-lp`` builds and signs off
-release 2.3 from a clean checkout.
+exactly the enabled and scan cycles, with its mutants in CI. Release 2.4 is built and signed off by the same flow
+and checks (section Relock mend).
+
+Relock mend (release 2.4)
+-------------------------
+
+Release 2.4 is release 2.3 with one change to ``lane_deskew``: a flush empties the lane's deskew FIFO and then drops
+the words that wait in its elastic buffer, so that the lanes relock on the next training marker whatever they held at
+the loss (section Deskew and lock). It is a new layout of release 2.3's flow, from synthesis up, with the same sign-off
+configuration, goals and frozen items.
+
+In releases up to 2.3 the flush clears only each lane's match, so a lane keeps the symbols that it had queued, and
+search, which pops one symbol a core cycle while the lane delivers one a nanosecond, drains them only at the core rate
+less the symbol rate: 24 symbols take about 24 us at 1.001 GHz and about 0.4 us at 1.0625 GHz. A marker sent in that
+time can reach a lane that had waited far ahead outside the window, so with those releases the link should wait that
+long after a loss before it sends the next marker.
+
+The mend is ``flow/compact_lp/relock.patch``, applied after the power patch by ``make lp-src``. The FIFO's word
+pointers, half select and count are cleared by ``flush`` as well as by reset. A new flop, ``discard``, is set by
+``flush`` and cleared in the first cycle in which the elastic buffer shows no word. While it is set the lane reads the
+buffer on every cycle that it shows a word and writes nothing into the FIFO, and neither an overflow nor a symbol for
+``advance`` can be signalled. The history of the marker detector and release 2.2's pop count are kept, so a match
+after a flush still compares 16 symbols that the lane has received. The mend adds one flop and a few gates a lane.
+
+The main bench adds a case that fails on release 2.3, as two phases of its ``sticky_lanes`` run: a loss by overflow
+with the lanes locked 16 symbols apart, then markers within the window soon after the loss, once at 1.0625 GHz and
+once with ``core_clk`` at 0.998 ns, near the symbol rate (Kearsarge-RX verification, section Release 2.4). The
+layout, the checks and the sign-off are release 2.3's (section Power recovery compact_lp), and ``make
+signoff-compact-lp`` builds and signs off release 2.4 from a clean checkout.

@@ -204,3 +204,46 @@ and in the unit bench, which has one lane.
 ``make marker-guard-bench`` runs the guard netlist of one lane, in the fabric's cell types with the platform's cell
 models, against the rule for 20,000 cycles of random pops and resets. ``make marker-guard-bench-bad`` fails on a
 mutant of it. Sign-off's ``equiv`` proves the final netlist against the patched resynthesis.
+
+Release 2.4
+-----------
+
+The main bench of release 2.4 is release 2.2's with the patch ``flow/compact_lp/relock_tb.patch``, built on the patched
+copy by ``make lp-bench``. Sign-off allows only twelve runs, so the relock case is two phases at the end of
+``sticky_lanes``, after its loss readings, on the ``lane_offset`` case. Every other run is unchanged.
+
+Each phase ends the lock before it by a 60 ns pause of every lane clock, locks afresh from search with lane 1 16
+symbols ahead of lane 2 and 15 ahead of lanes 0 and 3, and measures the latency from the latest lane's symbol 0 at the
+pins to the first decision group. Lane 3 then stops until lane 1's overflow ends the lock (``STICKY`` must read
+``00000823``) and runs again 20 ns after it stopped, firmware clears the bits that it read, and the lanes carry fill.
+The markers then reach every lane's pins in the same lane cycle, within one symbol. The phase passes when 300 groups
+from symbol 0 are right, no group comes while no lock is expected, the lock holds with ``STICKY`` at 0 and
+``STATUS.locked`` high, and the relock's latency exceeds the fresh lock's by no more than two core cycles and 0.15 ns
+of lane wander. The groups of the first 300 must also not leave in more consecutive cycles than a fresh lock allows
+(40 at 1.0625 GHz, no bound near the symbol rate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - ``core_clk``
+     - Markers after the stop
+     - Release 2.3 (``make lp-bench-released``)
+     - Release 2.4
+   * - 1
+     - the run's period, 0.94118 ns
+     - 20 ns
+     - locks, first group 7.4 ns later than at the fresh lock (limit 2.0), 118 groups in consecutive cycles
+     - 0.8 ns later, 18 consecutive
+   * - 2
+     - 0.998 ns, set in the pause before the phase
+     - 1,020 ns
+     - no decision group within 1.5 us, ``STICKY`` ``00000043`` (locked with full FIFOs, then lost by overflow)
+     - 0.6 ns later
+
+The latencies come from seed 1 and were the same with seeds 2, 3 and 7 and with every flop starting at 1. The core
+period is 0.998 ns, not 0.999, because the clock generator's half period falls on the 1 ps grid, where 0.999 ns would
+run at the symbol rate itself. ``make lp-bench-released`` builds the same bench on release 2.3's function and passes
+only if ``sticky_lanes`` fails in the relock case while the other eleven runs pass, and it runs in CI. The phases add
+about 4 us of simulation and 0.35 s to the run. A marker that reaches the pins while a lane still drops its elastic
+buffer's words, in the first cycles after a loss, is not simulated, and the lane phases are not varied.
