@@ -673,3 +673,20 @@ Release 2.3 has a complete spare fabric of release 2.1's kind, 89 clusters with 
 2.1's margins for a later metal-only change: at least 5 ps of hold in both modes at every corner (+7.08 ps at
 sign-off) and at least 27.3 ps of setup (+48.39 ps). The 13 chains hold 11,636 flops (chain list
 ``build/flow/results/asap7/kearsarge_rx/compact_lp_vt/scan_chains.txt``).
+
+Release 2.4, relock mend
+------------------------
+
+Release 2.4 is a new mask set of the compact die that replaces release 2.3. Its function is release 2.3's except at a
+return to search: every lane's deskew FIFO is emptied and the words waiting in its elastic buffer are dropped, so the
+lanes relock on the next training marker that arrives within the window, however far apart they were locked before
+(Kearsarge-RX specification, sections Deskew and lock and Relock mend). The ports, pins, pin order, abstract, outline,
+SRAM places, power grid, clocks, modes, port timing, register map and SRAM clock gates are those of release 2.3, so
+the sections above and release 2.3's section hold for it, and release 2.4 drops into the place of releases 2.0 to
+2.3. ``make views-compact-lp`` builds its views in ``build/views_compact_lp`` from the final database of the
+compact_lp_vt variant and checks that the abstract's pins equal release 2.0's in name, direction, layer, shape, edge
+and order. The netlist, parasitics and timing views differ.
+
+With release 2.3 and earlier, a marker sent soon after a loss of lock can fail to lock while the FIFOs drain, which
+takes about 24 us at 1.001 GHz and 0.4 us at 1.0625 GHz. With release 2.4 the link may send it from about 20 ns after
+the loss, and firmware still needs to do nothing.
