@@ -118,10 +118,26 @@ $(LP)/5_route.odb: $(LP)/5_1_grt.odb
 $(LP)/6_final.gds: $(LP)/5_route.odb $(STAMPS)/lp_final.sha256
 	$(ORFS_LP) do-finish do-gds
 
-# Release 2.1's Vt-swap pass to a 6 ps hold margin, on this variant's routed database (flow/compact_lp/vt_pass.tcl;
+# Slew, setup and hold ECO on the routed database, routing only the nets that it touches, then its final report
+# (flow/compact_lp/eco.tcl)
+LP_ECO = $(FLOW_WORK)/results/asap7/kearsarge_rx/compact_lp_eco
+
+.PHONY: lp-eco
+lp-eco: $(LP_ECO)/6_final.odb
+
+$(STAMPS)/lp_eco.sha256: $(LP_SETTINGS) $(LP_DIR)/eco.tcl $(COMPACT_DIR)/grt_pre.tcl flow/shift_hold.tcl \
+                         constraints/func.sdc constraints/shift.sdc
+
+$(LP_ECO)/6_final.odb: $(LP)/6_final.gds $(STAMPS)/lp_eco.sha256
+	@mkdir -p $(LP_ECO)
+	cp $(LP)/scan_chains.txt $(LP_ECO)/
+	$(DROUTE_LOCK) $(ORFS_LP) FLOW_VARIANT=compact_lp_eco run RUN_SCRIPT=$(LP_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_LP) FLOW_VARIANT=compact_lp_eco do-6_report
+
+# Release 2.1's Vt-swap pass to a 6 ps hold margin, on the ECO's final database (flow/compact_lp/vt_pass.tcl;
 # release 2.1's own script reads release 2.1's database), its final report, the checks at every corner in both modes,
 # then the GDS. Sign-off, the own checks and the views read this variant.
-$(LP_VT)/6_final.gds: $(LP)/6_final.gds $(STAMPS)/lp_vt.sha256
+$(LP_VT)/6_final.gds: $(LP_ECO)/6_final.odb $(STAMPS)/lp_vt.sha256
 	@mkdir -p $(LP_VT)
 	cp $(LP)/scan_chains.txt $(LP_VT)/
 	$(ORFS_LP) FLOW_VARIANT=compact_lp_vt run RUN_SCRIPT=$(LP_DIR)/vt_pass.tcl RUN_LOG_NAME_STEM=6_0_vt

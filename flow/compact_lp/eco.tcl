@@ -1,0 +1,95 @@
+# Slew, setup and hold ECO on release 2.4's routed database
+#
+# With the routed wires extracted, one lane's FIFO read-pointer net (a BUFx10 driving 109 loads over about 10 um)
+# came out at 402 ps of slew at SS against the 320 ps limit, a shift-mode scan output a few picoseconds short of
+# hold at FF, and setup 0.1 ps above release 2.1's floor. This stage reads the final database with its extracted
+# parasitics at both corners, repairs slew, then setup to a 40 ps margin, then hold in both modes, places only the
+# new and resized cells, and routes only the nets that they join. It writes 6_1_fill.odb of the compact_lp_eco
+# variant.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design ../compact_lp/6_final.odb ../compact_lp/6_final.sdc
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/../compact_lp/6_final.spef
+}
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+
+set block [ord::get_db_block]
+puts "ECO: before"
+report_worst_slack -min -digits 2
+report_worst_slack -max -digits 2
+report_check_types -max_slew -max_capacitance -violators -digits 1
+
+# Only new and resized cells may move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+    dict set old_insts [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+repair_design -verbose
+repair_timing -setup -setup_margin 40 -verbose
+source flow/shift_hold.tcl
+repair_hold_both_modes "" 10
+set resized {}
+foreach inst $locked {
+    if {[[$inst getMaster] getName] ne [dict get $old_insts [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        lappend resized $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The wires of every net that a new or resized cell joins are routed again, and only those
+set touched [dict create]
+set added 0
+foreach inst [$block getInsts] {
+    if {[dict exists $old_insts [$inst getName]] && $inst ni $resized} {
+        continue
+    }
+    incr added
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "ECO: $added cells added or resized ([llength $resized] resized), [dict size $touched] nets touched"
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+puts "ECO: after, with estimated wires on the touched nets"
+report_worst_slack -min -digits 2
+report_worst_slack -max -digits 2
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
