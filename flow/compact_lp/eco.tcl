@@ -1,11 +1,10 @@
 # Slew, setup and hold ECO on release 2.4's routed database
 #
 # With the routed wires extracted, one lane's FIFO read-pointer net (a BUFx10 driving 109 loads over about 10 um)
-# came out at 402 ps of slew at SS against the 320 ps limit, a shift-mode scan output a few picoseconds short of
-# hold at FF, and setup 0.1 ps above release 2.1's floor. This stage reads the final database with its extracted
-# parasitics at both corners, repairs slew, then setup to a 40 ps margin, then hold in both modes, places only the
-# new and resized cells, and routes only the nets that they join. It writes 6_1_fill.odb of the compact_lp_eco
-# variant.
+# came out at 402 ps of slew at SS against the 320 ps limit, and setup 0.1 ps above release 2.1's floor. This stage
+# reads the final database with its extracted parasitics at both corners, repairs slew, then setup to a 40 ps margin,
+# then hold in both modes and on the scan outputs, places only the new and resized cells, and routes only the nets
+# that they join. It writes 6_1_fill.odb of the compact_lp_eco variant.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../compact_lp/6_final.odb ../compact_lp/6_final.sdc
@@ -45,6 +44,25 @@ repair_design -verbose
 repair_timing -setup -setup_margin 40 -verbose
 source flow/shift_hold.tcl
 repair_hold_both_modes "" 10
+
+# The project's own corner check reads the shift SDC before the parasitics, so its port reference, the mean clock
+# arrival, comes from unloaded clock wires. On the routed database it read scan_out[11] at -4.34 ps at FF in shift
+# mode, where with the parasitics read first no endpoint was below +6.45 ps. The scan outputs get 15 ps of extra
+# hold requirement here, so that both readings keep the margin.
+read_mode_sdc constraints/shift.sdc
+unset_case_analysis [get_ports scan_en]
+set_output_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports {scan_out[5] scan_out[6] scan_out[7] scan_out[8]
+    scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
+set_output_delay {*}[at_mean_arrival hclk] -min -15 [get_ports {scan_out[4]}]
+foreach lane {0 1 2 3} {
+    set_output_delay {*}[at_mean_arrival lane_clk$lane] -min -15 [get_ports scan_out[$lane]]
+}
+puts "Hold: scan outputs with 15 ps more, before repair"
+report_worst_slack -min -digits 2
+repair_timing -hold -hold_margin 10 -verbose
+puts "Hold: scan outputs with 15 ps more, after repair"
+report_worst_slack -min -digits 2
+read_mode_sdc $::env(FLOW_SDC)
 set resized {}
 foreach inst $locked {
     if {[[$inst getMaster] getName] ne [dict get $old_insts [$inst getName]]} {
