@@ -45,22 +45,23 @@ repair_timing -setup -setup_margin 40 -verbose
 source flow/shift_hold.tcl
 repair_hold_both_modes "" 10
 
-# The project's own corner check reads the shift SDC before the parasitics, so its port reference, the mean clock
-# arrival, comes from unloaded clock wires. On the routed database it read scan_out[11] at -4.34 ps at FF in shift
-# mode, where with the parasitics read first no endpoint was below +6.45 ps. The scan outputs get 15 ps of extra
-# hold requirement here, so that both readings keep the margin.
+# The project's own corner check reads the shift SDC before the parasitics, so the reference pin of each port budget
+# is chosen from unloaded clock wires. On the routed database the pin that it chose for core_clk arrives at 201.32 ps
+# at FF, where the pin chosen with the parasitics arrives at 166.54 ps, so it read scan_out[11] at -4.34 ps of hold
+# and this session at +30.44 ps. The scan outputs get 35 ps of extra hold requirement here, so that both readings
+# keep the margin.
 read_mode_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
-set_output_delay {*}[at_mean_arrival core_clk] -min -15 [get_ports {scan_out[5] scan_out[6] scan_out[7] scan_out[8]
+set_output_delay {*}[at_mean_arrival core_clk] -min -35 [get_ports {scan_out[5] scan_out[6] scan_out[7] scan_out[8]
     scan_out[9] scan_out[10] scan_out[11] scan_out[12]}]
-set_output_delay {*}[at_mean_arrival hclk] -min -15 [get_ports {scan_out[4]}]
+set_output_delay {*}[at_mean_arrival hclk] -min -35 [get_ports {scan_out[4]}]
 foreach lane {0 1 2 3} {
-    set_output_delay {*}[at_mean_arrival lane_clk$lane] -min -15 [get_ports scan_out[$lane]]
+    set_output_delay {*}[at_mean_arrival lane_clk$lane] -min -35 [get_ports scan_out[$lane]]
 }
-puts "Hold: scan outputs with 15 ps more, before repair"
+puts "Hold: scan outputs with 35 ps more, before repair"
 report_worst_slack -min -digits 2
 repair_timing -hold -hold_margin 10 -verbose
-puts "Hold: scan outputs with 15 ps more, after repair"
+puts "Hold: scan outputs with 35 ps more, after repair"
 report_worst_slack -min -digits 2
 read_mode_sdc $::env(FLOW_SDC)
 set resized {}
