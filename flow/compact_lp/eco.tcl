@@ -93,6 +93,42 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: $added cells added or resized ([llength $resized] resized), [dict size $touched] nets touched"
+# Wires of untouched nets can block the pins beside a new cell: a route of the touched nets alone stopped with
+# DRT-1231 on two scan pins in u_mlse1. The nets of every cell within 2 um of a new or resized cell, and of those
+# two flops, are routed again too.
+set halo [expr {2 * [$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach inst [$block getInsts] {
+    if {![dict exists $old_insts [$inst getName]] || $inst in $resized} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
+                           [expr {[$box yMax] + $halo}]]
+    }
+}
+set stuck [list {u_mlse1/reference\[13\].shadow\[9\]$_DFF_P_} {u_mlse1/best_predecessor\[1\]$_DFF_P_}]
+set near 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set hit [expr {[$inst getName] in $stuck}]
+    foreach area $boxes {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            set hit 1
+            break
+        }
+    }
+    if {!$hit} {
+        continue
+    }
+    incr near
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "ECO: $near cells near the new ones, [dict size $touched] nets to route again"
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
