@@ -1533,8 +1533,8 @@ Relock mend (release 2.4)
 
 Release 2.4 is release 2.3 with one change to ``lane_deskew``: a flush empties the lane's deskew FIFO and then drops
 the words that wait in its elastic buffer, so that the lanes relock on the next training marker whatever they held at
-the loss (section Deskew and lock). It is a new layout of release 2.3's flow, from synthesis up, with the same sign-off
-configuration, goals and frozen items.
+the loss (section Deskew and lock). It is a new layout of release 2.3's flow, from synthesis up, with a routed ECO
+(``flow/compact_lp/eco.tcl``) ahead of the Vt-swap pass and the same sign-off configuration, goals and frozen items.
 
 In releases up to 2.3 the flush clears only each lane's match, so a lane keeps the symbols that it had queued, and
 search, which pops one symbol a core cycle while the lane delivers one a nanosecond, drains them only at the core rate
@@ -1553,4 +1553,4 @@ The main bench adds a case that fails on release 2.3, as two phases of its ``sti
 with the lanes locked 16 symbols apart, then markers within the window soon after the loss, once at 1.0625 GHz and
 once with ``core_clk`` at 0.998 ns, near the symbol rate (Kearsarge-RX verification, section Release 2.4). The
 layout, the checks and the sign-off are release 2.3's (section Power recovery compact_lp), and ``make
-signoff-compact-lp`` builds and signs off release 2.4 from a clean checkout.
+signoff-compact-lp`` builds release 2.4 from a clean checkout and runs its sign-off.

@@ -250,9 +250,28 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - no overflow
      - 19,253 after pass 0, then 1,708, 897, 11, 0; routing and drc passed
      - 12,834 (sign-off cell area)
+   * - ``compact_lp``, release 2.4, clean clone, ``make lp-vt`` to the Vt pass
+     - 959eb86
+     - routed, Vt pass; ``make lp-check`` failed (70 to 72 slew violations on one net, own shift-mode hold reading
+       -4.34 ps on ``scan_out[11]``)
+     - +27.39 (extracted, SS)
+     - 0
+     - +6.45 at FF, both modes (Vt pass)
+     - no overflow
+     - 19,164 after pass 0, then 1,596, 701, 7, 0
+     - 16,506 (design area, 71% of the core)
+   * - ``compact_lp_eco``, release 2.4, routed ECO, third run
+     - 48dce88
+     - ECO route failed in its third pass, DRT-1231 on two untouched scan pins
+     - +52.48 (before its route)
+     - 0
+     - +10.03 (before its route)
+     - no overflow
+     - 1,826, 1,749, 1,749 (not converging)
+     - 
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
 ``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``, ``release_2_0.rst``, ``compact_spare.rst``,
-``release_2_1.rst``, ``marker_guard.rst``, ``compact_lp.rst``. ``signoff.csv`` holds the
+``release_2_1.rst``, ``marker_guard.rst``, ``compact_lp.rst``, ``relock.rst``. ``signoff.csv`` holds the
 main figures of the last full sign-off run; ``signoff run --record`` writes it, and the ``record`` check compares each
 later run with it.

@@ -10,23 +10,83 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
-| 2.3, power recovery `compact_lp` | a new mask set of the compact die: release 2.2's function with a clock gate on each SRAM's chip enable, in release 2.0's outline, pins and power grid with a complete spare fabric, at 62.15 mW against 81.02 mW (estimates) | `make lp-vt` (flow variant `compact_lp`, then the Vt-swap pass in `compact_lp_vt`) | **SIGNOFF PASS kearsarge_rx-compact_lp, 29 passed**; `--release` 30 passed at c55bd35 | one uninterrupted clean-checkout run of `make signoff-compact-lp` at c2383b5, layout byte-identical to the working build's (`runs/compact_lp.rst`) |
+| 2.4, relock mend | a new mask set of the compact die, to replace 2.3 once signed off: release 2.3's function with each lane's deskew queue emptied at every return to search, so the lanes relock on the next marker | `make lp-vt` (flow variant `compact_lp`, the routed ECO `compact_lp_eco`, then the Vt-swap pass in `compact_lp_vt`) | **not signed off**: SIGNOFF FAIL kearsarge_rx-compact_lp, 28 passed; electrical (one net's slew) and record failed, goals 6 of 6 | stages of a clean clone of 959eb86, sign-off at 48dce88 in its build folder; the routed ECO failed in its route (`runs/relock.rst`) |
+| 2.3, power recovery `compact_lp` | a new mask set of the compact die: release 2.2's function with a clock gate on each SRAM's chip enable, in release 2.0's outline, pins and power grid with a complete spare fabric, at 62.15 mW against 81.02 mW (estimates); the signed-off database until 2.4 is signed off | `make lp-vt` (flow variant `compact_lp`, then the Vt-swap pass in `compact_lp_vt`) | **SIGNOFF PASS kearsarge_rx-compact_lp, 29 passed**; `--release` 30 passed at c55bd35 | one uninterrupted clean-checkout run of `make signoff-compact-lp` at c2383b5, layout byte-identical to the working build's (`runs/compact_lp.rst`) |
 | 2.2, metal-only ECO `marker_guard` | release 2.1 with a guard on each lane's marker detector, made of 88 spare cells in metal and vias alone; replaces 2.1 as the compact die's tape-out database | `make marker-final` (flow variants `marker_guard_route`, `_repair`, `_hold`, then `marker_guard`) | **SIGNOFF PASS kearsarge_rx-marker_guard, 29 passed**; `--release` 30 passed at f43105e and again at a4c5009 after the hold-path fixes (`runs/release_2_2.rst`) | stages of ccf2f3a in the working build (`runs/marker_guard.rst`); one uninterrupted clean-checkout run of `make signoff-marker-guard` at fd4a49d (run record, section Whole run from a clean checkout) |
 | 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at b907423 (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
 | 1.1 | 1.0 with the lanes of a loss of lock in `STICKY`, a functional ECO on the 1.0 layout | `make eco-sticky-lanes` | **SIGNOFF PASS kearsarge_rx-sticky_lanes, 29 passed**; `--release` 30 passed | layout of 376a3b0, release run at 0e3889a (`runs/eco_sticky_lanes.rst`, `runs/release_1_1.rst`) |
 | 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
 
-`make signoff-compact-lp` builds and signs off release 2.3 alone (2 h 7 min from a clean checkout),
-`make signoff-marker-guard` builds release 2.1 and the ECO and signs off release 2.2, `make signoff-compact-spare`
-builds and signs off release 2.1 alone, `make signoff-compact` release 2.0, `make signoff-1.x` releases 1.0 and 1.1,
-and `make signoff` all six, one after another: about 4 h 54 min for the first
-two, 2 h 10 min for release 2.0, 3 h 2 min for release 2.1 and 2 h 53 min for release 2.2 with release 2.1 under it
-from clean checkouts on this machine (the last after a change of host, its stages about twice as fast), about 12 hours in all, longer than a session (every stage is a kept target, so a stopped run resumes). The Makefile runs one
-detailed route at a time (a lock in the build folder), the released chain at its 8 pinned threads and the
-derivatives at 12.
+`make signoff` (the same as `make signoff-compact-lp`) builds and signs off release 2.4, the next release, from a
+clean checkout, and `make all` builds its layout; at this commit both stop in the routed ECO (section Release 2.4). The earlier releases' flows, ECO scripts and sign-off targets stay
+in the tree, outside `make signoff` and CI: `make signoff-1.x` (releases 1.0 and 1.1), `signoff-compact`,
+`signoff-compact-spare` and `signoff-marker-guard` ran at the commits in the table, and release 2.3's `make
+signoff-compact-lp` at c2383b5. Each took 2 to 5 hours from a clean checkout on this machine (section of each
+release below). The Makefile runs one detailed route at a time (a lock in the build folder), the released chain at
+its 8 pinned threads and the derivatives at 12.
 
+## Release 2.4, relock mend
+
+Release 2.4 is a new mask set of the compact die that is to replace release 2.3. Its function is release 2.3's with one
+change to `lane_deskew` (`flow/compact_lp/relock.patch`): a return to search (a loss of lock, a restart, the start of
+a lane reset) clears the deskew FIFO's pointers and count, and the lane then reads and drops the words waiting in its
+elastic buffer until the buffer shows none. In release 2.3 a lane kept its queue, which search drains only at the core
+rate less the symbol rate, so a marker sent soon after a loss could reach a lane that had waited far ahead outside
+the window: with `core_clk` at 1.001 GHz and lanes locked 16 symbols apart, the lanes never held a lock on markers
+sent 2 us after a loss. Now every lock has the window of the first (Kearsarge-RX specification, sections Deskew and
+lock and Relock mend). Release 2.3's flow built the layout again from synthesis, and a routed ECO
+(`flow/compact_lp/eco.tcl`, variant `compact_lp_eco`) repaired what the extracted wires showed, ahead of the Vt-swap
+pass. Run record `runs/relock.rst`.
+
+**Release 2.4 is not signed off.** Its layout was built in a clean clone of commit 959eb86 with an empty build
+folder (`make lp-vt`, 12 pinned threads, 16:45 to 19:27), and a second clean clone wrote byte-identical databases as
+far as the tree. The routed database missed on one net: `u_deskew2/net3512`, a BUFx10 placement buffer after
+`read_word[0]` driving 109 loads over about 10 um, reaches 402.6 ps of slew at SS against the 320 ps limit, so
+`make lp-check` failed. `signoff run signoff/kearsarge_rx_compact_lp.toml` on that layout (its Vt pass and GDS, at
+48dce88, 20:52 to 21:05) ended **SIGNOFF FAIL kearsarge_rx-compact_lp: 28 passed; failed: electrical** (slew, 68 to
+72 pins of that net at SS, TT and FF in both modes) **and record** (setup +27.39 ps against release 2.3's recorded
++48.39 ps), with `goals` 6 of 6, `bench` 20 of 20 and `gatesim` 24 of 24 (the relock phases among them). The routed
+ECO that repairs the net (`make lp-eco`) failed in its route with DRT-1231 on two scan pins that it had not touched,
+so `make lp-vt`, `make signoff-compact-lp` and `make signoff` fail at that stage at this commit (run record, section
+Routed ECO). Release 2.3 therefore stays the signed-off database of the compact die, with the relock fault that the
+specification's section Relock mend describes. Figures below come from the sign-off run above unless a row names
+another run.
+
+| Target (release 2.4) | Limit or goal | Measured | Run |
+|---|---|---|---|
+| Relock mend, function | lock on the next marker after any return to search | main bench 12 of 12 on RTL (`make lp-bench`), sign-off's `bench` 20 of 20 and `gatesim` 24 of 24; release 2.3 fails the relock phases (`make lp-bench-released`) | sign-off bench, gatesim; CI |
+| Equivalence, RTL match, crossings, frozen items | proved; as release 2.3 | equiv 6 of 6, rtl 7 of 7, crossings 9 of 9, frozen 4 of 4 (ports, pins, pin order, outline) | sign-off |
+| Power at SS, workload run | <= 70.0 mW (goal) | 62.58 mW (estimate; release 2.3 62.15 mW) | sign-off power and goals |
+| Setup, both modes, SS/TT/FF | >= 27.3 ps (goal) | +27.39 ps (func, SS, `u_ahb/response_data[30]`) | sign-off slack and goals |
+| Hold, both modes, SS/TT/FF | >= 5 ps (goal) | +6.45 ps (FF), no Vt swap needed | sign-off slack and goals |
+| Slew | Liberty, 320 ps | **402.6 ps at SS, 428.4 ps at FF, one net (missed)** | sign-off electrical |
+| Die area; cells | <= 24,000 um2 (goal) | 23,908 um2; 81,963 synthesized cells | sign-off goals, size |
+| Routing, DRC, LVS, IR | clean, <= 3% | passed; 0 router violations | sign-off |
+| Relock case, both phases | lock from symbol 0 on markers soon after a loss, latency within 2 core cycles and 0.15 ns of a fresh lock's | 0.94118 ns: +0.848 ns, 0.998 ns: +0.553 ns; release 2.3 fails both (+7.442 ns, and no lock) | `make lp-bench` 12 of 12, `make lp-bench-released` (in CI); sign-off bench and gatesim |
+| Shift-mode CI gate | fail on any unconstrained endpoint with `scan_en` free | release 1.0 placed: clean; fails on `scan_out[12]` unbudgeted | `make ci-flow`, `make ci-shift-bad` (in CI) |
+
+Open and known weaknesses of release 2.4:
+
+- The one net over the slew limit, and the routed ECO that failed on it (above). The next run destroys the wires of
+  the nets on the two pins and around the 19 new cells and routes again; it was not run in this session.
+- Setup is +27.39 ps, 0.09 ps over the floor, where the ECO's first run reached +52.48 ps with one Vt swap before
+  its route.
+- The own corner check (`eco/sticky_lanes/eco_check.tcl`) reads the shift SDC before the parasitics, so its port
+  budgets' reference pin is chosen from unloaded clock wires, and it read `scan_out[11]` at -4.34 ps at FF in shift
+  mode, where the same check with the parasitics read first reads +30.44 ps for that port and +6.45 ps worst. The ECO
+  adds margin on the scan outputs for it; the check itself is locked.
+- Release 2.2's unit bench of `lane_deskew` fails on the mended module from its first flush on, since its reference
+  keeps the FIFO through a flush, and release 2.4 has no unit bench of the module. The relock case is checked at the
+  top level only, and a marker that reaches the pins while a lane still drops its buffer's words is not simulated.
+- The views, the picture and the own checks of release 2.3 (`make own-signoff-compact-lp`) were not run on release
+  2.4's layout, and `--record` and `--release` were not run.
+
+Release 2.3's weaknesses below stand for release 2.4 where the table above does not replace their figures.
 ## Release 2.3, power recovery compact_lp
+
+Release 2.4 is to replace release 2.3, which lacks the relock mend. The runs below were made at the commits that they
+name; at later commits the same targets build release 2.4.
 
 Release 2.3 is a new mask set of the compact die that brings the block from 81.02 mW to 62.15 mW at SS on the
 sign-off workload, against a goal of 70.0 mW, on the same workload, corner, period and SRAM estimates (Kearsarge-RX
@@ -421,7 +481,7 @@ row names another run; the fresh run's sign-off figures equal them, apart from t
 | ECO stage on 8 threads | against 70 min for the 1.0 ECO's full reroute | 53 min, synthesis to GDS: 19 min to the routed patch and its final report, 25 min for the repair's four rounds and its final report, 9 min for the Vt pass, final report, corner checks and GDS | uninterrupted `make signoff` of 92da106 (run record, section Whole run) |
 
 Release 1.0 stays buildable as released: `rtl/`, the constraints, `flow/` and `flow/config.mk` are unchanged, `make`
-still rebuilds its eco_vt database byte for byte, and `make signoff` signs off both releases.
+still rebuilds its eco_vt database byte for byte (`make eco-vt`), and `make signoff-1.x` signs off both releases.
 
 ## Release 1.0
 
@@ -520,8 +580,7 @@ Open and known weaknesses:
   picoseconds worse than the block alone, which the chip team should check with the views.
 
 `make signoff-1.x` runs every stage to GDS of release 1.0 and of the ECO, then every `signoff` check of both
-configurations with `--record` and the project's own checks on both layouts; `make signoff` runs it and then `make
-signoff-compact`. `make views` builds the hand-off views of release 1.1 from the sticky_lanes variant
+configurations with `--record` and the project's own checks on both layouts. `make views` builds the hand-off views of release 1.1 from the sticky_lanes variant
 (`VIEWS_VARIANT=eco_vt` those of release 1.0; doc/integration.rst lists them), and checks that the abstract's pins
 equal those of release 1.0; they were built at commit 298c78f. `make views-compact` builds those of release 2.0 in
 `build/views_compact` and checks each pin's edge, layer and order against release 1.0's abstract; they were built
@@ -541,41 +600,27 @@ cells, 11,065.4 um2 of standard cells (11,898.5 um2 with scan flops) and 3,511.2
 
     bash .ci/run
 
-It runs `make ci`: `signoff run signoff/kearsarge_rx.toml --only lock,design,bench,coverage,mutants` (coverage
-joins CI there), `signoff run signoff/kearsarge_rx_sticky_lanes.toml --only lock,design,bench` on the patched copy of
-release 1.1, the unit benches of release 1.1 and their mutants, the control bench, the four-state simulation and its
-failing case, the flow through global placement with its checks, `signoff run --early` on the placed database, the
-derivative's floorplan with its outline and utilization check and that check's bad input (`make
-ci-compact-floorplan`, which needs release 1.1's synthesis), the pin-order check's bad inputs (`make
-lef-pin-order-bad`), and release 2.1's spare fabric, spare check and its ten bad cases on a small placed block (`make
-spare-check-fixture`, 9 s), and for release 2.2 `signoff run signoff/kearsarge_rx_marker_guard.toml --only
-lock,design,bench` on the patched copy (the twelve runs with the proving phase, and the control bench), the unit bench
-of the patched `lane_deskew` with its 19 mutants and its run on release 2.1's module, the guard netlist's bench and
-its mutant, the spare check with spares in use and its 13 bad cases on the small block (`make
-marker-spare-check-fixture`), and the mask list on small generated GDS pairs (`make mask-list-fixture`), and for
-release 2.3 `signoff run signoff/kearsarge_rx_compact_lp.toml --only lock,design,bench` on its patched copy and the
-SRAM wrappers' unit bench with its 13 mutants and its run on release 2.2's ungated wrappers. On a clean clone of
-73f1d72 with an empty HOME and 12 of the machine's cores it took 14.8 minutes (888 s; ci-sim 22 passed, ci-layout 2
-passed, 0 failed), and on a clean clone of 9764fe6 on 3 cores, beside a layout run, 17.7 minutes (1,059 s, the same
-counts). On a clean clone of 6990cb4 with an empty HOME and 7 of the machine's cores,
-beside another CI run, it took 15.3 minutes (917 s; ci-sim 18 passed, ci-layout 2 passed, 0 failed, the spare
-fixture with its listed chain buffer and 13 bad cases among them); on a clean clone of fd4a49d on 3 cores, beside a
-layout run, 18.3 minutes (1,099 s; ci-sim 18 passed, ci-layout 2 passed, 0 failed); on a clean
-clone of 3c903b4 on 3 cores, beside a layout run and a sign-off run, 27.1 minutes (ci-sim 18 passed, ci-layout 2
-passed, 0 failed). On a clean clone of 32a7703 with an empty HOME and 8 of the machine's cores it took 24.7 minutes
-(ci-sim 10 passed, ci-layout 2 passed, 0 failed); on a clean clone of 22eb1e2 on 3 cores, beside a
-layout run, 23.4 minutes with the same counts. CI leaves out the derivative's placement, its scan-chain check (which needs the placed
-database), its route and its sign-off, as it leaves out those of releases 1.0 and 1.1. The simulations and the flows
-run as two groups side by side, as shell jobs. On a clean clone of dad724a with an empty HOME and the machine's 15
-cores it took 19.2 minutes (ci-sim 9 passed, ci-layout 2 passed, 0 failed). A first form that ran the groups under
-`make -j 2` failed once: the job slots reached the flow's own make, which ran a placement step before the one it
-reads.
-On clean clones of commits cdbcd82, 836b983 and 35d65ec, with an empty HOME, it took 18.3, 17.3 and 20 minutes on 7,
-8 and 8 of the machine's 15 cores (7 passed, 0 failed each), and on a clean clone of 0a836e3, with the unit benches,
-19 minutes on 7 cores (9 passed, 0 failed); the last two ran beside a sign-off or layout run. On 8 threads the
-closure run's stages took about 2 hours 10 minutes to the final GDS (detailed routing 1 h 08 min), the ECO about 80
-minutes, the Vt-swap stage 11 minutes, a full sign-off run 17 to 18 minutes and `make own-signoff` 6 minutes,
-outside CI. `make own-checks-bad` shows each own check failing on its bad input.
+It runs `make ci`, as two groups side by side (shell jobs, since `make -j` would reach the flow's own make and run
+its stage goals out of order). The sources and simulations: `signoff run signoff/kearsarge_rx.toml --only
+lock,design,bench,coverage,mutants`, and `--only lock,design,bench` of releases 1.1 (`kearsarge_rx_sticky_lanes.toml`),
+2.2 (`kearsarge_rx_marker_guard.toml`) and 2.4 (`kearsarge_rx_compact_lp.toml`) on their patched copies; the unit
+benches of release 1.1's `deskew_ctrl` and `ahb_regs`, of release 2.2's `lane_deskew` and of the SRAM wrappers, each
+with its mutants and its run on the module before the change; release 2.4's main bench on release 2.3's function,
+which must fail in the relock case (`make lp-bench-released`); the control bench; the four-state simulation and its
+failing case; the flow-log check's bad input; the pin-order check's bad inputs; and release 2.1's spare check with
+its ten bad cases on a small placed block. The flows: release 1.0 through global placement, with
+`scripts/check_placed.tcl` in both modes (every endpoint constrained with `scan_en` free in shift mode, names matched,
+SRAMs legal, supplies connected) and its shift-mode bad case (`make ci-shift-bad`), the floorplan check and its bad
+input, and `signoff run --early` on the placed database; and the derivative's floorplan with its outline and
+utilization check (`make ci-compact-floorplan`). The metal-only ECO's own checks of release 2.2 (guard netlist bench,
+in-use spare check, mask list) left CI with release 2.4, whose layout does not use them, and ran in CI up to commit
+5635b40.
+
+On a clean clone of 53468db with an empty HOME and 3 of the machine's cores, beside release 2.4's layout run, it took
+27.9 minutes (19:33 to 20:01; ci-sim 19 passed, ci-layout 2 passed, 0 failed). Later commits change only the ECO
+script of the layout, which CI does not run. CI leaves out the layouts past placement, the routes and the full
+sign-off, which `make signoff` runs. `make own-checks-bad` shows each own check of release 1.0 failing on its bad
+input.
 
 ## Tools
 
@@ -597,6 +642,7 @@ never copied.
 | `flow/compact/` | release 2.0: the derivative's settings, typed outline, pin placement, padding, global-route hooks, Vt pass, make targets and views |
 | `flow/compact_spare/` | release 2.1: the spare fabric, its hooks, Vt pass, spare check targets and views |
 | `eco/marker_guard/` | release 2.2: RTL and bench patches, the guard netlist and its generator, the patch, hold and route stages, spare check, mask list, benches and views |
+| `flow/compact_lp/` | releases 2.3 and 2.4: the power patch, the relock mend and its bench case, the SRAM-gate tree hooks, the routed ECO, the Vt pass, the wrappers' unit bench, power analysis targets and views |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configurations of the releases and the locked limits (the locked pending list is `tb/pending`) |
 | `doc/` | specification, interface, integration notes, design review, verification |
