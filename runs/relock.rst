@@ -179,15 +179,24 @@ outputs with 35 ps of extra hold requirement in shift mode so that the own check
      - failed in its route's third pass (``[ERROR DRT-1231] Pin u_mlse1/reference[13].shadow[9]$_DFF_P_/SI does not
        have access point``, and ``u_mlse1/best_predecessor[1]$_DFF_P_/SE``), after 1,826, 1,749 and 1,749
        violations, 32 minutes and 30.8 GB
+   * - fourth (commit 02a7c2d, neighbours' nets too)
+     - as the third; 1,610 cells near the new ones, 2,473 nets routed again
+     - 3,757, 1,816 violations, then 1,789 at 70% of the third pass; stopped as not converging
 
 The ECO's route ran without the route lock, since no other route was running.
 
 The third run stopped on the trap that the installed sign-off's notes describe for an ECO route on a routed block:
 pins of untouched flops without an access point, here two scan pins in ``u_mlse1``. The count of violations also
 stood still over the second and third passes (1,826, 1,749, 1,749), where the full route fell from 1,596 to 701 in
-its third pass. The next run is to destroy the wires of the nets on those pins and of the nets around the 19 new
-cells, and to route again; at about 20 minutes a pass it did not fit in this session, so it was not run, and
-release 2.4 has no routed ECO database.
+its third pass.
+
+A fourth run (commit 02a7c2d, ``make lp-eco``, 21:07 to 21:59) also destroyed the wires of every net of the 1,610
+cells within 2 um of a new cell and of the two flops, 2,473 nets in all. Its route went from 3,757 violations after
+the first pass to 1,816 after the second, and stood at 1,789 at 70% of the third, 19 to 20 minutes a pass, so it was
+stopped as not converging. Each pass of the ECO route walks the whole die, as the full route does. Release 2.4 has
+no routed ECO database. The next attempts are to read the violations' kinds and places from a route report, to
+place the new cells with padding away from the flops' pins, or to route every signal wire again from the guides as
+release 1.0's ECO does (about 77 minutes here).
 
 Sign-off
 --------

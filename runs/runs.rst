@@ -269,6 +269,15 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - no overflow
      - 1,826, 1,749, 1,749 (not converging)
      - 
+   * - ``compact_lp_eco``, release 2.4, routed ECO, fourth run (neighbours' nets too)
+     - 02a7c2d
+     - ECO route stopped in its third pass, not converging
+     - +52.48 (before its route)
+     - 0
+     - +10.03 (before its route)
+     - no overflow
+     - 3,757, 1,816, then 1,789 at 70% of the third pass
+     - 
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
 ``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``, ``release_2_0.rst``, ``compact_spare.rst``,

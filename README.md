@@ -68,8 +68,9 @@ another run.
 
 Open and known weaknesses of release 2.4:
 
-- The one net over the slew limit, and the routed ECO that failed on it (above). The next run destroys the wires of
-  the nets on the two pins and around the 19 new cells and routes again; it was not run in this session.
+- The one net over the slew limit, and the routed ECO that failed on it (above). A fourth ECO run that also routed
+  the nets of the 1,610 cells around the new ones went from 3,757 to 1,816 violations and then stood still, and was
+  stopped (run record, section Routed ECO).
 - Setup is +27.39 ps, 0.09 ps over the floor, where the ECO's first run reached +52.48 ps with one Vt swap before
   its route.
 - The own corner check (`eco/sticky_lanes/eco_check.tcl`) reads the shift SDC before the parasitics, so its port
