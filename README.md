@@ -33,11 +33,11 @@ change to `lane_deskew` (`flow/compact_lp/relock.patch`): a return to search (a 
 a lane reset) clears the deskew FIFO's pointers and count, and the lane then reads and drops the words waiting in its
 elastic buffer until the buffer shows none. In release 2.3 a lane kept its queue, which search drains only at the core
 rate less the symbol rate, so a marker sent soon after a loss could reach a lane that had waited far ahead outside
-the window: with `core_clk` at 1.001 GHz and lanes locked 16 symbols apart, the lanes never held a lock on markers
-sent 2 us after a loss. Now every lock has the window of the first (Kearsarge-RX specification, sections Deskew and
+the window: in the bench's relock case, with `core_clk` at 0.998 ns and the lanes locked 16 symbols apart, release
+2.3 gave no decision within 1.5 us of markers sent about 1 us after the loss. Now every lock has the window of the first (Kearsarge-RX specification, sections Deskew and
 lock and Relock mend). Release 2.3's flow built the layout again from synthesis, and a routed ECO
-(`flow/compact_lp/eco.tcl`, variant `compact_lp_eco`) repaired what the extracted wires showed, ahead of the Vt-swap
-pass. Run record `runs/relock.rst`.
+(`flow/compact_lp/eco.tcl`, variant `compact_lp_eco`) ahead of the Vt-swap pass is to repair what the extracted
+wires showed; it has not yet routed cleanly. Run record `runs/relock.rst`.
 
 **Release 2.4 is not signed off.** Its layout was built in a clean clone of commit 959eb86 with an empty build
 folder (`make lp-vt`, 12 pinned threads, 16:45 to 19:27), and a second clean clone wrote byte-identical databases as
@@ -84,6 +84,7 @@ Open and known weaknesses of release 2.4:
   2.4's layout, and `--record` and `--release` were not run.
 
 Release 2.3's weaknesses below stand for release 2.4 where the table above does not replace their figures.
+
 ## Release 2.3, power recovery compact_lp
 
 Release 2.4 is to replace release 2.3, which lacks the relock mend. The runs below were made at the commits that they
