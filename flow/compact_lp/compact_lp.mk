@@ -118,8 +118,8 @@ $(LP)/5_route.odb: $(LP)/5_1_grt.odb
 $(LP)/6_final.gds: $(LP)/5_route.odb $(STAMPS)/lp_final.sha256
 	$(ORFS_LP) do-finish do-gds
 
-# Slew, setup and hold ECO on the routed database, routing only the nets that it touches, then its final report
-# (flow/compact_lp/eco.tcl)
+# Slew, setup and hold ECO on the routed database, routing every signal wire again from its guide with the full
+# route's cap on the passes, then its final report (flow/compact_lp/eco.tcl)
 LP_ECO = $(FLOW_WORK)/results/asap7/kearsarge_rx/compact_lp_eco
 
 .PHONY: lp-eco
@@ -131,7 +131,7 @@ $(STAMPS)/lp_eco.sha256: $(LP_SETTINGS) $(LP_DIR)/eco.tcl $(COMPACT_DIR)/grt_pre
 $(LP_ECO)/6_final.odb: $(LP)/6_final.gds $(STAMPS)/lp_eco.sha256
 	@mkdir -p $(LP_ECO)
 	cp $(LP)/scan_chains.txt $(LP_ECO)/
-	$(DROUTE_LOCK) $(ORFS_LP) FLOW_VARIANT=compact_lp_eco run RUN_SCRIPT=$(LP_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(DROUTE_LOCK) $(ORFS_LP) FLOW_VARIANT=compact_lp_eco DETAILED_ROUTE_ARGS='$(COMPACT_ROUTE_ARGS)' run RUN_SCRIPT=$(LP_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS_LP) FLOW_VARIANT=compact_lp_eco do-6_report
 
 # Release 2.1's Vt-swap pass to a 6 ps hold margin, on the ECO's final database (flow/compact_lp/vt_pass.tcl;

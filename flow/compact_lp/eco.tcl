@@ -3,8 +3,8 @@
 # With the routed wires extracted, one lane's FIFO read-pointer net (a BUFx10 driving 109 loads over about 10 um)
 # came out at 402 ps of slew at SS against the 320 ps limit, and setup 0.1 ps above release 2.1's floor. This stage
 # reads the final database with its extracted parasitics at both corners, repairs slew, then setup to a 40 ps margin,
-# then hold in both modes and on the scan outputs, places only the new and resized cells, and routes only the nets
-# that they join. It writes 6_1_fill.odb of the compact_lp_eco variant.
+# then hold in both modes and on the scan outputs, places only the new and resized cells, and routes every signal
+# wire again from its global-route guide. It writes 6_1_fill.odb of the compact_lp_eco variant.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design ../compact_lp/6_final.odb ../compact_lp/6_final.sdc
@@ -93,55 +93,33 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: $added cells added or resized ([llength $resized] resized), [dict size $touched] nets touched"
-# Wires of untouched nets can block the pins beside a new cell: a route of the touched nets alone stopped with
-# DRT-1231 on two scan pins in u_mlse1. The nets of every cell within 2 um of a new or resized cell, and of those
-# two flops, are routed again too.
-set halo [expr {2 * [$block getDbUnitsPerMicron]}]
-set boxes {}
-foreach inst [$block getInsts] {
-    if {![dict exists $old_insts [$inst getName]] || $inst in $resized} {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] \
-                           [expr {[$box yMax] + $halo}]]
-    }
-}
-set stuck [list {u_mlse1/reference\[13\].shadow\[9\]$_DFF_P_} {u_mlse1/best_predecessor\[1\]$_DFF_P_}]
-set near 0
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    set hit [expr {[$inst getName] in $stuck}]
-    foreach area $boxes {
-        lassign $area x0 y0 x1 y1
-        if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-            set hit 1
-            break
-        }
-    }
-    if {!$hit} {
+global_route -end_incremental
+
+# Every signal wire, clock nets included, is routed again from its guide, as release 1.1's hold ECO does
+# (flow/eco_hold.tcl). Routing only the touched nets stood at 1,749 violations after three passes and stopped with
+# DRT-1231 on two untouched scan pins in u_mlse1; routing also the nets of the 1,610 cells within 2 um of a new cell
+# went from 3,757 to 1,816 and stood at 1,789 (run record Relock mend, section Routed ECO). Most of those were metal
+# spacing on M1 and M2 around the wires already in the database, which the router did not repair.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    incr near
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-puts "ECO: $near cells near the new ones, [dict size $touched] nets to route again"
-dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr destroyed
     }
 }
-global_route -end_incremental
+puts "ECO: $destroyed nets to route again from their guides"
 
-puts "ECO: after, with estimated wires on the touched nets"
+puts "ECO: after, with the extracted parasitics of the old wires and estimated wires on the new nets"
 report_worst_slack -min -digits 2
 report_worst_slack -max -digits 2
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+# The flow's own route arguments, with its cap on the passes (DETAILED_ROUTE_ARGS from the makefile)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    {*}$::env(DETAILED_ROUTE_ARGS)
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
