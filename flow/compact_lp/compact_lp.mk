@@ -310,6 +310,9 @@ include $(LP_DIR)/views.mk
 # Unit bench of the SRAM wrappers and its mutants
 include $(LP_DIR)/unit.mk
 
+# Unit bench of the mended lane_deskew and its mutants
+include $(LP_DIR)/relock_unit.mk
+
 # ==============================================================================
 # Reports for the run record: timing of a saved database (global route by default) and the layout picture, spare
 # cells in red
