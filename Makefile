@@ -204,7 +204,7 @@ ci-signoff-lp: lp-src
 CI_SIM = ci-signoff ci-signoff-sticky sticky-unit-bench sticky-unit-bench-bad ctrl-bench fourstate fourstate-bad \
          check-logs-bad lef-pin-order-bad spare-check-fixture ci-signoff-marker marker-unit-bench marker-unit-bench-bad \
          marker-unit-bench-released ci-signoff-lp lp-unit-bench lp-unit-bench-bad lp-unit-bench-released \
-         lp-bench-released
+         lp-bench-released relock-unit-bench relock-unit-bench-bad relock-unit-bench-released
 CI_LAYOUT = ci-flow ci-compact-floorplan
 
 ci: sticky-src
