@@ -245,5 +245,36 @@ The latencies come from seed 1 and were the same with seeds 2, 3 and 7 and with 
 period is 0.998 ns, not 0.999, because the clock generator's half period falls on the 1 ps grid, where 0.999 ns would
 run at the symbol rate itself. ``make lp-bench-released`` builds the same bench on release 2.3's function and passes
 only if ``sticky_lanes`` fails in the relock case while the other eleven runs pass, and it runs in CI. The phases add
-about 4 us of simulation and 0.35 s to the run. A marker that reaches the pins while a lane still drops its elastic
-buffer's words, in the first cycles after a loss, is not simulated, and the lane phases are not varied.
+about 4 us of simulation and 0.35 s to the run. The lane phases are not varied at the top level.
+
+The mended ``lane_deskew`` has a unit bench of its own, ``flow/compact_lp/lane_deskew_unit_tb.sv`` (``make
+relock-unit-bench``, Icarus, 6 s), written from the specification. It compares every port on every cycle with a
+reference model, and drives the elastic buffer at the core rate, near the symbol rate and in bursts, with two cycles
+of synchronizer delay and up to eight words waiting at a flush. Its directed cases are a loss by overflow and relock,
+a full FIFO on both parities, a marker swept from inside the FIFO through the dropped words to past the discard (195
+placements), a match window across a flush, a second flush 1 to 24 cycles after the first, a dry loss, a flush with
+``locked`` high and a reset during the discard, followed by 30,000 random cycles (seed 1). A marker whose symbols
+arrive while the lane discards is dropped with them, and the lane matches the next whole copy. The bench reads the
+flush cycle by the normal rules (a word read in it is dropped, since the flush clears the count), and a flush in the
+cycle that would clear the discard keeps it set; the specification states neither.
+
+.. list-table:: Unit bench of the mended ``lane_deskew``
+   :header-rows: 1
+
+   * - Target
+     - Result
+   * - ``make relock-unit-bench``
+     - BENCH PASS, 231 matches, 188 locks, 292 flushes with words waiting; also with seeds 2 to 9
+   * - ``make relock-unit-bench-bad``
+     - all 12 mutants in ``tests/cases/relock_unit`` fail (flush keeping the count, pointers or half select, the
+       discard never set, not read, held one cycle or cleared without a word, the FIFO written or a symbol signalled
+       during it, the history or pop count cleared by the flush)
+   * - ``make relock-unit-bench-released``
+     - fails on release 2.3's module from the first flush on (20 errors), as it must
+
+Four further mutants pass and were not kept, because they are equivalent: the overflow left unmasked during the
+discard and a pop gated by it (the FIFO is empty then), the discard cleared by ``~read`` (``read`` equals
+``word_available`` then), and the discard left out of reset (the buffer shows no word in the first cycle after a
+reset). Release 2.2's unit bench fails on the mended module, because its reference keeps the FIFO through a flush.
+All three targets run in CI. The other three lanes are inputs of the bench, not lanes, and the buffer model stalls
+its writer when full where the elastic buffer would overflow.

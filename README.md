@@ -78,8 +78,10 @@ Open and known weaknesses of release 2.4:
   mode, where the same check with the parasitics read first reads +30.44 ps for that port and +6.45 ps worst. The ECO
   adds margin on the scan outputs for it; the check itself is locked.
 - Release 2.2's unit bench of `lane_deskew` fails on the mended module from its first flush on, since its reference
-  keeps the FIFO through a flush, and release 2.4 has no unit bench of the module. The relock case is checked at the
-  top level only, and a marker that reaches the pins while a lane still drops its buffer's words is not simulated.
+  keeps the FIFO through a flush. Release 2.4's own unit bench (`make relock-unit-bench`, in CI with its 12 mutants and
+  its failing run on release 2.3) covers the module, a marker during the discard among its cases, with the other
+  lanes as inputs and a buffer model that stalls rather than overflows (Kearsarge-RX verification, section Release
+  2.4). At the top level a marker during the discard is not simulated.
 - The views, the picture and the own checks of release 2.3 (`make own-signoff-compact-lp`) were not run on release
   2.4's layout, and `--record` and `--release` were not run.
 
