@@ -28,19 +28,19 @@ kearsarge_rx-compact,synth_cells,80654
 kearsarge_rx-compact,timed_endpoints,47389
 kearsarge_rx-compact,wire_length_um,358189
 kearsarge_rx-compact_lp,bench_throughput_mbps,8000
-kearsarge_rx-compact_lp,cell_area_um2,12833.7
+kearsarge_rx-compact_lp,cell_area_um2,12896.3
 kearsarge_rx-compact_lp,core_area_um2,23235.4
 kearsarge_rx-compact_lp,die_area_um2,23908.2
 kearsarge_rx-compact_lp,excepted_endpoints,5176
 kearsarge_rx-compact_lp,exceptions,24
-kearsarge_rx-compact_lp,hold_slack_ns,0.007078
+kearsarge_rx-compact_lp,hold_slack_ns,0.009076
 kearsarge_rx-compact_lp,max_delays_ns,0.5
 kearsarge_rx-compact_lp,period_ns,0.94118
-kearsarge_rx-compact_lp,power_mw,62.1526
-kearsarge_rx-compact_lp,setup_slack_ns,0.048388
-kearsarge_rx-compact_lp,synth_cells,82235
-kearsarge_rx-compact_lp,timed_endpoints,47827
-kearsarge_rx-compact_lp,wire_length_um,369991
+kearsarge_rx-compact_lp,power_mw,62.5785
+kearsarge_rx-compact_lp,setup_slack_ns,0.032659
+kearsarge_rx-compact_lp,synth_cells,81963
+kearsarge_rx-compact_lp,timed_endpoints,47843
+kearsarge_rx-compact_lp,wire_length_um,368092
 kearsarge_rx-compact_spare,bench_throughput_mbps,8000
 kearsarge_rx-compact_spare,cell_area_um2,12736.6
 kearsarge_rx-compact_spare,core_area_um2,23235.4
