@@ -677,8 +677,7 @@ sign-off) and at least 27.3 ps of setup (+48.39 ps). The 13 chains hold 11,636 f
 Release 2.4, relock mend
 ------------------------
 
-Release 2.4 is a new mask set of the compact die that is to replace release 2.3 once it is signed off (the README
-gives its state). Its function is release 2.3's except at a
+Release 2.4 is a new mask set of the compact die that replaces release 2.3. Its function is release 2.3's except at a
 return to search: every lane's deskew FIFO is emptied and the words waiting in its elastic buffer are dropped, so the
 lanes relock on the next training marker that arrives within the window, however far apart they were locked before
 (Kearsarge-RX specification, sections Deskew and lock and Relock mend). The ports, pins, pin order, abstract, outline,

@@ -157,8 +157,7 @@ Routed ECO
 ----------
 
 ``flow/compact_lp/eco.tcl`` (``make lp-eco``, variant ``compact_lp_eco``) follows release 1.0's routed ECO
-(``flow/eco_hold.tcl``) but routes only the nets that new or resized cells join: extracted parasitics at both
-corners, ``repair_design``, ``repair_timing -setup`` to a 40 ps margin, hold in both modes to 10 ps, then the scan
+(``flow/eco_hold.tcl``): extracted parasitics at both corners, ``repair_design``, ``repair_timing -setup`` to a 40 ps margin, hold in both modes to 10 ps, then the scan
 outputs with 35 ps of extra hold requirement in shift mode so that the own check's reading also keeps its margin.
 
 .. list-table:: ECO runs on the routed database
@@ -182,6 +181,9 @@ outputs with 35 ps of extra hold requirement in shift mode so that the own check
    * - fourth (commit 02a7c2d, neighbours' nets too)
      - as the third; 1,610 cells near the new ones, 2,473 nets routed again
      - 3,757, 1,816 violations, then 1,789 at 70% of the third pass; stopped as not converging
+   * - fifth (commit c79fbe2, every signal wire routed again from its guide)
+     - as the third; 86,732 nets routed again, with the full route's cap of 15 passes
+     - 19,038, 1,621, 738, 7, 1, 1, 0 violations in 50 min 33 s, 30.4 GB; the ECO stage took 57 min (22:21 to 23:19)
 
 The ECO's route ran without the route lock, since no other route was running.
 
@@ -193,15 +195,44 @@ its third pass.
 A fourth run (commit 02a7c2d, ``make lp-eco``, 21:07 to 21:59) also destroyed the wires of every net of the 1,610
 cells within 2 um of a new cell and of the two flops, 2,473 nets in all. Its route went from 3,757 violations after
 the first pass to 1,816 after the second, and stood at 1,789 at 70% of the third, 19 to 20 minutes a pass, so it was
-stopped as not converging. Each pass of the ECO route walks the whole die, as the full route does. Release 2.4 has
-no routed ECO database. The next attempts are to read the violations' kinds and places from a route report, to
-place the new cells with padding away from the flops' pins, or to route every signal wire again from the guides as
-release 1.0's ECO does (about 77 minutes here).
+stopped as not converging. Each pass of the ECO route walks the whole die, as the full route does. Most of the
+violations that stood were metal spacing on M1 (615) and M2 (1,131) around wires kept from the database, which only 19
+moved cells could not explain, and which the router did not repair.
+
+The fifth run (commit c79fbe2) destroys every signal wire, clock nets included, and routes them again from their
+global-route guides with the flow's own route arguments (``-droute_end_iter 15``), as release 1.0's ECO does. Its
+route followed the full route's course (19,038 violations after the first pass against 19,164) and ended clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 19038.
+   [INFO DRT-0199]   Number of violations = 1621.
+   [INFO DRT-0199]   Number of violations = 738.
+   [INFO DRT-0199]   Number of violations = 7.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 08:53:18, elapsed time = 00:50:33, memory = 26814.74 (MB), peak = 30431.09 (MB)
+
+Then the Vt pass (``make lp-vt``) found nothing to swap, and ``make lp-check`` passed:
+
+.. code-block:: text
+
+   Setup swaps: 0 cells swapped, worst setup 32.66 ps
+   ECO Vt: after, 0 cells swapped, worst hold 9.08 ps, worst setup 32.66 ps, 0 endpoints below 6.0 ps
+   CHECK SS func hold_ps 23.92 slew_worst_ps 231.9 slew_limit_ps 320.0 slew_violations 0 cap_violations 0 clock_pin_slew_ps 55.3
+   CHECK TT func hold_ps 13.80 slew_worst_ps 198.4 slew_limit_ps 320.0 slew_violations 0 cap_violations 0 clock_pin_slew_ps 43.6
+   CHECK FF func hold_ps 7.51 slew_worst_ps 204.5 slew_limit_ps 320.0 slew_violations 0 cap_violations 0 clock_pin_slew_ps 44.1
+   CHECK FF shift hold_ps 7.51 slew_worst_ps 204.5 slew_limit_ps 320.0 slew_violations 0 cap_violations 0 clock_pin_slew_ps 44.1
+
+The ECO read setup at +52.48 ps before its route, with the old wires' parasitics; with every wire routed again the
+worst path, ``u_ahb/access_address[1]`` to ``u_ahb/response_data[30]``, is at +32.66 ps. Hold went from +10.03 ps
+before the route to +9.08 ps.
 
 Sign-off
 --------
 
-With no routed ECO database, sign-off ran on the Vt pass of the first routed layout (its GDS written by the
+Before the ECO, sign-off ran on the Vt pass of the first routed layout (its GDS written by the
 variant's ``do-gds``), at commit 48dce88 in the clean clone's build folder, 12 jobs, 20:52 to 21:05, without
 ``--record``:
 
@@ -220,28 +251,70 @@ variant's ``do-gds``), at commit 48dce88 in the clean clone's build folder, 12 j
    antenna, rebuilt, levels, faults
 
 The bench (20 of 20 on RTL) and gatesim (24 of 24 on both netlists) include the relock phases of ``sticky_lanes``.
-The record compares with release 2.3's rows in ``signoff.csv``, which stay until a release 2.4 run passes. Release 2.4
-is not signed off, its views, picture and own checks were not made, and the clean clone that reproduced the stages
-was stopped at the tree, so no uninterrupted clean-checkout run of release 2.4 exists.
+The record compared with release 2.3's rows in ``signoff.csv``.
 
-.. list-table:: Release 2.3 and release 2.4 before its ECO (sign-off)
+On the fifth ECO's layout, in the same build folder at commit c79fbe2, ``make signoff-compact-lp SIGNOFF_CORES=12``
+(23:34 to 00:04) ran sign-off with ``--record`` and then the 12 own checks:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 206 s
+   PASS  slack        36 of 36 items passed, 212 s
+   PASS  gatesim      24 of 24 items passed, 640 s
+   PASS  drc          3 of 3 items passed, 667 s
+   PASS  mutants      2 of 2 items passed, 755 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_throughput_mbps=8000 synth_cells=81963 die_area_um2=23908 core_area_um2=23235 cell_area_um2=12896
+     wire_length_um=3.6809e+05 power_mw=62.579 period_ns=0.94118 setup_slack_ns=0.032659 hold_slack_ns=0.009076
+     timed_endpoints=47843 exceptions=24 excepted_endpoints=5176 max_delays_ns=0.5
+   SIGNOFF PASS kearsarge_rx-compact_lp: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   12 passed, 0 failed
+
+The worst slew is 231.9 ps at SS on ``u_ahb/_2201_/A``, and ``u_deskew2/net3512`` is under the limit. ``make
+views-compact-lp`` and ``make lp-picture`` (``runs/layout_release_2_4.png``) followed; the views' 233 pins equal
+release 2.0's floorplan abstract with 0 order misses. ``signoff run signoff/kearsarge_rx_compact_lp.toml --release``
+on the record's commit c6bc3b2, with that build folder (01:04 to 01:17), ended ``PASS  record  16 of 16 items
+passed`` and ``SIGNOFF PASS kearsarge_rx-compact_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults``.
+
+The mutants check draws its mutants anew in each run. Its survivors were ``stage0_symbol[24]`` into
+``switch_symbols``, ``advance`` stuck at 1 as the condition of ``u_ffe3.tree_valid`` and ``u_mlse1.best_valid``,
+``u_tb3.job_active`` stuck at 1 and bit 2 of ``u_lms.symbol``'s reset constant in the ``--record`` run. The
+``--release`` run's draw left those and three more: ``u_eb3.write_enable`` stuck at 1 in ``write_gray`` (the main
+bench never fills lane 3's elastic buffer), ``u_coef.rst`` stuck at 0 in a shadow-gate enable of ``u_mlse3``, and
+``u_ffe3.tree_valid`` stuck at 1 in ``u_mlse3.reference_switch``. No test was added for them in this release.
+
+The stages, the ECO and the sign-off ran in one build folder at the commits named, and no uninterrupted
+clean-checkout run of release 2.4 was made at the final flow.
+
+.. list-table:: Release 2.3, and release 2.4 before and after its ECO (sign-off)
    :header-rows: 1
 
    * - Figure
      - Release 2.3
-     - Release 2.4
+     - Release 2.4, before the ECO
+     - Release 2.4, signed off
    * - power (mW, estimate)
      - 62.15
+     - 62.58
      - 62.58
    * - setup (ps)
      - +48.39
      - +27.39
+     - +32.66
    * - hold (ps)
      - +7.08
      - +6.45
+     - +9.08
    * - synthesized cells
      - 82,235
      - 81,963
+     - 81,963
+   * - cell area (um2)
+     - 12,834
+     -
+     - 12,896
    * - slew violations
      - 0
      - 68 to 72, one net
+     - 0

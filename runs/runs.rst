@@ -278,6 +278,17 @@ not meaningful and is left out. Area is the standard-cell area the flow reports,
      - no overflow
      - 3,757, 1,816, then 1,789 at 70% of the third pass
      - 
+   * - ``compact_lp_eco`` and ``compact_lp_vt``, release 2.4, routed ECO, fifth run (every signal wire routed again),
+       Vt pass, ``make signoff-compact-lp``
+     - c79fbe2 (``--release`` at c6bc3b2)
+     - routed, Vt pass (0 swaps), ``make lp-check`` passed, GDS, full sign-off with ``--record`` (PASS, 29 passed),
+       own checks 12 of 12, views, picture; ``--release`` PASS, 30 passed
+     - +32.66 (sign-off)
+     - 0
+     - +9.08 at FF (sign-off), both modes, no Vt swap
+     - no overflow (global route of 959eb86)
+     - 19,038 after pass 0, then 1,621, 738, 7, 1, 1, 0 in 50 min 33 s; routing and drc passed
+     - 12,896 (sign-off cell area)
 
 Records: ``trial_placement.rst``, ``clock_tree_and_route.rst``, ``first_full_pass.rst``, ``closure.rst``, ``release.rst``,
 ``eco_sticky_lanes.rst``, ``release_1_1.rst``, ``compact.rst``, ``release_2_0.rst``, ``compact_spare.rst``,

@@ -10,8 +10,8 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 
 | Release | What it is | Layout | Sign-off | Commit and run |
 |---|---|---|---|---|
-| 2.4, relock mend | a new mask set of the compact die, to replace 2.3 once signed off: release 2.3's function with each lane's deskew queue emptied at every return to search, so the lanes relock on the next marker | `make lp-vt` (flow variant `compact_lp`, the routed ECO `compact_lp_eco`, then the Vt-swap pass in `compact_lp_vt`) | **not signed off**: SIGNOFF FAIL kearsarge_rx-compact_lp, 28 passed; electrical (one net's slew) and record failed, goals 6 of 6 | stages of a clean clone of 959eb86, sign-off at 48dce88 in its build folder; the routed ECO failed in its route (`runs/relock.rst`) |
-| 2.3, power recovery `compact_lp` | a new mask set of the compact die: release 2.2's function with a clock gate on each SRAM's chip enable, in release 2.0's outline, pins and power grid with a complete spare fabric, at 62.15 mW against 81.02 mW (estimates); the signed-off database until 2.4 is signed off | `make lp-vt` (flow variant `compact_lp`, then the Vt-swap pass in `compact_lp_vt`) | **SIGNOFF PASS kearsarge_rx-compact_lp, 29 passed**; `--release` 30 passed at c55bd35 | one uninterrupted clean-checkout run of `make signoff-compact-lp` at c2383b5, layout byte-identical to the working build's (`runs/compact_lp.rst`) |
+| 2.4, relock mend | a new mask set of the compact die that replaces 2.3: release 2.3's function with each lane's deskew queue emptied at every return to search, so the lanes relock on the next marker | `make lp-vt` (flow variant `compact_lp`, the routed ECO `compact_lp_eco`, then the Vt-swap pass in `compact_lp_vt`) | **SIGNOFF PASS kearsarge_rx-compact_lp, 29 passed**; `--release` 30 passed at c6bc3b2 | stages of a clean clone of 959eb86, the routed ECO and sign-off at c79fbe2 in its build folder (`runs/relock.rst`); no uninterrupted clean-checkout run |
+| 2.3, power recovery `compact_lp` | a new mask set of the compact die: release 2.2's function with a clock gate on each SRAM's chip enable, in release 2.0's outline, pins and power grid with a complete spare fabric, at 62.15 mW against 81.02 mW (estimates); replaced by 2.4 | `make lp-vt` (flow variant `compact_lp`, then the Vt-swap pass in `compact_lp_vt`) | **SIGNOFF PASS kearsarge_rx-compact_lp, 29 passed**; `--release` 30 passed at c55bd35 | one uninterrupted clean-checkout run of `make signoff-compact-lp` at c2383b5, layout byte-identical to the working build's (`runs/compact_lp.rst`) |
 | 2.2, metal-only ECO `marker_guard` | release 2.1 with a guard on each lane's marker detector, made of 88 spare cells in metal and vias alone; replaces 2.1 as the compact die's tape-out database | `make marker-final` (flow variants `marker_guard_route`, `_repair`, `_hold`, then `marker_guard`) | **SIGNOFF PASS kearsarge_rx-marker_guard, 29 passed**; `--release` 30 passed at f43105e and again at a4c5009 after the hold-path fixes (`runs/release_2_2.rst`) | stages of ccf2f3a in the working build (`runs/marker_guard.rst`); one uninterrupted clean-checkout run of `make signoff-marker-guard` at fd4a49d (run record, section Whole run from a clean checkout) |
 | 2.1, `compact` with spare cells | release 2.0 with a fabric of 89 spare clusters for metal-only changes; replaces 2.0 as the compact die's tape-out database | `make compact-spare-vt` (flow variant `compact_spare`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact_spare, 29 passed**; `--release` 30 passed at b907423 (`runs/release_2_1.rst`) | one uninterrupted clean-checkout run of `make signoff-compact-spare` at 43362a6 (`runs/compact_spare.rst`, section Whole run with the final files) |
 | 2.0, derivative `compact` | the release 1.1 function in a die of 23,908 um2 (goal 24,000 um2), 15% smaller | `make compact-vt` (flow variant `compact`, then the Vt-swap pass) | **SIGNOFF PASS kearsarge_rx-compact, 29 passed**; `--release` 30 passed | flow of 13ccde1, release tree 84ef389 (`runs/compact.rst`, `runs/release_2_0.rst`) |
@@ -19,7 +19,7 @@ A shared LMS engine adapts the equalizers, and firmware loads kernel sets over A
 | 1.0 | the block as frozen, die 28,238 um2 | `make eco-vt` | **SIGNOFF PASS kearsarge_rx, 28 passed**; `--release` 29 passed | flow of 5454a64, release tree 8273bf6 (`runs/closure.rst`, `runs/release.rst`) |
 
 `make signoff` (the same as `make signoff-compact-lp`) builds and signs off release 2.4, the next release, from a
-clean checkout, and `make all` builds its layout; at this commit both stop in the routed ECO (section Release 2.4). The earlier releases' flows, ECO scripts and sign-off targets stay
+clean checkout, and `make all` builds its layout. The earlier releases' flows, ECO scripts and sign-off targets stay
 in the tree, outside `make signoff` and CI: `make signoff-1.x` (releases 1.0 and 1.1), `signoff-compact`,
 `signoff-compact-spare` and `signoff-marker-guard` ran at the commits in the table, and release 2.3's `make
 signoff-compact-lp` at c2383b5. Each took 2 to 5 hours from a clean checkout on this machine (section of each
@@ -36,60 +36,78 @@ rate less the symbol rate, so a marker sent soon after a loss could reach a lane
 the window: in the bench's relock case, with `core_clk` at 0.998 ns and the lanes locked 16 symbols apart, release
 2.3 gave no decision within 1.5 us of markers sent about 1 us after the loss. Now every lock has the window of the first (Kearsarge-RX specification, sections Deskew and
 lock and Relock mend). Release 2.3's flow built the layout again from synthesis, and a routed ECO
-(`flow/compact_lp/eco.tcl`, variant `compact_lp_eco`) ahead of the Vt-swap pass is to repair what the extracted
-wires showed; it has not yet routed cleanly. Run record `runs/relock.rst`.
+(`flow/compact_lp/eco.tcl`, variant `compact_lp_eco`) ahead of the Vt-swap pass repairs what the extracted wires
+showed. Run record `runs/relock.rst`.
 
-**Release 2.4 is not signed off.** Its layout was built in a clean clone of commit 959eb86 with an empty build
-folder (`make lp-vt`, 12 pinned threads, 16:45 to 19:27), and a second clean clone wrote byte-identical databases as
-far as the tree. The routed database missed on one net: `u_deskew2/net3512`, a BUFx10 placement buffer after
-`read_word[0]` driving 109 loads over about 10 um, reaches 402.6 ps of slew at SS against the 320 ps limit, so
-`make lp-check` failed. `signoff run signoff/kearsarge_rx_compact_lp.toml` on that layout (its Vt pass and GDS, at
-48dce88, 20:52 to 21:05) ended **SIGNOFF FAIL kearsarge_rx-compact_lp: 28 passed; failed: electrical** (slew, 68 to
-72 pins of that net at SS, TT and FF in both modes) **and record** (setup +27.39 ps against release 2.3's recorded
-+48.39 ps), with `goals` 6 of 6, `bench` 20 of 20 and `gatesim` 24 of 24 (the relock phases among them). The routed
-ECO that repairs the net (`make lp-eco`) failed in its route with DRT-1231 on two scan pins that it had not touched,
-so `make lp-vt`, `make signoff-compact-lp` and `make signoff` fail at that stage at this commit (run record, section
-Routed ECO). Release 2.3 therefore stays the signed-off database of the compact die, with the relock fault that the
-specification's section Relock mend describes. Figures below come from the sign-off run above unless a row names
-another run.
+**Release 2.4 is signed off, and replaces release 2.3 as the compact die's database.** Its stages up to the routed
+layout ran in a clean clone of commit 959eb86 with an empty build folder (`make lp-vt`, 12 pinned threads), and a
+second clean clone wrote byte-identical databases as far as the tree. On the routed layout one net missed the slew
+limit: `u_deskew2/net3512`, a BUFx10 placement buffer after `read_word[0]` driving 109 loads, at 402.6 ps at SS
+against 320 ps. The routed ECO of commit c79fbe2 read the extracted parasitics, added one slew buffer, one Vt swap
+for setup, 12 hold buffers and 5 buffers on the scan outputs, and routed every signal wire again from its global-route
+guide (19,038 violations after the first pass, 0 after the seventh, 50 min 33 s, 30.4 GB). Two earlier ECO runs that
+routed only the touched nets, or also their neighbours' nets, stood at 1,749 and 1,789 violations and were stopped.
+In the same build folder at c79fbe2, `make signoff-compact-lp SIGNOFF_CORES=12` (23:34 to 00:04) ran `signoff run
+signoff/kearsarge_rx_compact_lp.toml --record`, which ended **SIGNOFF PASS kearsarge_rx-compact_lp: 29 passed**, and
+the 12 own checks with their bad cases, all passed. `signoff run signoff/kearsarge_rx_compact_lp.toml --release` on
+the record's commit c6bc3b2, with that build folder, ended **SIGNOFF PASS kearsarge_rx-compact_lp: 30 passed** with
+the record's 16 figures equal. No uninterrupted clean-checkout run of release 2.4 exists: the stages, the ECO and the
+sign-off ran in one build folder at the commits named, with the stages' inputs unchanged between them (content
+stamps). Figures below come from the `--record` run unless a row names another run. SRAM-based figures (power, IR
+drop, paths through the SRAMs) rest on typical-only SRAM views and are estimates.
 
 | Target (release 2.4) | Limit or goal | Measured | Run |
 |---|---|---|---|
 | Relock mend, function | lock on the next marker after any return to search | main bench 12 of 12 on RTL (`make lp-bench`), sign-off's `bench` 20 of 20 and `gatesim` 24 of 24; release 2.3 fails the relock phases (`make lp-bench-released`) | sign-off bench, gatesim; CI |
+| Relock case, both phases | lock from symbol 0 on markers soon after a loss, latency within 2 core cycles and 0.15 ns of a fresh lock's | 0.94118 ns: +0.848 ns, 0.998 ns: +0.553 ns; release 2.3 fails both (+7.442 ns, and no lock) | `make lp-bench` 12 of 12, `make lp-bench-released` (in CI); sign-off bench and gatesim |
+| Unit bench of the mended `lane_deskew` | every mutant caught | passes; 12 of 12 mutants fail; fails on release 2.3's module | `make relock-unit-bench`, `-bad`, `-released`, in CI |
 | Equivalence, RTL match, crossings, frozen items | proved; as release 2.3 | equiv 6 of 6, rtl 7 of 7, crossings 9 of 9, frozen 4 of 4 (ports, pins, pin order, outline) | sign-off |
 | Power at SS, workload run | <= 70.0 mW (goal) | 62.58 mW (estimate; release 2.3 62.15 mW) | sign-off power and goals |
-| Setup, both modes, SS/TT/FF | >= 27.3 ps (goal) | +27.39 ps (func, SS, `u_ahb/response_data[30]`) | sign-off slack and goals |
-| Hold, both modes, SS/TT/FF | >= 5 ps (goal) | +6.45 ps (FF), no Vt swap needed | sign-off slack and goals |
-| Slew | Liberty, 320 ps | **402.6 ps at SS, 428.4 ps at FF, one net (missed)** | sign-off electrical |
+| Setup, both modes, SS/TT/FF | >= 27.3 ps (goal) | +32.66 ps (func, SS, `u_ahb/access_address[1]` to `u_ahb/response_data[30]`) | sign-off slack and goals |
+| Hold, both modes, SS/TT/FF | >= 5 ps (goal) | +9.08 ps (FF, `u_ffe3/shadow_slot[2].data[2]` to the SI of `shadow_slot[3].data[0]`), no Vt swap needed | sign-off slack and goals; `make lp-check` FF 7.51 ps in both modes |
+| Slew, capacitance | Liberty, 320 ps | worst 231.9 ps at SS, 0 violations | sign-off electrical; `make lp-check` |
 | Die area; cells | <= 24,000 um2 (goal) | 23,908 um2; 81,963 synthesized cells | sign-off goals, size |
-| Routing, DRC, LVS, IR | clean, <= 3% | passed; 0 router violations | sign-off |
-| Relock case, both phases | lock from symbol 0 on markers soon after a loss, latency within 2 core cycles and 0.15 ns of a fresh lock's | 0.94118 ns: +0.848 ns, 0.998 ns: +0.553 ns; release 2.3 fails both (+7.442 ns, and no lock) | `make lp-bench` 12 of 12, `make lp-bench-released` (in CI); sign-off bench and gatesim |
+| Routing, DRC, LVS, IR | clean, <= 3% | passed; 0 router violations; IR drop 0.86% VDD, 0.80% VSS (estimate) | sign-off |
+| Ports, pins, pin order | as release 2.0 | the views' 233 pins equal release 2.0's floorplan abstract, 0 order misses | `make views-compact-lp` |
+| core_clk insertion / skew at SS | <= 350 / 80 ps (plan goals 300 / 60) | 325.0 / 68.9 ps, SRAM pins included: limits met, goals missed by 25.0 and 8.9 ps | `make own-signoff-compact-lp` (clock-report) |
+| Lane clocks insertion / skew at SS | <= 350 / 80 ps | 130.5 to 148.7 / 7.0 to 25.9 ps | same |
+| Gray buses, delay / spread | <= 500 / 100 ps | SS 160.2 / 37.7 ps, FF 82.6 / 22.2 ps | same (gray-report) |
+| SLVT share; utilization at the floorplan | <= 32%; 67.0% +- 1 | 17.65%; 66.82% with the fabric | same |
+| Spare fabric, release 2.1's rules | complete, every cell within 16.2 um | 89 clusters, 1,602 cells, 178 flops, 0 in use; largest distance 16.200 um | same (spare-check), with its bad cases |
+| Scan shift, 13 chains; four-state RTL and netlist without the spares | no error | passed | same |
 | Shift-mode CI gate | fail on any unconstrained endpoint with `scan_en` free | release 1.0 placed: clean; fails on `scan_out[12]` unbudgeted | `make ci-flow`, `make ci-shift-bad` (in CI) |
 
 Open and known weaknesses of release 2.4:
 
-- The one net over the slew limit, and the routed ECO that failed on it (above). A fourth ECO run that also routed
-  the nets of the 1,610 cells around the new ones went from 3,757 to 1,816 violations and then stood still, and was
-  stopped (run record, section Routed ECO).
-- Setup is +27.39 ps, 0.09 ps over the floor, where the ECO's first run reached +52.48 ps with one Vt swap before
-  its route.
+- No uninterrupted clean-checkout run of `make signoff-compact-lp` was made at the final flow (above).
+- Setup at sign-off is +32.66 ps, 5.4 ps over the floor. The ECO read +52.48 ps before its route, with the old
+  wires' parasitics, and the new route of every wire took 20 ps of it back on `u_ahb/response_data[30]`.
+- core_clk insertion is 325.0 ps and skew 68.9 ps at SS, within the limits and over the plan's goals (release 2.3:
+  309.5 and 68.4 ps).
+- Mutants: sign-off's `mutants` check passed in both runs (90.0% of all and 75.0% of control in the `--record` run),
+  but its draws left survivors that no test here catches: bit 24 of `stage0_symbol` into `switch_symbols` (a switch
+  after 2^24 symbols in one lock), `advance` stuck at 1 as the condition of lane 3's `tree_valid` and lane 1's
+  `best_valid` (the stale-valid kind of release 1.0), `job_active` stuck at 1 in lane 3's traceback read, and bit 2 of
+  the LMS engine's reset constant for `symbol`. The `--release` draw added `write_enable` stuck at 1 in lane 3's
+  elastic-buffer Gray pointer (the main bench never fills that buffer), `rst` stuck at 0 in a shadow-gate enable of
+  `u_mlse3`, and `tree_valid` stuck at 1 in `u_mlse3`'s reference switch. They were not analysed further in this
+  release.
 - The own corner check (`eco/sticky_lanes/eco_check.tcl`) reads the shift SDC before the parasitics, so its port
-  budgets' reference pin is chosen from unloaded clock wires, and it read `scan_out[11]` at -4.34 ps at FF in shift
-  mode, where the same check with the parasitics read first reads +30.44 ps for that port and +6.45 ps worst. The ECO
-  adds margin on the scan outputs for it; the check itself is locked.
+  budgets' reference pin is chosen from unloaded clock wires (run record, section Layout run). The ECO adds 35 ps of
+  hold requirement on the scan outputs for it; the check itself is locked.
 - Release 2.2's unit bench of `lane_deskew` fails on the mended module from its first flush on, since its reference
   keeps the FIFO through a flush. Release 2.4's own unit bench (`make relock-unit-bench`, in CI with its 12 mutants and
   its failing run on release 2.3) covers the module, a marker during the discard among its cases, with the other
   lanes as inputs and a buffer model that stalls rather than overflows (Kearsarge-RX verification, section Release
   2.4). At the top level a marker during the discard is not simulated.
-- The views, the picture and the own checks of release 2.3 (`make own-signoff-compact-lp`) were not run on release
-  2.4's layout, and `--record` and `--release` were not run.
+- The views' Liberty and LEF were written at c79fbe2 with `runs/signoff.csv` changed by the `--record` run, so they
+  name the commit `c79fbe2-dirty`.
 
 Release 2.3's weaknesses below stand for release 2.4 where the table above does not replace their figures.
 
 ## Release 2.3, power recovery compact_lp
 
-Release 2.4 is to replace release 2.3, which lacks the relock mend. The runs below were made at the commits that they
+Release 2.4 replaces release 2.3, which lacks the relock mend. The runs below were made at the commits that they
 name; at later commits the same targets build release 2.4.
 
 Release 2.3 is a new mask set of the compact die that brings the block from 81.02 mW to 62.15 mW at SS on the
