@@ -626,7 +626,8 @@ It runs `make ci`, as two groups side by side (shell jobs, since `make -j` would
 its stage goals out of order). The sources and simulations: `signoff run signoff/kearsarge_rx.toml --only
 lock,design,bench,coverage,mutants`, and `--only lock,design,bench` of releases 1.1 (`kearsarge_rx_sticky_lanes.toml`),
 2.2 (`kearsarge_rx_marker_guard.toml`) and 2.4 (`kearsarge_rx_compact_lp.toml`) on their patched copies; the unit
-benches of release 1.1's `deskew_ctrl` and `ahb_regs`, of release 2.2's `lane_deskew` and of the SRAM wrappers, each
+benches of release 1.1's `deskew_ctrl` and `ahb_regs`, of release 2.2's `lane_deskew`, of the SRAM wrappers and of
+release 2.4's mended `lane_deskew`, each
 with its mutants and its run on the module before the change; release 2.4's main bench on release 2.3's function,
 which must fail in the relock case (`make lp-bench-released`); the control bench; the four-state simulation and its
 failing case; the flow-log check's bad input; the pin-order check's bad inputs; and release 2.1's spare check with
@@ -638,9 +639,8 @@ utilization check (`make ci-compact-floorplan`). The metal-only ECO's own checks
 in-use spare check, mask list) left CI with release 2.4, whose layout does not use them, and ran in CI up to commit
 5635b40.
 
-On a clean clone of 53468db with an empty HOME and 3 of the machine's cores, beside release 2.4's layout run, it took
-27.9 minutes (19:33 to 20:01; ci-sim 19 passed, ci-layout 2 passed, 0 failed). Later commits change only the ECO
-script of the layout, which CI does not run. CI leaves out the layouts past placement, the routes and the full
+On a clean clone of 9340616 with an empty HOME and 3 of the machine's cores it took 22.0 minutes (02:10 to 02:32;
+ci-sim 22 passed, ci-layout 2 passed, 0 failed). Later commits change only this README. CI leaves out the layouts past placement, the routes and the full
 sign-off, which `make signoff` runs. `make own-checks-bad` shows each own check of release 1.0 failing on its bad
 input.
 
